@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan of the partitioner was reviewed against the customer's requirements before any design
+work, by working concrete cases through it. A second review of the plan added the cases DR-11 to
+DR-16. Each finding below was shown with a failing case, and the plan was changed for each one.
+The last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Two colors whose pivots both lie in the low line-index bits map line 1 under the new color
+       onto the location of line 64 under the old one. Copying in line order overwrites line 64
+       before it is copied.
+     - high
+     - The region entry holds a frame for the top row bits, and a migration moves the region to
+       a new color and a spare frame, so source and destination never overlap.
+     - message model; bench run ``test=migrate``, check ``shared_pivots``
+   * - DR-2
+     - A write passes stage 1 one cycle before a migration starts and allocates no entry; the
+       copy read of its line reaches the queue ahead of it and copies stale data.
+     - high
+     - At the start the copier bubbles stage 1 on both ports and allocates nothing until every
+       earlier request is in its queue macro.
+     - pipeline model; bench run ``test=migrate``, check ``start_writes``
+   * - DR-3
+     - At the end line the copier writes the new region entry and goes idle, while a request
+       that captured the old entry is still in stage 1 or 2 and writes to the old location.
+     - high
+     - Every region table write replaces the captured entry of matching requests in stages 1
+       and 2 of both pipelines; the copier keeps its state until both tables are written.
+     - pipeline model; bench runs ``test=migrate`` (end-line writes, credit stall) and
+       ``test=tables`` (owner change under traffic)
+   * - DR-4
+     - Port 0, port 1 and the copier send commands to one queue macro in one cycle, and the
+       macro has one write port.
+     - high
+     - A write FIFO in front of each queue macro takes three commands a cycle in a fixed order
+       and writes one; stage 1 admits only while every FIFO and queue has room for all commands
+       in flight.
+     - bench run ``test=bus_group``
+   * - DR-5
+     - A copy entry that lived until the copy write's completion gave one line per 12.8 cycles
+       against the required six.
+     - medium
+     - The entry is released once its copy write is in its queue macro; a done pointer moved
+       by completions decides the mapping, and lines between the pointers are held.
+     - message model; ``FIGURE copy_cycles_per_line`` of the bench's ``test=workload``
+   * - DR-6
+     - Both ports present one line in one cycle; each matches the other and both hang.
+     - high
+     - Fixed priority with port 0 first; two reads never hold each other.
+     - pipeline model; bench run ``test=collide``
+   * - DR-7
+     - After a core reset alone, returns, completions and credits of commands sent before the
+       reset land on reused slots and entries or push a credit counter past its maximum.
+     - high
+     - ``rst_n`` resets the controllers too; counters restart at zero; a return that nothing
+       waits for is dropped and logged; counters saturate.
+     - bench run ``test=core_reset``
+   * - DR-8
+     - A core reset during a migration cleared the pointers while the region still migrated,
+       so reads used the old color for lines already copied.
+     - high
+     - The migration registers survive a reset of either domain alone; the copier resumes at
+       the done pointer with an empty window.
+     - message model; bench run ``test=core_reset``
+   * - DR-9
+     - Counting edges through the stage table gave eight cycles from the port to the queue
+       macro write, against a bound of seven.
+     - medium
+     - Stage 2 drives the hash table address straight from the color select.
+     - bench assertion ``latency_bound`` in every run; placed timing of stage 2 at SS
+   * - DR-10
+     - Each table macro is narrower than its M7 band, so every M5 strap over it runs inside
+       the band, where via stacks would take the top's tracks.
+     - medium
+     - No block metal on M7 inside the bands; M6 straps feed the band sideways from via stacks
+       outside it; the abstract shows the bands free.
+     - floorplan check ``m7_bands``; sign-off ``ir``
+   * - DR-11
+     - A copy entry and its slot are reused while the earlier copy write still waits in a deep
+       queue. The later copy's beats and completion carry the same slot and entry, so the
+       memory side can write the wrong data and the done pointer can pass an unwritten line.
+     - high
+     - Each copy write holds one of 64 copy write identifiers from its queue write to its
+       completion; the data bus and the completion name the identifier.
+     - message model; bench run ``test=migrate``, check ``write_id_reuse``
+   * - DR-12
+     - A full-region migration cannot end: an inclusive end line switches the region before the
+       last line is copied, and an exclusive end of 2\ :sup:`25` does not fit a 25-bit pointer.
+     - high
+     - The pointers are 26 bits, the end is exclusive and fixed at 2\ :sup:`25`, and software
+       gives a start line, which tests set close to the end.
+     - bench run ``test=region_end``
+   * - DR-13
+     - A non-owner write into the migrating region allocates a demand-write entry at stage 1
+       before the owner check; if the memory side returns no completion for a faulted command,
+       the entry is never released and the copier and the port hang.
+     - high
+     - The memory side returns exactly one completion for every tracked command, faulted ones
+       included.
+     - message model; bench run ``test=fault_write``
+   * - DR-14
+     - Port 0 polls a line with reads while the write that ends the polling waits on port 1;
+       with fixed priority port 1 loses in every cycle.
+     - high
+     - After port 1 loses a same-line collision it goes first at its next admission.
+     - pipeline model; bench run ``test=collide``, check ``no_starvation``
+   * - DR-15
+     - A core reset between the writes of the two table copies leaves the ports mapping one
+       region differently; a ring reset can change the data that the core still captures.
+     - high
+     - The bridge captures each ring write once in registers that survive either reset alone
+       and writes both copies in one bubble; the ring slave's address and data registers have
+       no reset.
+     - bench run ``test=ring_reset``
+   * - DR-16
+     - Overlapping resets clear a half-finished migration while the tables keep the region's
+       old color, so reads of copied lines return stale data without an error.
+     - high
+     - A ``tables_ready`` bit, cleared with the migration registers, faults every request until
+       software has reloaded the tables and set it.
+     - bench run ``test=both_reset``
+   * - DR-17
+     - With the destination of a request unknown before stage 3, an eight-entry write FIFO
+       admits at two requests a cycle only while it is empty, so sustained throughput falls
+       below two requests a cycle.
+     - medium
+     - The write FIFO is 16 entries deep, so nine entries are kept for commands in flight.
+     - ``FIGURE requests_per_cycle`` of the bench's ``test=workload``
