@@ -122,8 +122,10 @@ Requests
 The ready outputs are registered. With no hazard and room in the queues, each port takes a
 request in every cycle, two requests a cycle together. A request is written into its channel
 queue at the seventh rising edge after the edge that accepted it, at the latest, when no other
-command contends for its queue and no hazard holds it. The address map, the command word and the
-fault rules are in the specification.
+command contends for its queue and no hazard holds it. With a credit available and no other
+command waiting for the bus, the command is then sampled on its bus at the tenth rising edge after
+the accepting edge at the latest. The address map, the command word and the fault rules are in
+the specification.
 
 Commands on the buses
 ---------------------
@@ -229,7 +231,8 @@ hop count of zero. Every other flit, responses included, is forwarded in the nex
 cycle, with the hop count of a read or write decreased by one. A response waits for a cycle in
 which no flit is forwarded. The ring master has one access outstanding on the ring at a time; a
 read or write for this node that arrives while an access is in progress is answered by an error
-response.
+response. While such an error response waits for its cycle, a further access for the node is
+dropped.
 
 Registers
 ---------
@@ -286,7 +289,9 @@ Registers are 32-bit words at word addresses.
      - sticky bits: 0 stray copy read return, 1 stray completion, 2 credit beyond 16, 3 ring
        access to an unmapped address, 4 migration start while one is active
 
-A read of an unmapped address returns zero with the error bit set. The region table and hash
+A read of an unmapped address returns zero with the error bit set. A write to a read-only
+register is ignored, a read of ``MIGRATE_COMMAND`` returns zero, neither sets the error bit, and
+a write response carries zero data. ``MIGRATE_START`` values above 2\ :sup:`25` are reserved. The region table and hash
 table are read from port 0's copy. A migration start while one is active is ignored. Software
 writes the region entry's new color and migrating state before the start, for its own records.
 
@@ -298,14 +303,14 @@ Resets
 
    * - event
      - seen at the ports
-   * - ``rst_n`` sampled low
+   * - ``rst_n`` sampled low (for at least four cycles)
      - from the second rising edge on, ``req0_ready``, ``req1_ready``, every ``cmd*_valid`` and
        ``copy_wr_valid`` are low, and requests, returns, completions and credits are ignored;
        the ring keeps running and ring accesses to the core wait or finish
    * - ``rst_n`` sampled high again
      - ready rises within four cycles; a request in the first cycle with ready high is taken;
        credit counters are zero until the controllers return credits; a running migration
-       resumes at its done pointer
+       resumes at its done pointer; a ring access that was in flight finishes
    * - ``ring_rst_n`` sampled low
      - from the second rising edge of ``ring_clk`` on, ``ring_out_valid`` is low and ring flits
        are dropped; requests keep flowing; a ring write already captured by the core is
@@ -313,5 +318,6 @@ Resets
    * - ``ring_rst_n`` sampled high again
      - a flit in the first cycle after is taken
    * - both resets low in one core cycle (after synchronization)
-     - the migration registers, ``tables_ready`` and the captured write are cleared; table
-       contents are kept
+     - the migration registers, ``tables_ready``, the captured write and the ``MIGRATE_TARGET``
+       and ``MIGRATE_START`` registers are cleared; table contents are kept. Both resets must be
+       low together at power-up, since these registers have no other reset

@@ -309,7 +309,9 @@ channel queue in the order in which they left stage 1.
 
 Stage 1 admits a request or a copier command only when, for every FIFO and every channel queue,
 the free entries cover every command in stages 2 to 5 whose destination is not yet known, every
-command known to go there, and the up to three commands of the cycle. The destination is known
+command known to go there, and the up to three commands of the cycle. A channel's free entries are
+32 less the commands of the channel that were accepted and not yet read from the queue macro by
+its bus arbiter. The destination is known
 from stage 4. At two requests a cycle this leaves seven FIFO entries for queued commands, which
 random traffic does not reach.
 
@@ -362,13 +364,15 @@ on cells and nets, and 10% on the macros, whose Liberty views are typical only.
 registered once at the port before it fans out. ``rst_n`` resets the whole ``clk`` domain of
 this memory side, the channel controllers included, so every command, return, completion and
 credit in flight is dropped on both sides of the interface. A reset of either domain alone
-leaves the other running. A handshake cut by either reset is abandoned on both sides, with the
-captured write completed as the configuration section says.
+leaves the other running. A handshake cut by a ring reset is abandoned on both sides, with a
+write that the core has captured completed as the configuration section says. A handshake in
+flight during a core reset alone waits and finishes after it.
 
 These registers survive a reset of either domain alone and are cleared only when the core reset
 and the synchronized ring reset are active in the same cycle: the migration registers (active,
 region, colors, frames, hash rows, done pointer), ``tables_ready``, and the bridge's captured
-write. Table contents survive both resets. After a core reset a running migration resumes at the
+write, and the migration target and start registers of the bridge. Table contents survive both
+resets. After a core reset a running migration resumes at the
 done pointer with an empty window, which is safe because no demand write has reached the new
 location of a line at or above it.
 
