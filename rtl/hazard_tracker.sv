@@ -1,0 +1,407 @@
+module hazard_tracker #(
+  parameter int TRACKER_ENTRIES = 64
+) (
+  input  logic                            clk,
+  input  logic                            core_reset,
+  input  logic                            scan_en,
+
+  // stage 1 requests, port 0 in the low lane
+  input  logic [1:0]                      request_valid,
+  input  logic [15:0]                     request_region,
+  input  logic [49:0]                     request_line,
+  input  logic [1:0]                      request_write,
+  input  logic [1:0]                      request_entry,
+  output logic [1:0]                      admit,
+  output logic [1:0]                      use_new,
+  output logic [1:0]                      track,
+  output logic [11:0]                     track_entry,
+
+  // migration state
+  input  logic                            copy_active,
+  input  logic [7:0]                      copy_region,
+  input  logic [25:0]                     issue_pointer,
+  input  logic [25:0]                     done_pointer,
+
+  // copier commands and copy entries
+  input  logic                            copier_request,
+  input  logic                            copier_allocate,
+  input  logic [4:0]                      copier_slot,
+  output logic                            copier_grant,
+  input  logic [TRACKER_ENTRIES/2-1:0]    copy_release,
+  output logic [TRACKER_ENTRIES/2*25-1:0] copy_line,
+
+  // demand-write completions
+  input  logic [3:0]                      release_valid,
+  input  logic [23:0]                     release_entry,
+  output logic                            release_stray,
+
+  // admission
+  input  logic [19:0]                     fifo_free,
+  input  logic [95:0]                     channel_free,
+  input  logic [2:0]                      stage2_valid,
+  input  logic [2:0]                      stage3_valid,
+  input  logic [2:0]                      stage4_valid,
+  input  logic [11:0]                     stage4_channel,
+  input  logic [2:0]                      stage5_valid,
+  input  logic [11:0]                     stage5_channel,
+
+  // bubbles for table accesses and the migration start
+  input  logic                            table_request,
+  input  logic                            table_write,
+  input  logic                            table_select,
+  output logic                            table_done,
+  output logic                            region_access,
+  output logic                            hash_access,
+  output logic                            region_write,
+  input  logic                            start_request,
+  output logic                            start_grant
+);
+
+  localparam int COPY_ENTRIES = TRACKER_ENTRIES / 2;
+  localparam int DEMAND_ENTRIES = TRACKER_ENTRIES - COPY_ENTRIES;
+
+  // entries: copy entries first, then demand-write entries
+  logic [TRACKER_ENTRIES-1:0] entry_valid;
+  logic [24:0]                entry_line [TRACKER_ENTRIES];
+
+  // stage 1 request fields
+  logic [24:0] line [2];
+  logic [7:0]  region [2];
+
+  assign line[0] = request_line[24:0];
+  assign line[1] = request_line[49:25];
+  assign region[0] = request_region[7:0];
+  assign region[1] = request_region[15:8];
+
+  // line compare against every entry
+  logic [TRACKER_ENTRIES-1:0] hit0;
+  logic [TRACKER_ENTRIES-1:0] hit1;
+  logic [TRACKER_ENTRIES-1:0] copier_hit;
+
+  always_comb begin
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      hit0[i] = entry_valid[i] && entry_line[i] == line[0];
+      hit1[i] = entry_valid[i] && entry_line[i] == line[1];
+      copier_hit[i] = entry_valid[i] && entry_line[i] == issue_pointer[24:0];
+    end
+  end
+
+  // migrating region and pointer compare
+  logic [1:0] in_region;
+  logic [1:0] match;
+  logic [1:0] below_done;
+  logic [1:0] below_issue;
+  logic [1:0] between;
+  logic [1:0] want_entry;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      in_region[p] = copy_active && region[p] == copy_region;
+      below_done[p] = {1'b0, line[p]} < done_pointer;
+      below_issue[p] = {1'b0, line[p]} < issue_pointer;
+      between[p] = in_region[p] && !below_done[p] && below_issue[p];
+      want_entry[p] = request_valid[p] && request_write[p] && in_region[p] && !below_issue[p];
+      use_new[p] = in_region[p] && below_done[p];
+    end
+  end
+
+  assign match[0] = in_region[0] && |hit0;
+  assign match[1] = in_region[1] && |hit1;
+
+  // free demand-write entries: port 0 takes the lowest, port 1 the highest
+  logic [DEMAND_ENTRIES-1:0] demand_free;
+  logic [DEMAND_ENTRIES-1:0] lowest_one;
+  logic [DEMAND_ENTRIES-1:0] highest_one;
+  logic [DEMAND_ENTRIES-1:0] free_below;
+  logic [DEMAND_ENTRIES-1:0] free_above;
+  logic [5:0]                lowest_free;
+  logic [5:0]                highest_free;
+  logic                      free_one;
+  logic                      free_two;
+
+  assign demand_free = ~entry_valid[TRACKER_ENTRIES-1:COPY_ENTRIES];
+
+  for (genvar d = 0; d < DEMAND_ENTRIES; d++) begin : gen_free
+    if (d == 0) begin : gen_first
+      assign free_below[d] = 1'b0;
+    end else begin : gen_next
+      assign free_below[d] = |demand_free[d-1:0];
+    end
+    if (d == DEMAND_ENTRIES - 1) begin : gen_last
+      assign free_above[d] = 1'b0;
+    end else begin : gen_before
+      assign free_above[d] = |demand_free[DEMAND_ENTRIES-1:d+1];
+    end
+  end
+
+  assign lowest_one = demand_free & ~free_below;
+  assign highest_one = demand_free & ~free_above;
+
+  always_comb begin
+    lowest_free = '0;
+    highest_free = '0;
+    for (int d = 0; d < DEMAND_ENTRIES; d++) begin
+      if (lowest_one[d])
+        lowest_free = lowest_free | 6'(d);
+      if (highest_one[d])
+        highest_free = highest_free | 6'(d);
+    end
+  end
+
+  assign free_one = |demand_free;
+  assign free_two = free_one && lowest_one != highest_one;
+
+  // same line on both ports, at least one a write
+  logic       collision;
+  logic       port1_first;
+  logic [1:0] lose;
+
+  assign collision = &request_valid && region[0] == region[1] && line[0] == line[1] &&
+                     |request_write;
+  assign lose[0] = collision && port1_first;
+  assign lose[1] = collision && !port1_first;
+
+  // bubble and admission state
+  logic bubble;
+  logic room;
+  logic go;
+
+  assign go = room && !bubble;
+
+  logic [1:0] entry_ok;
+
+  // a write on port 0 takes the lowest free entry's line register, even when it needs no entry
+  assign entry_ok[0] = !want_entry[0] || free_one;
+  assign entry_ok[1] = !want_entry[1] || (request_valid[0] && request_write[0] ? free_two : free_one);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      admit[p] = request_valid[p] && request_entry[p] && go && !match[p] && !between[p] &&
+                 !lose[p] && entry_ok[p];
+  end
+
+  assign track = want_entry;
+  assign track_entry = {6'(COPY_ENTRIES) + highest_free, 6'(COPY_ENTRIES) + lowest_free};
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      port1_first <= 1'b0;
+    else if (lose[1])
+      port1_first <= 1'b1;
+    else if (admit[1])
+      port1_first <= 1'b0;
+  end
+
+  // copier: a request for its line goes first
+  logic copier_conflict;
+
+  assign copier_conflict = (request_valid[0] && in_region[0] && line[0] == issue_pointer[24:0]) ||
+                           (request_valid[1] && in_region[1] && line[1] == issue_pointer[24:0]);
+  assign copier_grant = copier_request && room && !bubble &&
+                        (!copier_allocate || (!(|copier_hit) && !copier_conflict));
+
+  // completions of demand writes
+  logic [5:0]                release_index [4];
+  logic [3:0]                release_hit;
+  logic [DEMAND_ENTRIES-1:0] released;
+
+  always_comb begin
+    released = '0;
+    release_hit = '0;
+    for (int k = 0; k < 4; k++) begin
+      release_index[k] = release_entry[6*k +: 6];
+      for (int d = 0; d < DEMAND_ENTRIES; d++) begin
+        if (release_valid[k] && release_index[k] == 6'(COPY_ENTRIES + d) &&
+            entry_valid[COPY_ENTRIES + d] && !released[d]) begin
+          released[d] = 1'b1;
+          release_hit[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign release_stray = |(release_valid & ~release_hit);
+
+  // entry valid bits
+  logic [TRACKER_ENTRIES-1:0] valid_next;
+
+  always_comb begin
+    valid_next = entry_valid;
+    for (int s = 0; s < COPY_ENTRIES; s++) begin
+      if (copy_release[s])
+        valid_next[s] = 1'b0;
+      if (copier_grant && copier_allocate && copier_slot == 5'(s))
+        valid_next[s] = 1'b1;
+    end
+    for (int d = 0; d < DEMAND_ENTRIES; d++) begin
+      if (released[d])
+        valid_next[COPY_ENTRIES + d] = 1'b0;
+      if (admit[0] && want_entry[0] && lowest_one[d])
+        valid_next[COPY_ENTRIES + d] = 1'b1;
+      if (admit[1] && want_entry[1] && highest_one[d])
+        valid_next[COPY_ENTRIES + d] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      entry_valid <= '0;
+    else
+      entry_valid <= valid_next;
+  end
+
+  // entry lines are written only into free entries and ahead of the stage 1 decision, so a
+  // load without an allocation is harmless and the compare stays off the clock gate enables
+  logic [TRACKER_ENTRIES-1:0] line_load;
+  logic [24:0]                line_data [TRACKER_ENTRIES];
+  logic [1:0]                 write_seen;
+
+  assign write_seen = request_valid & request_write;
+
+  always_comb begin
+    for (int s = 0; s < COPY_ENTRIES; s++) begin
+      line_load[s] = copier_allocate && copier_slot == 5'(s);
+      line_data[s] = issue_pointer[24:0];
+    end
+    for (int d = 0; d < DEMAND_ENTRIES; d++) begin
+      line_load[COPY_ENTRIES + d] = (write_seen[0] && lowest_one[d]) ||
+                                    (write_seen[1] && highest_one[d]);
+      line_data[COPY_ENTRIES + d] = write_seen[0] && lowest_one[d] ? line[0] : line[1];
+    end
+  end
+
+  for (genvar i = 0; i < TRACKER_ENTRIES; i++) begin : gen_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (line_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [24:0] line_q;
+
+    always_ff @(posedge entry_clk)
+      line_q <= line_data[i];
+
+    assign entry_line[i] = line_q;
+  end
+
+  for (genvar s = 0; s < COPY_ENTRIES; s++) begin : gen_copy_line
+    assign copy_line[25*s +: 25] = entry_line[s];
+  end
+
+  // admission for the next cycle, counted from the commands in flight now: the stage 1
+  // candidates enter stage 2, stage 3 moves on with its destination still unknown, stage 5 is
+  // pushed now, and the next cycle may bring two requests and a copier command while the copier
+  // is active; a write fifo that holds a command writes one into its macro now
+  logic [2:0]  candidates;
+  logic [4:0]  base;
+  logic [5:0]  fifo_need [4];
+  logic [5:0]  fifo_after [4];
+  logic [3:0]  fifo_margin [4];
+  logic [5:0]  channel_need [16];
+  logic [15:0] channel_ok;
+  logic        channel_room;
+  logic [3:0]  fifo_room;
+
+  assign candidates = 3'(request_valid[0]) + 3'(request_valid[1]) + 3'(copier_request);
+  assign base = 5'(candidates) + 5'(stage2_valid[0]) + 5'(stage2_valid[1]) +
+                5'(stage2_valid[2]) + 5'd2 + 5'(copy_active);
+
+  // the fifos leave out stage 3, whose destinations are known at stage 4 in the next cycle:
+  // up to three more commands in the margin
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      fifo_need[b] = 6'(base);
+      for (int l = 0; l < 3; l++) begin
+        fifo_need[b] = fifo_need[b] + 6'(stage4_valid[l] && stage4_channel[4*l+2 +: 2] == 2'(b));
+        fifo_need[b] = fifo_need[b] + 6'(stage5_valid[l] && stage5_channel[4*l+2 +: 2] == 2'(b));
+      end
+      fifo_after[b] = {1'b0, fifo_free[5*b +: 5]} + 6'(fifo_free[5*b +: 5] != 5'd16);
+      for (int m = 0; m < 4; m++)
+        fifo_margin[b][m] = fifo_after[b] >= fifo_need[b] + 6'(m);
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      channel_need[c] = 6'(base) + 6'(stage3_valid[0]) + 6'(stage3_valid[1]) + 6'(stage3_valid[2]);
+      for (int l = 0; l < 3; l++) begin
+        channel_need[c] = channel_need[c] + 6'(stage4_valid[l] && stage4_channel[4*l +: 4] == 4'(c));
+        channel_need[c] = channel_need[c] + 6'(stage5_valid[l] && stage5_channel[4*l +: 4] == 4'(c));
+      end
+      channel_ok[c] = channel_free[6*c +: 6] >= channel_need[c];
+    end
+  end
+
+  logic [3:0] margin [4];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      channel_room <= 1'b0;
+      for (int b = 0; b < 4; b++)
+        margin[b] <= '0;
+    end else begin
+      channel_room <= &channel_ok;
+      for (int b = 0; b < 4; b++)
+        margin[b] <= fifo_margin[b];
+    end
+  end
+
+  // stage 4 now holds what was stage 3, with its destination
+  logic [1:0] arriving [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      arriving[b] = '0;
+      for (int l = 0; l < 3; l++)
+        arriving[b] = arriving[b] + 2'(stage4_valid[l] && stage4_channel[4*l+2 +: 2] == 2'(b));
+      fifo_room[b] = margin[b][arriving[b]];
+    end
+  end
+
+  assign room = channel_room && &fifo_room;
+
+  // bubbles: a region table access takes the bubble cycle itself, a hash table access the
+  // cycle after, when stage 2 is empty
+  logic busy;
+  logic grant_table;
+  logic grant_start;
+  logic start_bubble;
+  logic hash_next;
+  logic region_return;
+  logic hash_return;
+
+  assign grant_table = !busy && table_request;
+  assign grant_start = !busy && !table_request && start_request;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      busy <= 1'b0;
+      bubble <= 1'b0;
+      start_bubble <= 1'b0;
+      region_access <= 1'b0;
+      hash_next <= 1'b0;
+      hash_access <= 1'b0;
+      region_return <= 1'b0;
+      hash_return <= 1'b0;
+    end else begin
+      busy <= grant_table || grant_start || (busy && !table_done && !start_bubble);
+      bubble <= grant_table || grant_start;
+      start_bubble <= grant_start;
+      region_access <= grant_table && !table_select;
+      hash_next <= grant_table && table_select;
+      hash_access <= hash_next;
+      region_return <= region_access && !table_write;
+      hash_return <= hash_access && !table_write;
+    end
+  end
+
+  assign table_done = (region_access && table_write) || region_return ||
+                      (hash_access && table_write) || hash_return;
+  assign region_write = region_access && table_write;
+  assign start_grant = start_bubble;
+
+endmodule

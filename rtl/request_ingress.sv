@@ -1,0 +1,53 @@
+module request_ingress (
+  input  logic        clk,
+  input  logic        core_reset,
+
+  input  logic        request_valid,
+  input  logic [63:0] request_data,
+  output logic        request_ready,
+
+  output logic        head_valid,
+  output logic [63:0] head_data,
+  input  logic        head_pop
+);
+
+  // two entries; the port writes straight into the one the write pointer names
+  logic [63:0] entry_data [2];
+  logic        write_pointer;
+  logic        read_pointer;
+  logic [1:0]  count;
+  logic        ready_q;
+  logic        accept;
+  logic        pop;
+  logic [1:0]  count_next;
+
+  assign accept = request_valid && ready_q;
+  assign pop = head_pop && head_valid;
+  assign count_next = count + 2'(accept) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (accept && !write_pointer)
+      entry_data[0] <= request_data;
+    if (accept && write_pointer)
+      entry_data[1] <= request_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer ^ pop;
+      count <= count_next;
+      ready_q <= count_next != 2'd2;
+    end
+  end
+
+  assign request_ready = ready_q;
+  assign head_valid = count != 2'd0;
+  assign head_data = entry_data[read_pointer];
+
+endmodule
