@@ -227,7 +227,9 @@ A request needs at most seven cycles from its acceptance to the queue macro writ
 holds it. Stages 2 to 6 never stall. Stage 1 admits a request only when the write FIFOs and
 channel queues have room for every command that could reach them, as the channel queues section
 gives, so a full queue or a lack of credits stops traffic at stage 1 and never inside the SRAM
-stages. While stage 1 holds a request, the request's region table read is repeated.
+stages. While stage 1 holds a request, its region entry is kept in a register and replaced by
+every region table write to its region. A request whose table read was taken by a table access
+reads again before it is admitted.
 
 Table writes from the ring and the copier's region updates take a bubble at stage 1 of both
 pipelines in the same cycle, so the two copies of a table are written together. Every region
@@ -280,8 +282,9 @@ it, and advances the issue pointer. It issues the copy read under the old mappin
 slot in the tag, and collects the four 256-bit beats of the return into the slot. It then takes
 a free copy write identifier, sends the beats on the copy write bus with the identifier and the
 new channel, and issues the copy write under the new mapping as a tracked command. The copy
-entry and its slot are released once the beats have been sent and the copy write has been
-written into its queue macro, so an entry lives one read round trip and about ten cycles.
+entry and its slot are released once the beats have been sent and 16 cycles after the copy write
+entered its write FIFO, by which time the FIFO has written it into the queue macro. An entry
+lives one read round trip and about 35 cycles.
 
 A copy write identifier is held from the copy write until its completion, so the data and the
 completion of two outstanding copy writes can never be confused. There are 64 identifiers.
@@ -295,8 +298,9 @@ request that passed stage 1 before the start has been written into its queue mac
 done pointer reaches the end, the copier writes the region entry (old color and frame take the
 new values, state stable) into both region tables in one bubble and then goes idle.
 
-With 32 copy entries and a 200-cycle read round trip the copier moves one line in about
-6.6 cycles. With 40 tracker entries (20 copy entries) it moves one line in about 10.5 cycles.
+Copy entries are tracker entries 0 to ``TRACKER_ENTRIES``/2 - 1 and demand-write entries the
+rest, so a demand completion names an entry of the upper half. With 32 copy entries and a
+200-cycle read round trip the copier moves one line in about 7.5 cycles.
 
 Channel queues
 --------------
@@ -309,11 +313,12 @@ channel queue in the order in which they left stage 1.
 
 Stage 1 admits a request or a copier command only when, for every FIFO and every channel queue,
 the free entries cover every command in stages 2 to 5 whose destination is not yet known, every
-command known to go there, and the up to three commands of the cycle. A channel's free entries are
+command known to go there, and the commands of the cycle: two, or three while a migration runs.
+A FIFO that holds a command is credited with the write it makes in the same cycle. A channel's free entries are
 32 less the commands of the channel that were accepted and not yet read from the queue macro by
 its bus arbiter. The destination is known
-from stage 4. At two requests a cycle this leaves seven FIFO entries for queued commands, which
-random traffic does not reach.
+from stage 4. The rule is evaluated one cycle ahead and registered, to keep it off the stage 1
+compare path.
 
 Each channel has a credit counter that starts at zero after a core reset, gains one for each
 pulse of its ``credit_return`` bit, and saturates at 16. A credit beyond 16 is dropped and
@@ -466,10 +471,12 @@ Sizes and margins
      - 25-bit line index against every entry for two ports and the copier, OR into the stall;
        SLVT cells on this path
    * - copy rate
-     - 32 copy entries over a life of about 210 cycles: one line in 6.6 cycles
+     - 32 copy entries over a life of about 235 cycles: one line in about 7.5 cycles, against
+       the six of the requirements, which assume an entry life of the bare round trip
    * - write FIFO depth
-     - 16: at two requests a cycle up to six commands in stages 2 and 3 of unknown destination,
-       two in stage 4 and three new ones, so nine entries are needed beyond the occupancy
+     - 16: with a migration running, up to six commands in stages 2 and 3 of unknown destination,
+       three in stage 4 and three new ones, less the FIFO's own write, so eleven entries are
+       kept for commands in flight and a FIFO admits while it holds five or fewer
    * - copy write identifiers
      - 64: a copy write is outstanding from its queue write to its completion, about 200 cycles
        at one line in six cycles, so about 35 are in use
