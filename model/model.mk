@@ -1,0 +1,2 @@
+model:
+	bash model/run.sh
