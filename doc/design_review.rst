@@ -29,15 +29,15 @@ The last column names the test or run that covers it.
      - high
      - At the start the copier bubbles stage 1 on both ports and allocates nothing until every
        earlier request is in its queue macro.
-     - pipeline model; bench run ``test=migrate``, check ``start_writes``
+     - pipeline model; bench run ``test=migrate``, checks ``migration_map`` and ``copy_source``
    * - DR-3
      - At the end line the copier writes the new region entry and goes idle, while a request
        that captured the old entry is still in stage 1 or 2 and writes to the old location.
      - high
      - Every region table write replaces the captured entry of matching requests in stages 1
        and 2 of both pipelines; the copier keeps its state until both tables are written.
-     - pipeline model; bench runs ``test=migrate`` (end-line writes, credit stall) and
-       ``test=tables`` (owner change under traffic)
+     - pipeline model; bench runs ``test=migrate`` (end-line writes with stage 1 held by
+       a credit stall) and ``test=tables`` (check ``entry_switch``, owner change under traffic)
    * - DR-4
      - Port 0, port 1 and the copier send commands to one queue macro in one cycle, and the
        macro has one write port.
@@ -45,7 +45,7 @@ The last column names the test or run that covers it.
      - A write FIFO in front of each queue macro takes three commands a cycle in a fixed order
        and writes one; stage 1 admits only while every FIFO and queue has room for all commands
        in flight.
-     - bench run ``test=bus_group``
+     - bench run ``test=bus_group``, checks ``port_order`` and ``data``
    * - DR-5
      - A copy entry that lived until the copy write's completion gave one line per 12.8 cycles
        against the required six.
@@ -57,27 +57,28 @@ The last column names the test or run that covers it.
      - Both ports present one line in one cycle; each matches the other and both hang.
      - high
      - Fixed priority with port 0 first; two reads never hold each other.
-     - pipeline model; bench run ``test=collide``
+     - pipeline model; bench run ``test=collide``, check ``collision_order``
    * - DR-7
      - After a core reset alone, returns, completions and credits of commands sent before the
        reset land on reused slots and entries or push a credit counter past its maximum.
      - high
      - ``rst_n`` resets the controllers too; counters restart at zero; a return that nothing
        waits for is dropped and logged; counters saturate.
-     - bench run ``test=core_reset``
+     - bench run ``test=core_reset``, checks ``error_log``, ``credit_count`` and
+       ``first_request``
    * - DR-8
      - A core reset during a migration cleared the pointers while the region still migrated,
        so reads used the old color for lines already copied.
      - high
      - The migration registers survive a reset of either domain alone; the copier resumes at
        the done pointer with an empty window.
-     - message model; bench run ``test=core_reset``
+     - message model; bench run ``test=core_reset``, checks ``resume`` and ``audit``
    * - DR-9
      - Counting edges through the stage table gave eight cycles from the port to the queue
        macro write, against a bound of seven.
      - medium
      - Stage 2 drives the hash table address straight from the color select.
-     - bench assertion ``latency_bound`` in every run; placed timing of stage 2 at SS
+     - bench run ``test=tables``, check ``latency``; placed timing of stage 2 at SS
    * - DR-10
      - Each table macro is narrower than its M7 band, so every M5 strap over it runs inside
        the band, where via stacks would take the top's tracks.
@@ -92,14 +93,15 @@ The last column names the test or run that covers it.
      - high
      - Each copy write holds one of 64 copy write identifiers from its queue write to its
        completion; the data bus and the completion name the identifier.
-     - message model; bench run ``test=migrate``, check ``write_id_reuse``
+     - message model; bench run ``test=copy_ids``, check ``copy_id_reuse``
    * - DR-12
      - A full-region migration cannot end: an inclusive end line switches the region before the
        last line is copied, and an exclusive end of 2\ :sup:`25` does not fit a 25-bit pointer.
      - high
      - The pointers are 26 bits, the end is exclusive and fixed at 2\ :sup:`25`, and software
        gives a start line, which tests set close to the end.
-     - bench run ``test=region_end``
+     - every migration of the bench starts close to the end and finishes there
+       (``test=migrate``, ``test=workload``)
    * - DR-13
      - A non-owner write into the migrating region allocates a demand-write entry at stage 1
        before the owner check; if the memory side returns no completion for a faulted command,
@@ -107,13 +109,14 @@ The last column names the test or run that covers it.
      - high
      - The memory side returns exactly one completion for every tracked command, faulted ones
        included.
-     - message model; bench run ``test=fault_write``
+     - message model; bench run ``test=migrate`` (non-owner tracked writes above the
+       issue pointer)
    * - DR-14
      - Port 0 polls a line with reads while the write that ends the polling waits on port 1;
        with fixed priority port 1 loses in every cycle.
      - high
      - After port 1 loses a same-line collision it goes first at its next admission.
-     - pipeline model; bench run ``test=collide``, check ``no_starvation``
+     - pipeline model; bench run ``test=collide``, check ``starvation``
    * - DR-15
      - A core reset between the writes of the two table copies leaves the ports mapping one
        region differently; a ring reset can change the data that the core still captures.

@@ -232,7 +232,9 @@ every region table write to its region. A request whose table read was taken by 
 reads again before it is admitted.
 
 Table writes from the ring and the copier's region updates take a bubble at stage 1 of both
-pipelines in the same cycle, so the two copies of a table are written together. Every region
+pipelines in the same cycle, so the two copies of a table are written together. A table write
+takes effect at a clock edge, and the copier's end update goes before a ring write waiting in the
+same cycle. Every region
 table write also replaces the captured entry of any request in stages 1 and 2 of both pipelines
 whose region matches, so no request leaves with an entry older than the table. A hash table
 write gives no such replacement: software must not rewrite a row that a region or a running
@@ -272,10 +274,19 @@ Every request is compared at stage 1 against every valid tracker entry of its li
 the other port's request. A match against an entry holds the request until the entry is
 released. Two requests to one line in one cycle, at least one of them a write, are settled by
 priority: port 0 goes on and port 1 is held, unless port 1 lost such a collision in an earlier
-cycle and has not been admitted since, in which case port 1 goes on and port 0 is held. So a
-stream of reads on one port never starves a write on the other. Two reads never hold each other.
+cycle and has not been admitted since, in which case port 1 goes on and port 0 is held. Port 1
+has lost a collision only in a cycle in which port 0 was admitted, so a collision in which both
+ports are held for other reasons sets nothing. So a stream of reads on one port never starves a
+write on the other. The losing port is held even when the winner is held for a reason of its own,
+which keeps the order. Two reads never hold each other. When both ports present writes that need
+a demand-write entry and one entry is free, port 0 takes it.
+
 A request and the copier's allocation for the same line in the same cycle are settled in favour
-of the request, and the copier tries again.
+of the request, and the copier tries again. After the copier has lost its issue line once, stage
+1 holds requests to that line in the next cycle in which the copier can allocate, so the copier
+waits at most one lost cycle for a line. The room check of stage 1 stalls both ports and the
+copier together. The copier issues at most one command a cycle, a copy write before a new
+allocation, and none in a stage 1 bubble. A copy write takes the lowest free identifier.
 
 The copier allocates a copy entry for the line at the issue pointer only when no entry matches
 it, and advances the issue pointer. It issues the copy read under the old mapping, with the copy
@@ -294,7 +305,10 @@ marked lines in order. The copier allocates no line 128 or more above the done p
 
 At the start of a migration the copier makes a bubble at stage 1 of both ports, reads the region
 entry and both hash rows through the configuration bridge, and allocates nothing until every
-request that passed stage 1 before the start has been written into its queue macro. When the
+request that passed stage 1 before the start has been written into its queue macro. The start
+takes effect at the clock edge of the bubble. The copier's commands can reach the write FIFO
+sooner after allocation than a port's, so order into the queues is kept for commands to one
+location only, which is all the memory side relies on. When the
 done pointer reaches the end, the copier writes the region entry (old color and frame take the
 new values, state stable) into both region tables in one bubble and then goes idle.
 
