@@ -8,6 +8,8 @@ module channel_queues (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [19:0]  fifo_free,
   output logic [95:0]  channel_free,
+  output logic [3:0]   copier_written,
+  output logic [23:0]  copier_written_id,
   input  logic [15:0]  credit_return,
   output logic [3:0]   cmd_valid,
   output logic [255:0] cmd_data,
@@ -94,6 +96,25 @@ module channel_queues (
     end
 
     assign fifo_free[5*bus +: 5] = fifo_free_q;
+
+    // copy writes taken by the macro, known by the copy and type bits of the word
+    logic       copier_written_q;
+    logic [5:0] copier_written_id_q;
+
+    always_ff @(posedge clk) begin
+      if (core_reset)
+        copier_written_q <= 1'b0;
+      else
+        copier_written_q <= pop && head_word[62] && head_word[3:2] == 2'd1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop)
+        copier_written_id_q <= head_word[60:55];
+    end
+
+    assign copier_written[bus] = copier_written_q;
+    assign copier_written_id[6*bus +: 6] = copier_written_id_q;
 
     // channel queues in the macro
     logic [3:0][5:0] tail_q;

@@ -164,6 +164,7 @@ module hazard_tracker #(
   // bubble and admission state
   logic bubble;
   logic room;
+  logic copier_room;
   logic go;
 
   assign go = room && !bubble;
@@ -197,7 +198,7 @@ module hazard_tracker #(
 
   assign copier_conflict = (request_valid[0] && in_region[0] && line[0] == issue_pointer[24:0]) ||
                            (request_valid[1] && in_region[1] && line[1] == issue_pointer[24:0]);
-  assign copier_grant = copier_request && room && !bubble &&
+  assign copier_grant = copier_request && copier_room && !bubble &&
                         (!copier_allocate || (!(|copier_hit) && !copier_conflict));
 
   // completions of demand writes
@@ -292,77 +293,110 @@ module hazard_tracker #(
     assign copy_line[25*s +: 25] = entry_line[s];
   end
 
-  // admission for the next cycle, counted from the commands in flight now: the stage 1
-  // candidates enter stage 2, stage 3 moves on with its destination still unknown, stage 5 is
-  // pushed now, and the next cycle may bring two requests and a copier command while the copier
-  // is active; a write fifo that holds a command writes one into its macro now
-  logic [2:0]  candidates;
-  logic [4:0]  base;
-  logic [5:0]  fifo_need [4];
-  logic [5:0]  fifo_after [4];
-  logic [3:0]  fifo_margin [4];
-  logic [5:0]  channel_need [16];
-  logic [15:0] channel_ok;
-  logic        channel_room;
-  logic [3:0]  fifo_room;
+  // admission, registered one cycle ahead
+  logic [1:0] stage2_count;
+  logic [1:0] stage3_count;
+  logic [1:0] fifo_known [4];
+  logic [1:0] fifo_arriving [4];
+  logic [1:0] channel_known [16];
+  logic [1:0] channel_arriving [16];
 
-  assign candidates = 3'(request_valid[0]) + 3'(request_valid[1]) + 3'(copier_request);
-  assign base = 5'(candidates) + 5'(stage2_valid[0]) + 5'(stage2_valid[1]) +
-                5'(stage2_valid[2]) + 5'd2 + 5'(copy_active);
+  assign stage2_count = 2'(stage2_valid[0]) + 2'(stage2_valid[1]) + 2'(stage2_valid[2]);
+  assign stage3_count = 2'(stage3_valid[0]) + 2'(stage3_valid[1]) + 2'(stage3_valid[2]);
 
-  // the fifos leave out stage 3, whose destinations are known at stage 4 in the next cycle:
-  // up to three more commands in the margin
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      fifo_need[b] = 6'(base);
+      fifo_known[b] = '0;
+      fifo_arriving[b] = '0;
       for (int l = 0; l < 3; l++) begin
-        fifo_need[b] = fifo_need[b] + 6'(stage4_valid[l] && stage4_channel[4*l+2 +: 2] == 2'(b));
-        fifo_need[b] = fifo_need[b] + 6'(stage5_valid[l] && stage5_channel[4*l+2 +: 2] == 2'(b));
+        fifo_known[b] = fifo_known[b] + 2'(stage5_valid[l] && stage5_channel[4*l+2 +: 2] == 2'(b));
+        fifo_arriving[b] = fifo_arriving[b] + 2'(stage4_valid[l] && stage4_channel[4*l+2 +: 2] == 2'(b));
       end
-      fifo_after[b] = {1'b0, fifo_free[5*b +: 5]} + 6'(fifo_free[5*b +: 5] != 5'd16);
-      for (int m = 0; m < 4; m++)
-        fifo_margin[b][m] = fifo_after[b] >= fifo_need[b] + 6'(m);
+    end
+    for (int c = 0; c < 16; c++) begin
+      channel_known[c] = '0;
+      channel_arriving[c] = '0;
+      for (int l = 0; l < 3; l++) begin
+        channel_known[c] = channel_known[c] + 2'(stage5_valid[l] && stage5_channel[4*l +: 4] == 4'(c));
+        channel_arriving[c] = channel_arriving[c] + 2'(stage4_valid[l] && stage4_channel[4*l +: 4] == 4'(c));
+      end
     end
   end
+
+  // write fifos: a fifo that holds a command writes one into its macro every cycle, so it is
+  // credited with the five writes up to and including the cycle in which this cycle's
+  // admissions arrive; a fifo that runs empty on the way takes at most 11 commands after that
+  logic [5:0] fifo_credit [4];
+  logic [4:0] fifo_load [4];
+  logic [7:0] fifo_margin [4];
+  logic [7:0] fifo_margin_q [4];
 
   always_comb begin
-    for (int c = 0; c < 16; c++) begin
-      channel_need[c] = 6'(base) + 6'(stage3_valid[0]) + 6'(stage3_valid[1]) + 6'(stage3_valid[2]);
-      for (int l = 0; l < 3; l++) begin
-        channel_need[c] = channel_need[c] + 6'(stage4_valid[l] && stage4_channel[4*l +: 4] == 4'(c));
-        channel_need[c] = channel_need[c] + 6'(stage5_valid[l] && stage5_channel[4*l +: 4] == 4'(c));
-      end
-      channel_ok[c] = channel_free[6*c +: 6] >= channel_need[c];
+    for (int b = 0; b < 4; b++) begin
+      fifo_credit[b] = 6'd5 + 6'(fifo_free[5*b +: 5]) + 6'(fifo_free[5*b +: 5] != 5'd16);
+      fifo_load[b] = 5'(fifo_known[b]) + 5'(fifo_arriving[b]) + 5'(stage2_count);
+      for (int m = 0; m < 8; m++)
+        fifo_margin[b][m] = fifo_credit[b] >= 6'(fifo_load[b]) + 6'(m + 2);
     end
   end
 
-  logic [3:0] margin [4];
+  // channel queues: the bus arbiter frees slots at no fixed rate, so nothing is credited, and
+  // stage 3, whose channel is known only next cycle, is counted against every channel
+  logic [4:0]  channel_load [16];
+  logic [4:0]  channel_margin [16];
+  logic [4:0]  channel_room;
+  logic [4:0]  channel_room_q;
+
+  always_comb begin
+    channel_room = '1;
+    for (int c = 0; c < 16; c++) begin
+      channel_load[c] = 5'(channel_known[c]) + 5'(channel_arriving[c]) + 5'(stage3_count) +
+                        5'(stage2_count);
+      for (int m = 0; m < 5; m++)
+        channel_margin[c][m] = channel_free[6*c +: 6] >= 6'(channel_load[c]) + 6'(m + 2);
+      channel_room = channel_room & channel_margin[c];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      channel_room <= 1'b0;
+      channel_room_q <= '0;
       for (int b = 0; b < 4; b++)
-        margin[b] <= '0;
+        fifo_margin_q[b] <= '0;
     end else begin
-      channel_room <= &channel_ok;
+      channel_room_q <= channel_room;
       for (int b = 0; b < 4; b++)
-        margin[b] <= fifo_margin[b];
+        fifo_margin_q[b] <= fifo_margin[b];
     end
   end
 
-  // stage 4 now holds what was stage 3, with its destination
-  logic [1:0] arriving [4];
+  // this cycle: stage 4 against its own fifo, stage 2 against every fifo, two requests, and one
+  // more entry of every fifo and channel for the copier only when it is granted
+  logic [2:0] fifo_index [4];
+  logic [3:0] fifo_room;
+  logic [3:0] copier_fifo_room;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      arriving[b] = '0;
-      for (int l = 0; l < 3; l++)
-        arriving[b] = arriving[b] + 2'(stage4_valid[l] && stage4_channel[4*l+2 +: 2] == 2'(b));
-      fifo_room[b] = margin[b][arriving[b]];
+      fifo_index[b] = 3'(fifo_arriving[b]) + 3'(stage2_count);
+      fifo_room[b] = fifo_margin_q[b][fifo_index[b]];
+      copier_fifo_room[b] = fifo_margin_q[b][fifo_index[b] + 3'd1];
     end
   end
 
-  assign room = channel_room && &fifo_room;
+  // after the copier was refused for room, requests wait until there is room for it too, so
+  // a stream of requests into one bus group cannot hold off the copier
+  logic copier_waiting;
+
+  assign copier_room = &copier_fifo_room && channel_room_q[3'(stage2_count) + 3'd1];
+  assign room = copier_waiting ? copier_room : &fifo_room && channel_room_q[3'(stage2_count)];
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      copier_waiting <= 1'b0;
+    else
+      copier_waiting <= copier_request && !copier_room;
+  end
 
   // bubbles: a region table access takes the bubble cycle itself, a hash table access the
   // cycle after, when stage 2 is empty

@@ -56,6 +56,8 @@ module migration_copier #(
   output logic                            push_valid,
   output logic [3:0]                      push_channel,
   output logic [63:0]                     push_command,
+  input  logic [3:0]                      copier_written,
+  input  logic [23:0]                     copier_written_id,
 
   // completions, demand writes passed on to the tracker
   input  logic [3:0]                      completion_valid,
@@ -87,9 +89,6 @@ module migration_copier #(
   // a request admitted just before the start bubble is pushed four cycles after it and
   // waits at most 16 cycles in its write fifo
   localparam logic [4:0] SETTLE_CYCLES = 5'd20;
-
-  // a push waits behind at most 15 others in its write fifo, one written a cycle
-  localparam int WRITE_DELAY = 16;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -477,25 +476,19 @@ module migration_copier #(
   assign push_channel = s5_channel;
   assign push_command = s5_command;
 
-  // copy write pushes, counted until they must be in their queue macro
-  logic             written_valid [WRITE_DELAY];
-  logic [4:0]       written_slot [WRITE_DELAY];
+  // copy writes written into their queue macro, found by identifier; an identifier is held
+  // from the copy write's grant to its completion, which comes after the macro write, so at
+  // most one slot waiting for its write holds it
+  logic [COPY_ENTRIES-1:0] written_now;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      for (int d = 0; d < WRITE_DELAY; d++)
-        written_valid[d] <= 1'b0;
-    end else begin
-      written_valid[0] <= s5_valid && s5_write;
-      for (int d = 1; d < WRITE_DELAY; d++)
-        written_valid[d] <= written_valid[d-1];
+  always_comb begin
+    for (int s = 0; s < COPY_ENTRIES; s++) begin
+      written_now[s] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        if (copier_written[b] && copier_written_id[6*b +: 6] == slot_id[s])
+          written_now[s] = 1'b1;
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    written_slot[0] <= s5_slot;
-    for (int d = 1; d < WRITE_DELAY; d++)
-      written_slot[d] <= written_slot[d-1];
   end
 
   // copy read return, registered at the port
@@ -834,7 +827,7 @@ module migration_copier #(
             issued[s] <= 1'b1;
           if (consume && out_beat == 2'd3 && out_slot == 5'(s))
             sent[s] <= 1'b1;
-          if (written_valid[WRITE_DELAY-1] && written_slot[WRITE_DELAY-1] == 5'(s))
+          if (issued[s] && written_now[s])
             written[s] <= 1'b1;
         end
         if (s5_valid && s5_write && s5_slot == 5'(s))

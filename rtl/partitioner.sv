@@ -1,5 +1,5 @@
 module partitioner #(
-  parameter int TRACKER_ENTRIES = 64
+  parameter int TRACKER_ENTRIES = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -138,6 +138,8 @@ module partitioner #(
   logic [191:0] push_command;
   logic [19:0]  fifo_free;
   logic [95:0]  channel_free;
+  logic [3:0]   copier_written;
+  logic [23:0]  copier_written_id;
 
   map_pipeline u_map0 (
     .clk              (clk),
@@ -329,6 +331,8 @@ module partitioner #(
     .push_valid              (push_valid[2]),
     .push_channel            (push_channel[11:8]),
     .push_command            (push_command[191:128]),
+    .copier_written          (copier_written),
+    .copier_written_id       (copier_written_id),
     .completion_valid        ({completion3_valid, completion2_valid, completion1_valid,
                                completion0_valid}),
     .completion_entry        ({completion3_entry, completion2_entry, completion1_entry,
@@ -355,17 +359,19 @@ module partitioner #(
   logic [255:0] cmd_data;
 
   channel_queues u_queues (
-    .clk           (clk),
-    .core_reset    (core_reset),
-    .push_valid    (push_valid),
-    .push_channel  (push_channel),
-    .push_command  (push_command),
-    .fifo_free     (fifo_free),
-    .channel_free  (channel_free),
-    .credit_return (credit_return),
-    .cmd_valid     (cmd_valid),
-    .cmd_data      (cmd_data),
-    .credit_error  (credit_error)
+    .clk               (clk),
+    .core_reset        (core_reset),
+    .push_valid        (push_valid),
+    .push_channel      (push_channel),
+    .push_command      (push_command),
+    .fifo_free         (fifo_free),
+    .channel_free      (channel_free),
+    .copier_written    (copier_written),
+    .copier_written_id (copier_written_id),
+    .credit_return     (credit_return),
+    .cmd_valid         (cmd_valid),
+    .cmd_data          (cmd_data),
+    .credit_error      (credit_error)
   );
 
   assign cmd0_valid = cmd_valid[0];
