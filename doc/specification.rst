@@ -66,9 +66,10 @@ Every macro and special cell stands behind a wrapper: ``region_table_ram`` (fake
 (the kit's ICG cell, test enable on ``scan_en``) and ``synchronizer`` (two flops). The macro
 inside each wrapper is the instance ``u_ram``.
 
-``TRACKER_ENTRIES`` is the sizing parameter of the block, between 40 and 64. Half of the entries
-form the copy window and half hold demand writes. The copy buffer has one slot for each copy
-entry. The value is fixed at RTL freeze.
+``TRACKER_ENTRIES`` is the sizing parameter of the block, between 40 and 64, and is set to 48,
+the value whose synthesis came nearest the planned 50,000 cells (49,764 cells, against 53,227 at
+64). Half of the entries form the copy window and half hold demand writes. The copy buffer has one
+slot for each copy entry. The value is fixed at RTL freeze.
 
 Address map
 -----------
@@ -292,10 +293,10 @@ The copier allocates a copy entry for the line at the issue pointer only when no
 it, and advances the issue pointer. It issues the copy read under the old mapping, with the copy
 slot in the tag, and collects the four 256-bit beats of the return into the slot. It then takes
 a free copy write identifier, sends the beats on the copy write bus with the identifier and the
-new channel, and issues the copy write under the new mapping as a tracked command. The copy
-entry and its slot are released once the beats have been sent and 16 cycles after the copy write
-entered its write FIFO, by which time the FIFO has written it into the queue macro. An entry
-lives one read round trip and about 35 cycles.
+new channel, and issues the copy write under the new mapping as a tracked command. The channel
+queues report each copy write, by its identifier, in the cycle that it is written into its queue
+macro. The copy entry and its slot are released then, once the beats have been sent, so an entry
+lives one read round trip and about 30 cycles.
 
 A copy write identifier is held from the copy write until its completion, so the data and the
 completion of two outstanding copy writes can never be confused. There are 64 identifiers.
@@ -313,8 +314,9 @@ done pointer reaches the end, the copier writes the region entry (old color and 
 new values, state stable) into both region tables in one bubble and then goes idle.
 
 Copy entries are tracker entries 0 to ``TRACKER_ENTRIES``/2 - 1 and demand-write entries the
-rest, so a demand completion names an entry of the upper half. With 32 copy entries and a
-200-cycle read round trip the copier moves one line in about 7.5 cycles.
+rest, so a demand completion names an entry of the upper half. With ``TRACKER_ENTRIES`` at 48
+(24 copy entries) and a read round trip of about 200 cycles, the copier moves one line in about
+9.8 cycles.
 
 Channel queues
 --------------
@@ -325,14 +327,20 @@ channel c at addresses 32 (c mod 4) to 32 (c mod 4) + 31. Each macro has one wri
 the order port 0, port 1, copier, and writes one a cycle into the macro, so commands reach each
 channel queue in the order in which they left stage 1.
 
-Stage 1 admits a request or a copier command only when, for every FIFO and every channel queue,
-the free entries cover every command in stages 2 to 5 whose destination is not yet known, every
-command known to go there, and the commands of the cycle: two, or three while a migration runs.
-A FIFO that holds a command is credited with the write it makes in the same cycle. A channel's free entries are
-32 less the commands of the channel that were accepted and not yet read from the queue macro by
-its bus arbiter. The destination is known
-from stage 4. The rule is evaluated one cycle ahead and registered, to keep it off the stage 1
-compare path.
+A command admitted at stage 1 in cycle t is pushed into its write FIFO at the end of cycle t+4,
+and a FIFO that holds a command writes one into its macro in every cycle. Stage 1 admits only
+while, for every FIFO, the commands it holds, the commands in stages 4 and 5 that go to it, every
+command in stages 2 and 3 (whose destination is not yet known) and the commands of the cycle (two
+requests, and one more when the copier is granted) add up to at most 21: the depth of 16 and the
+five writes that the FIFO makes in cycles t to t+4. If the FIFO stays busy over those cycles it
+holds at most 16 after the push. If it runs empty in between, it holds only what was pushed since,
+at most three a cycle less one written, which is less. A channel's free count is 32 less the
+commands of the channel that were pushed and not yet read from the queue macro by its bus
+arbiter, and stage 1 admits only while it covers every command in stages 2 to 5 that may go to
+the channel and those of the cycle, so no channel queue ever holds more than 32. The rule is
+evaluated one cycle ahead and registered as threshold bits, to keep it off the stage 1 compare
+path. After the copier has been refused for room, requests must also leave room for it in the
+next cycle, so a request stream into one bus group cannot shut the copier out.
 
 Each channel has a credit counter that starts at zero after a core reset, gains one for each
 pulse of its ``credit_return`` bit, and saturates at 16. A credit beyond 16 is dropped and
@@ -485,12 +493,12 @@ Sizes and margins
      - 25-bit line index against every entry for two ports and the copier, OR into the stall;
        SLVT cells on this path
    * - copy rate
-     - 32 copy entries over a life of about 235 cycles: one line in about 7.5 cycles, against
-       the six of the requirements, which assume an entry life of the bare round trip
+     - 24 copy entries over a life of about 235 cycles: one line in about 9.8 cycles. The
+       requirements' one line in six cycles assumes 32 copy entries living one bare round trip
    * - write FIFO depth
-     - 16: with a migration running, up to six commands in stages 2 and 3 of unknown destination,
-       three in stage 4 and three new ones, less the FIFO's own write, so eleven entries are
-       kept for commands in flight and a FIFO admits while it holds five or fewer
+     - 16: at two requests a cycle, four commands in stages 2 and 3 of unknown destination, about
+       one in stages 4 and 5 and two or three new ones are covered by the five writes the FIFO
+       makes before they arrive, so random traffic is admitted while a FIFO holds up to 13
    * - copy write identifiers
      - 64: a copy write is outstanding from its queue write to its completion, about 200 cycles
        at one line in six cycles, so about 35 are in use
