@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_reset",
-      "+test=copy_ids"
+      "+test=copy_ids",
+      "+test=copy_hold"
     ]
   },
   "spec": "doc/specification.rst",

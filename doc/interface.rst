@@ -316,7 +316,8 @@ Resets
        are dropped; requests keep flowing; a ring write already captured by the core is
        completed, any other is not done, and no response is sent for it
    * - ``ring_rst_n`` sampled high again
-     - a flit in the first cycle after is taken
+     - a flit in the first cycle after is taken; while the core still finishes an access that
+       the reset cut, an access for this node is answered by an error response
    * - both resets low in one core cycle (after synchronization)
      - the migration registers, ``tables_ready``, the captured write and the ``MIGRATE_TARGET``
        and ``MIGRATE_START`` registers are cleared; table contents are kept. Both resets must be

@@ -29,6 +29,7 @@ module memory_side (
   typedef struct {
     logic [6:0] identifier;
     int line;
+    longint key;
     longint due;
   } completion_t;
 
@@ -76,14 +77,19 @@ module memory_side (
     offer_open = 0;
   endfunction
 
+  function automatic bit completion_held(completion_t completion);
+    if (completion.identifier[6])
+      return hold_copy_completions || completion.line == hold_completion_line;
+    return hold_demand_completions || demand_hold.exists(completion.key);
+  endfunction
+
   function automatic bit idle();
     for (int c = 0; c < 16; c++)
       if (controller[c].size() != 0)
         return 0;
     for (int p = 0; p < 4; p++)
       for (int i = 0; i < completions[p].size(); i++)
-        if (!completions[p][i].identifier[6] && !hold_demand_completions ||
-            completions[p][i].identifier[6] && completions[p][i].line != hold_completion_line)
+        if (!completion_held(completions[p][i]))
           return 0;
     return returns.size() == 0;
   endfunction
@@ -232,6 +238,7 @@ module memory_side (
       if (head.tracked) begin
         completion.identifier = head.completion;
         completion.line = head.copy ? head.line : -1;
+        completion.key = head.key;
         completion.due = cycle + 1 + random_below(6);
         port = completion_port(head.bus);
         completions[port].push_back(completion);
@@ -254,8 +261,7 @@ module memory_side (
     for (int p = 0; p < 4; p++) begin
       if (completions[p].size() == 0 || completions[p][0].due > cycle)
         continue;
-      if (completions[p][0].identifier[6] && completions[p][0].line == hold_completion_line ||
-          !completions[p][0].identifier[6] && hold_demand_completions) begin
+      if (completion_held(completions[p][0])) begin
         if (completions[p].size() > 1) begin
           completion_t held;
           held = completions[p].pop_front();

@@ -509,6 +509,37 @@ module partitioner_tb;
     return make_hash_row(pivot_of_row, 8'h0c);
   endfunction
 
+  // pivot sets that move the kept bits far from their own positions: runs at either end and
+  // in the middle, adjacent pairs, alternating and spread columns, and random draws
+  localparam int PIVOT_SETS = 16;
+
+  function automatic logic [255:0] pivot_set_row(int set);
+    int pivot_of_row [8];
+    int columns [8];
+    for (int k = 0; k < 8; k++)
+      pivot_of_row[k] = -1;
+    case (set)
+      0: columns = '{0, 1, 2, 3, 4, 5, 6, 7};
+      1: columns = '{17, 18, 19, 20, 21, 22, 23, 24};
+      2: columns = '{8, 9, 10, 11, 12, 13, 14, 15};
+      3: columns = '{16, 17, 18, 19, 20, 21, 22, 23};
+      4: columns = '{0, 2, 4, 6, 8, 10, 12, 14};
+      5: columns = '{10, 12, 14, 16, 18, 20, 22, 24};
+      6: columns = '{0, 1, 11, 12, 18, 19, 23, 24};
+      7: columns = '{0, 3, 6, 9, 12, 15, 18, 21};
+      8: columns = '{3, 7, 11, 15, 19, 22, 23, 24};
+      9: columns = '{1, 2, 3, 4, 5, 6, 7, 8};
+      10: columns = '{0, 24, 1, 23, 2, 22, 12, 13};
+      11: columns = '{4, 5, 6, 7, 8, 9, 10, 11};
+      12: columns = '{15, 16, 17, 18, 21, 22, 23, 24};
+      default: columns = '{-1, -1, -1, -1, -1, -1, -1, -1};
+    endcase
+    for (int k = 0; k < 8; k++)
+      pivot_of_row[k] = columns[(k + set) % 8];
+    draw_pivots(0, 24, pivot_of_row);
+    return make_hash_row(pivot_of_row, 8'h00);
+  endfunction
+
   // region plan
   localparam int STABLE_REGIONS = 6;
   logic [7:0] stable_region [8] = '{8'h03, 8'h1c, 8'h25, 8'h4a, 8'h77, 8'h9e, 8'hc1, 8'hf6};
@@ -819,6 +850,42 @@ module partitioner_tb;
 
     // the table write reaches the request in stage 2 and every later one
     entry_switch(stable_region[3], 4'd4, 4'd13);
+
+    // one region for each pivot set, mapped on both ports
+    for (int set = 0; set < PIVOT_SETS; set++) begin
+      load_hash_row(16 + set, pivot_set_row(set));
+      load_region(8'hb0 + 8'(set), region_word(1, 4'(set), 6'(16 + set), 6'(16 + set), 2'd0, 8'hf0 + 8'(set)));
+    end
+    for (int i = 0; i < 48 * PIVOT_SETS; i++) begin
+      int set;
+      set = (i / 2) % PIVOT_SETS;
+      push_request(i % 2, request_word(i % 2, chance(30) ? KIND_WRITE : KIND_READ, 4'(set), 8'hb0 + 8'(set),
+                                       25'(random32())), 0);
+      if (source[0].size() > 32)
+        wait_cycles(16);
+    end
+    drain(4000);
+
+    // staged hash words are kept over accesses to other registers until word 7 commits them
+    begin
+      logic [255:0] row;
+      logic [31:0] data;
+      row = pivot_set_row(PIVOT_SETS);
+      for (int w = 0; w < 7; w++) begin
+        u_ring.write(HASH_BASE + 16'(8 * 15 + w), row[32 * w +: 32]);
+        if (w == 2)
+          u_ring.write(MIGRATE_TARGET, 32'h0007_1234);
+        if (w == 4)
+          u_ring.read(HASH_BASE + 16'(8 * 16 + 4), data);
+        if (w == 5)
+          u_ring.write(REGION_BASE + 16'hbf, region_now(8'hbf));
+      end
+      u_ring.write(MIGRATE_START, 32'h0000_0040);
+      u_ring.write(HASH_BASE + 16'(8 * 15 + 7), row[255:224]);
+      hash_rows[15] = row;
+      for (int w = 0; w < 8; w++)
+        expect_register(HASH_BASE + 16'(8 * 15 + w), row[32 * w +: 32], "hash_staging");
+    end
 
     // migration registers
     u_ring.write(MIGRATE_TARGET, 32'h0015_2a5b);
@@ -1278,6 +1345,7 @@ module partitioner_tb;
     longint accepted_before;
     logic [7:0] region;
     int p;
+    int refused;
 
     load_stable_regions(6);
     load_hash_row(7, random_hash_row());
@@ -1374,17 +1442,64 @@ module partitioner_tb;
     for (int i = 0; i < 64; i++)
       push_request(i % 2, request_word(i % 2, KIND_READ, 4'd7, 8'hd4, 25'(random32())), 0);
     drain(4000);
+
+    // a one-cycle ring reset at each point of a read, and a read in the first ring cycle after
+    // it while the core is held in reset; that read is refused, or answered with its own data
+    u_ring.write(MIGRATE_TARGET, 32'h0015_2a5b);
+    u_ring.write(MIGRATE_START, 32'h01ff_ff00);
+    refused = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [3:0] cut;
+      flit_t flit;
+      u_ring.launch(RING_READ, MIGRATE_TARGET, 32'd0, cut);
+      u_ring.wait_ring(offset);
+      @(posedge ring_clk);
+      #2.5;
+      ring_rst_n = 0;
+      @(posedge ring_clk);
+      #2.5;
+      ring_rst_n = 1;
+
+      // the flit goes out at the next falling edge but one, and the core reset starts after
+      // the synchronized ring reset has fallen, so the two never meet
+      #4.0;
+      u_ring.launch(RING_READ, MIGRATE_START, 32'd0, serial);
+      fork
+        begin
+          #8.0;
+          pulse_core_reset(40);
+        end
+        u_ring.await(serial, response, done);
+      join
+      flit = response;
+      if (!done)
+        fail("ring_busy", $sformatf("no response to a read right after a one-cycle ring reset (offset %0d)", offset));
+      else if (!flit.error && flit.data !== 32'h01ff_ff00)
+        fail("ring_busy", $sformatf("read of %04h right after a ring reset returns %08h without error (offset %0d)",
+                                    MIGRATE_START, flit.data, offset));
+      else if (flit.error)
+        refused++;
+      wait_cycles(100);
+      expect_register(CONTROL, 32'd1, "ring_busy");
+    end
+    expect_register(MIGRATE_TARGET, 32'h0015_2a5b, "readback");
+    note($sformatf("%0d of 8 reads right after a one-cycle ring reset were refused", refused));
   endtask
 
   task automatic test_both_reset();
+    int start;
+
+    // the first lines have line bit 14 clear and bit 20 set, so the copier's compaction of the
+    // upper line bits shows; every other migration runs where those bits are all set
     load_stable_regions(5);
-    load_migrating_region(random_hash_row(), random_hash_row());
+    load_migrating_region(pivot_set_row(1), pivot_set_row(6));
     set_ready(1);
     traffic_on();
     wait_cycles(200);
-    start_migration(MIGRATING_REGION, int'(REGION_END) - 1024, MIGRATING_NEW_COLOR, MIGRATING_NEW_FRAME);
+    start = int'(REGION_END) - 16640;
+    start_migration(MIGRATING_REGION, start, MIGRATING_NEW_COLOR, MIGRATING_NEW_FRAME);
     migrating_percent = 30;
-    while (migration_done_line() < int'(REGION_END) - 700)
+    while (migration_done_line() < start + 324)
       wait_cycles(20);
 
     // both resets overlap
@@ -1414,6 +1529,37 @@ module partitioner_tb;
     set_ready(1);
     wait_cycles(1500);
     drain(6000);
+
+    // a staging write captured during a core reset and then cleared by both resets is never
+    // done, so the word 7 commit writes the word staged before it
+    begin
+      logic [255:0] row;
+      logic [3:0] serial;
+      row = pivot_set_row(3);
+      for (int w = 0; w < 7; w++)
+        u_ring.write(HASH_BASE + 16'(8 * 14 + w), row[32 * w +: 32]);
+      fork
+        pulse_core_reset(300);
+        begin
+          wait_cycles(20);
+          u_ring.launch(RING_WRITE, HASH_BASE + 16'(8 * 14 + 3), ~row[127:96], serial);
+          u_ring.wait_ring(8);
+          set_ring_reset(0);
+          u_ring.wait_ring(4);
+          set_ring_reset(1);
+        end
+        begin
+          wait_cycles(120);
+          scoreboard::both_reset();
+        end
+      join
+      wait_cycles(50);
+      u_ring.write(HASH_BASE + 16'(8 * 14 + 7), row[255:224]);
+      hash_rows[14] = row;
+      for (int w = 0; w < 8; w++)
+        expect_register(HASH_BASE + 16'(8 * 14 + w), row[32 * w +: 32], "staging_reset");
+      expect_register(CONTROL, 32'd0, "both_reset");
+    end
   endtask
 
   task automatic test_copy_ids();
@@ -1436,6 +1582,122 @@ module partitioner_tb;
     channel_only = -1;
     sweep_migration(current_migration);
     drain(10000);
+  endtask
+
+  task automatic await_copy_read(int line, int limit);
+    for (int waited = 0; waited < limit && !copy_read_seen.exists(line); waited += 10)
+      wait_cycles(10);
+  endtask
+
+  function automatic bit held_write_tracked(logic [7:0] region, int line);
+    longint key;
+    key = line_key(region, 25'(line));
+    return tracked_entry_of.exists(key) && tracked_done_of[key] == NEVER;
+  endfunction
+
+  task automatic test_copy_hold();
+    int start;
+    int hold_line;
+    int lines [$];
+    int checked;
+    logic [31:0] done;
+    logic [31:0] issue;
+
+    load_stable_regions(4);
+    load_migrating_region(pivot_set_row(1), pivot_set_row(6));
+    set_ready(1);
+    idle_percent = 60;
+    traffic_on();
+    wait_cycles(200);
+
+    // a demand write held at a line above the start stops the issue pointer there
+    start = int'(REGION_END) - 2048;
+    hold_line = start + 160;
+    demand_hold[line_key(MIGRATING_REGION, 25'(hold_line))] = 1;
+    start_migration(MIGRATING_REGION, start, MIGRATING_NEW_COLOR, MIGRATING_NEW_FRAME);
+    push_request(0, request_word(0, KIND_WRITE, MIGRATING_OWNER, MIGRATING_REGION, 25'(hold_line)), 0);
+    wait_cycles(100);
+    if (!held_write_tracked(MIGRATING_REGION, hold_line))
+      fail("bench", $sformatf("the write to line %07h was not tracked", hold_line));
+    await_copy_read(hold_line - 1, 4000);
+    wait_cycles(600);
+    done = 0;
+    for (int i = 0; i < 10 && done != 32'(hold_line); i++) begin
+      u_ring.read(MIGRATE_DONE, done);
+      wait_cycles(200);
+    end
+    u_ring.read(MIGRATE_ISSUE, issue);
+    if (issue != 32'(hold_line))
+      fail("issue_hold", $sformatf("issue pointer at %07h with a write to line %07h held", issue, hold_line));
+    if (done != 32'(hold_line))
+      fail("copy_progress", $sformatf("done pointer stays at %07h while the issue pointer waits at %07h",
+                                      done, hold_line));
+
+    // held writes on both ports fill the demand-write entries, at lines with line bit 1 clear
+    for (int i = 0; i < 40; i++) begin
+      int line;
+      line = hold_line + 4 * ((i + 1) / 2) + ((i + 1) % 2);
+      lines.push_back(line);
+      demand_hold[line_key(MIGRATING_REGION, 25'(line))] = 1;
+      push_request(i % 2, request_word(i % 2, KIND_WRITE, MIGRATING_OWNER, MIGRATING_REGION, 25'(line)), 0);
+    end
+    wait_cycles(200);
+
+    // released in line order, each once the copier waits at its line
+    demand_hold.delete(line_key(MIGRATING_REGION, 25'(hold_line)));
+    checked = 0;
+    foreach (lines[i]) begin
+      await_copy_read(lines[i] - 1, 3000);
+      wait_cycles(60);
+      if (held_write_tracked(MIGRATING_REGION, lines[i]))
+        checked++;
+      demand_hold.delete(line_key(MIGRATING_REGION, 25'(lines[i])));
+    end
+    if (checked < 24)
+      fail("bench", $sformatf("only %0d held writes were tracked when the copier reached them", checked));
+    note($sformatf("%0d held writes met the issue pointer", checked));
+
+    // with every copy write completion held, the copier takes all 64 identifiers and then waits
+    for (int round = 0; round < 2; round++) begin
+      int writes_before;
+      hold_copy_completions = 1;
+      for (int waited = 0; waited < 4000 && copy_ids_in_use < 64; waited += 20)
+        wait_cycles(20);
+      writes_before = copy_writes;
+      wait_cycles(400);
+      if (copy_ids_in_use != 64)
+        fail("copy_id_count", $sformatf("%0d copy write identifiers in use with every completion held, 64 expected",
+                                        copy_ids_in_use));
+      if (copy_writes != writes_before)
+        fail("copy_id_count", "a copy write was issued with every identifier in use");
+      hold_copy_completions = 0;
+      wait_cycles(1500);
+    end
+
+    // copy write data held back for long stretches while the copier keeps allocating
+    for (int round = 0; round < 3; round++) begin
+      copy_ready_percent = 0;
+      wait_cycles(700);
+      copy_ready_percent = round == 1 ? 30 : 100;
+      wait_cycles(400);
+    end
+    copy_ready_percent = 100;
+
+    wait_migration_end(60000);
+    traffic_off();
+    sweep_migration(current_migration);
+    drain(8000);
+
+    // back again between two other pivot sets
+    load_hash_row(MIGRATING_COLOR, pivot_set_row(12));
+    start_migration(MIGRATING_REGION, int'(REGION_END) - 512, MIGRATING_COLOR, MIGRATING_FRAME);
+    migrating_percent = 20;
+    migrating_owner = MIGRATING_OWNER;
+    traffic_on();
+    wait_migration_end(20000);
+    traffic_off();
+    sweep_migration(current_migration);
+    drain(8000);
   endtask
 
   // run control
@@ -1476,6 +1738,7 @@ module partitioner_tb;
       "ring_reset": test_ring_reset();
       "both_reset": test_both_reset();
       "copy_ids": test_copy_ids();
+      "copy_hold": test_copy_hold();
       default: fail("bench", $sformatf("no test named %s", test_name));
     endcase
 

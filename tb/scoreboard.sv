@@ -893,6 +893,8 @@ package scoreboard;
   int round_trip = 200;
   bit completion_any_port = 0;
   bit hold_demand_completions = 0;
+  bit hold_copy_completions = 0;
+  bit demand_hold [longint];
 
   function automatic void memory_defaults();
     for (int c = 0; c < 16; c++) begin
@@ -903,6 +905,8 @@ package scoreboard;
     round_trip = 200;
     completion_any_port = 0;
     hold_demand_completions = 0;
+    hold_copy_completions = 0;
+    demand_hold.delete();
   endfunction
 
   function automatic int demand_entries_busy();
