@@ -263,6 +263,7 @@ module partitioner_tb;
   int bus_only = -1;
   int channel_only = -1;
   int migrating_percent = 0;
+  bit lines_by_port = 0;
   int migrating_below = 16;
   int migrating_above = 200;
   logic [3:0] migrating_owner;
@@ -355,6 +356,8 @@ module partitioner_tb;
       return 0;
     target = targets[random_below(targets.size())];
     line = pick_line(target.region);
+    if (lines_by_port)
+      line[0] = 1'(p);
     requester = target.owner;
     if (chance(owner_fault_percent))
       requester = requester + 4'd1 + 4'(random_below(14));
@@ -908,8 +911,11 @@ module partitioner_tb;
     set_ready(1);
     wait_cycles(100);
 
+    // port 0 takes even lines and port 1 odd ones, so no same-line pair meets at stage 1 and
+    // the window measures throughput alone; collisions are measured by the collide run
     lines = 2048;
     write_percent = 35;
+    lines_by_port = 1;
     traffic_on();
     wait_cycles(200);
     start_migration(MIGRATING_REGION, int'(REGION_END) - lines, MIGRATING_NEW_COLOR, MIGRATING_NEW_FRAME);
@@ -929,6 +935,7 @@ module partitioner_tb;
                 real'(lines);
     $display("FIGURE copy_cycles_per_line %0.2f", copy_rate);
     traffic_off();
+    lines_by_port = 0;
     sweep_migration(current_migration);
     drain(8000);
   endtask
