@@ -161,6 +161,18 @@ module hazard_tracker #(
   assign lose[0] = collision && port1_first;
   assign lose[1] = collision && !port1_first;
 
+  // requests to the copier's issue line, and the hold after the copier lost that line
+  logic [1:0] issue_line;
+  logic       copier_first;
+  logic [1:0] copier_hold;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      issue_line[p] = in_region[p] && line[p] == issue_pointer[24:0];
+      copier_hold[p] = copier_first && issue_line[p];
+    end
+  end
+
   // bubble and admission state
   logic bubble;
   logic room;
@@ -169,37 +181,52 @@ module hazard_tracker #(
 
   assign go = room && !bubble;
 
+  // port 0 keeps the single free entry from port 1 unless it lost a same-line pair, in which
+  // case both lines are equal and port 1 may load the shared line register
   logic [1:0] entry_ok;
+  logic       entry_claim;
 
-  // a write on port 0 takes the lowest free entry's line register, even when it needs no entry
+  assign entry_claim = want_entry[0] && !lose[0];
   assign entry_ok[0] = !want_entry[0] || free_one;
-  assign entry_ok[1] = !want_entry[1] || (request_valid[0] && request_write[0] ? free_two : free_one);
+  assign entry_ok[1] = !want_entry[1] || (entry_claim ? free_two : free_one);
 
   always_comb begin
     for (int p = 0; p < 2; p++)
       admit[p] = request_valid[p] && request_entry[p] && go && !match[p] && !between[p] &&
-                 !lose[p] && entry_ok[p];
+                 !lose[p] && entry_ok[p] && !copier_hold[p];
   end
 
   assign track = want_entry;
   assign track_entry = {6'(COPY_ENTRIES) + highest_free, 6'(COPY_ENTRIES) + lowest_free};
 
+  // port 1 has lost a pair only when port 0 went on
   always_ff @(posedge clk) begin
     if (core_reset)
       port1_first <= 1'b0;
-    else if (lose[1])
-      port1_first <= 1'b1;
     else if (admit[1])
       port1_first <= 1'b0;
+    else if (lose[1] && admit[0])
+      port1_first <= 1'b1;
   end
 
-  // copier: a request for its line goes first
+  // copier: a request for its line goes first, once
   logic copier_conflict;
+  logic copier_ready;
 
-  assign copier_conflict = (request_valid[0] && in_region[0] && line[0] == issue_pointer[24:0]) ||
-                           (request_valid[1] && in_region[1] && line[1] == issue_pointer[24:0]);
+  assign copier_conflict = |(request_valid & issue_line);
+  assign copier_ready = copier_request && copier_allocate && copier_room && !bubble && !(|copier_hit);
   assign copier_grant = copier_request && copier_room && !bubble &&
-                        (!copier_allocate || (!(|copier_hit) && !copier_conflict));
+                        (!copier_allocate || (!(|copier_hit) && (copier_first || !copier_conflict)));
+
+  // set when the copier gave way, so that stage 1 holds its line until the allocation
+  always_ff @(posedge clk) begin
+    if (core_reset || !copy_active)
+      copier_first <= 1'b0;
+    else if (copier_grant && copier_allocate)
+      copier_first <= 1'b0;
+    else if (copier_ready && copier_conflict)
+      copier_first <= 1'b1;
+  end
 
   // completions of demand writes
   logic [5:0]                release_index [4];
@@ -267,7 +294,7 @@ module hazard_tracker #(
     for (int d = 0; d < DEMAND_ENTRIES; d++) begin
       line_load[COPY_ENTRIES + d] = (write_seen[0] && lowest_one[d]) ||
                                     (write_seen[1] && highest_one[d]);
-      line_data[COPY_ENTRIES + d] = write_seen[0] && lowest_one[d] ? line[0] : line[1];
+      line_data[COPY_ENTRIES + d] = want_entry[0] && lowest_one[d] ? line[0] : line[1];
     end
   end
 

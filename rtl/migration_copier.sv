@@ -264,6 +264,7 @@ module migration_copier #(
   logic [5:0]              slot_id [COPY_ENTRIES];
   logic [3:0]              slot_channel [COPY_ENTRIES];
   logic [63:0]             id_held;
+  logic [63:0]             id_written;
   logic [6:0]              id_line [64];
 
   logic [COPY_ENTRIES-1:0] filled;
@@ -722,10 +723,12 @@ module migration_copier #(
     end
   end
 
+  // a completion counts only once its copy write has been written into the queue macro, so an
+  // early one from the memory side is stray and can neither free the identifier nor mark the line
   always_comb begin
     id_release = '0;
     for (int k = 0; k < 4; k++) begin
-      id_taken[k] = id_named[k] & id_held & ~id_release;
+      id_taken[k] = id_named[k] & id_held & id_written & ~id_release;
       id_release = id_release | id_taken[k];
       copy_hit[k] = |id_taken[k];
     end
@@ -780,6 +783,23 @@ module migration_copier #(
           window[w] <= 1'b0;
       end
     end
+  end
+
+  logic [63:0] id_written_now;
+
+  always_comb begin
+    id_written_now = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (copier_written[b])
+        id_written_now[copier_written_id[6*b +: 6]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      id_written <= '0;
+    else
+      id_written <= (id_written | id_written_now) & ~id_release;
   end
 
   always_ff @(posedge clk) begin
