@@ -283,9 +283,10 @@ which keeps the order. Two reads never hold each other. When both ports present 
 a demand-write entry and one entry is free, port 0 takes it.
 
 A request and the copier's allocation for the same line in the same cycle are settled in favour
-of the request, and the copier tries again. After the copier has lost its issue line once, stage
-1 holds requests to that line in the next cycle in which the copier can allocate, so the copier
-waits at most one lost cycle for a line. The room check of stage 1 stalls both ports and the
+of the request, and the copier tries again. A request present on the issue line makes the copier
+yield whether it is admitted or held. Once the copier has yielded its issue line, stage 1 holds
+requests to that line until the copier has allocated it, so the copier loses at most one cycle
+to requests on a line. The room check of stage 1 stalls both ports and the
 copier together. The copier issues at most one command a cycle, a copy write before a new
 allocation, and none in a stage 1 bubble. A copy write takes the lowest free identifier.
 
