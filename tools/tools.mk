@@ -1,0 +1,13 @@
+TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
+
+RUN_SYNTHESIS = SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_FILE_LIST=$(RTL_LIST) \
+	SYNTH_LIBS="$(CELL_LIBERTY)" SYNTH_MACRO_LIBS="$(MACRO_LIBERTY)" SYNTH_MACROS="$(MACROS)" \
+	SYNTH_DONT_USE_FILE=$(TECH)/dont_use_synthesis.txt SYNTH_SDC=$(SDC_FUNC) SYNTH_OUT=$(RESULTS)/synth \
+	timeout $(SYNTH_TIMEOUT) gatesyn tools/synth.tcl
+
+RUN_LAYOUT = timeout $(LAYOUT_TIMEOUT) laypnr -exit
+
+RUN_EQUIVALENCE = EQUIV_THREADS=$(THREADS) EQUIV_TOP=$(TOP) EQUIV_FILE_LIST=$(RTL_LIST) \
+	EQUIV_LIBERTY="$(CELL_LIBERTY) $(MACRO_LIBERTY)" EQUIV_MACROS="$(MACROS)" \
+	EQUIV_NETLIST=$(RESULTS)/synth/synth.v EQUIV_STAGES=$(RESULTS)/synth/stages EQUIV_WALL=$(EQUIV_WALL) \
+	sh tools/equivalence.sh $(RESULTS)/equivalence
