@@ -69,7 +69,7 @@ Cell lists
      - 121 L, 121 R and 28 SL cells
    * - Clock tree
      - 12
-     - L: BUFx4, BUFx6f, BUFx8, BUFx12f, BUFx16f, INVx4, INVx8 and ICGx1 to ICGx5
+     - L: BUFx4, BUFx6f, BUFx8, BUFx12f, BUFx16f, INVx4, INVx8; R: ICGx1 to ICGx5
    * - Hold
      - 5
      - R: HB1xp67, HB2xp67, HB3xp67, HB4xp67 and BUFx2
@@ -99,9 +99,10 @@ SL cells
 
 Clock tree
     One flavour keeps the clock insertion delay uniform across the tree. L lies between the speed of SL and
-    the leakage of R. The buffers span drive 4 to 16 for leaf and trunk nets, the two inverters serve clock-inverter repair and the
-    plain ICG cells serve the clock gates. The DC variants of the ICG are more than twice as large and are
-    left out.
+    the leakage of R. The buffers span drive 4 to 16 for leaf and trunk nets and the two inverters serve
+    clock-inverter repair. The plain ICG cells serve the clock gates. They are instantiated in the RTL
+    among the logic, so they are taken in R, the bulk flavour of the logic. The DC variants of the ICG
+    are more than twice as large and are left out.
 
 Hold
     R gives the most delay per area and the least leakage. The HB cells are delay cells, and BUFx2 covers a

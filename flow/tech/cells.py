@@ -25,8 +25,11 @@ FAST_CELLS = (
 WEAK_SIZE = re.compile(r"x(p33|p25|p2)$")
 
 CLOCK_FLAVOUR = "L"
-CLOCK_CELLS = ("BUFx4", "BUFx6f", "BUFx8", "BUFx12f", "BUFx16f", "INVx4", "INVx8",
-               "ICGx1", "ICGx2", "ICGx3", "ICGx4", "ICGx5")
+CLOCK_CELLS = ("BUFx4", "BUFx6f", "BUFx8", "BUFx12f", "BUFx16f", "INVx4", "INVx8")
+
+# clock gates are instantiated in the RTL among the logic, in the bulk flavour
+GATE_FLAVOUR = "R"
+GATE_CELLS = ("ICGx1", "ICGx2", "ICGx3", "ICGx4", "ICGx5")
 
 HOLD_FLAVOUR = "R"
 HOLD_CELLS = ("HB1xp67", "HB2xp67", "HB3xp67", "HB4xp67", "BUFx2")
@@ -159,7 +162,7 @@ def scan(cells, chosen):
 def build_lists(cells):
     lists = {
         "production": production(cells),
-        "clock": named(cells, CLOCK_CELLS, CLOCK_FLAVOUR),
+        "clock": named(cells, CLOCK_CELLS, CLOCK_FLAVOUR) | named(cells, GATE_CELLS, GATE_FLAVOUR),
         "hold": named(cells, HOLD_CELLS, HOLD_FLAVOUR),
         "tie": named(cells, TIE_CELLS, TIE_FLAVOUR),
     }

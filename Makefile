@@ -1,0 +1,186 @@
+TOP = partitioner
+THREADS = 8
+BUILD = build
+RESULTS = $(BUILD)/$(TOP)
+TECH = $(BUILD)/tech
+STAMPS = $(RESULTS)/stamps
+
+# the command that writes the technology setup into $(TECH)
+TECH_COMMAND = python3 flow/tech/make_tech.py --out $(TECH)
+
+RTL_LIST = rtl/files.f
+RTL_FILES = $(shell test -f $(RTL_LIST) && sed -e 's:\(//\|\#\).*::' $(RTL_LIST) | tr -s ' \t' '\n\n' | grep -v '^[-+]')
+SDC_FUNC = constraints/func.sdc
+SDC_SHIFT = constraints/shift.sdc
+SIGNOFF = signoff/$(TOP).toml
+
+SYNTH_TIMEOUT = 3600
+LAYOUT_TIMEOUT = 7200
+EQUIV_WALL = 3600
+
+# kit views: slow corner, every flavour, memories last
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM)/lib/NLDM
+MACROS = fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64
+CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+MACRO_LIBERTY = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+
+include tools/tools.mk
+
+export FLOW_PLATFORM = $(PLATFORM)
+export FLOW_TECH = $(TECH)
+export FLOW_RESULTS = $(RESULTS)
+export FLOW_THREADS = $(THREADS)
+export FLOW_LEF = $(LEF)
+export FLOW_LIBERTY = $(CELL_LIBERTY) $(MACRO_LIBERTY)
+export FLOW_SDC = $(SDC_FUNC)
+export FLOW_NETLIST = $(RESULTS)/synth/synth.v
+
+TECH_FILES = $(TECH)/dont_use.tcl $(TECH)/layer_rc.tcl $(TECH)/m7_reservation.tcl
+LAYOUT_SCRIPTS = flow/setup.tcl flow/settings.tcl
+OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
+# the two modes' checks may run side by side within the eight threads
+CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)
+
+.PHONY: all ci ci-function ci-flow tech synth floorplan place early eqcheck check check-cases flow-ci bench model picture versions clean FORCE
+.DELETE_ON_ERROR:
+.PRECIOUS: $(STAMPS)/check.%
+
+all: place check eqcheck picture
+
+# a stage is redone when the content of its inputs changes: its stamp is rewritten only then
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.files
+	@{ printf '%s\n' $(2); cat $@.files; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# runs a step with its log, and shows the end of the log when it fails
+define logged
+	@mkdir -p $(dir $(2))
+	@echo "log: $(2)"
+	@$(1) > $(2) 2>&1 || { status=$$?; tail -30 $(2); exit $$status; }
+endef
+
+# technology setup
+tech: $(TECH)/tech.json
+
+$(STAMPS)/tech: FORCE
+	$(call stamp,$(wildcard flow/tech/*),$(TECH_COMMAND))
+
+ifneq ($(strip $(TECH_COMMAND)),)
+$(TECH)/tech.json: $(STAMPS)/tech
+	$(TECH_COMMAND)
+	@test -f $@
+else
+$(TECH)/tech.json:
+	@echo "TECH_COMMAND is empty: set it to the command that writes $(TECH)"; exit 1
+endif
+
+$(TECH_FILES) $(TECH)/dont_use_synthesis.txt: $(TECH)/tech.json
+
+# synthesis
+synth: $(RESULTS)/synth/synth.v
+
+$(STAMPS)/synth: FORCE $(TECH)/dont_use_synthesis.txt
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk \
+		$(TECH)/dont_use_synthesis.txt $(CELL_LIBERTY) $(MACRO_LIBERTY),$(TOP) $(THREADS) $(MACROS))
+
+$(RESULTS)/synth/synth.v: $(STAMPS)/synth
+	$(call logged,$(RUN_SYNTHESIS),$(RESULTS)/synth.log)
+
+# floorplan: outline, macros, bands, taps, pins, grid and scan flops
+floorplan: $(RESULTS)/floorplan.def
+
+$(STAMPS)/floorplan: FORCE $(RESULTS)/synth/synth.v $(TECH_FILES)
+	$(call stamp,$(RESULTS)/synth/synth.v $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/macros.tcl \
+		flow/bands.tcl flow/pins.tcl flow/grid.tcl flow/scan.tcl $(TECH_FILES) $(LEF) $(FLOW_LIBERTY),$(THREADS))
+
+$(RESULTS)/floorplan.def: $(STAMPS)/floorplan
+	$(call logged,$(RUN_LAYOUT) flow/floorplan.tcl,$(RESULTS)/floorplan.log)
+
+$(RESULTS)/floorplan.figures: $(RESULTS)/floorplan.def
+
+# placement
+place: $(RESULTS)/placed.def
+
+$(STAMPS)/place: FORCE $(RESULTS)/floorplan.def
+	$(call stamp,$(RESULTS)/floorplan.def $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/report.tcl \
+		$(TECH_FILES) $(LEF) $(FLOW_LIBERTY),$(THREADS))
+
+$(RESULTS)/placed.def: $(STAMPS)/place
+	$(call logged,$(RUN_LAYOUT) flow/place.tcl,$(RESULTS)/place.log)
+
+# checks of the placed block against the floorplan, scan and constraint targets, in each mode
+check: $(RESULTS)/placed.func.check $(RESULTS)/placed.shift.check
+
+$(STAMPS)/check.%: FORCE $(RESULTS)/placed.def
+	$(call stamp,$(RESULTS)/placed.def $(RESULTS)/floorplan.figures checks/placed.tcl $(LAYOUT_SCRIPTS) \
+		constraints/$*.sdc $(TECH)/tech.json $(LEF) $(FLOW_LIBERTY),$(THREADS))
+
+$(RESULTS)/placed.%.check: $(STAMPS)/check.%
+	$(call logged,env CHECK_SDC=constraints/$*.sdc CHECK_DEF=$(RESULTS)/placed.def CHECK_FIGURES=$(RESULTS)/floorplan.figures $(CHECK_OPENROAD) checks/placed.tcl,$@.log)
+	@mv $@.log $@
+
+check-cases: check
+	sh tests/cases/floorplan/run.sh $(RESULTS)/cases
+
+flow-ci: check check-cases
+
+# continuous integration: the bench and its mutants beside the flow through placement
+SIGNOFF_CORES = 4
+
+ci-function:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
+
+ci-flow: tech flow-ci eqcheck early
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+early: $(RESULTS)/placed.def
+	signoff run $(SIGNOFF) --early $(RESULTS)/placed.def
+
+# equivalence of the synthesized netlist with the RTL
+eqcheck: $(RESULTS)/equivalence/report.json
+
+$(STAMPS)/eqcheck: FORCE $(RESULTS)/synth/synth.v
+	$(call stamp,$(RESULTS)/synth/synth.v $(RTL_LIST) $(RTL_FILES) tools/equivalence.sh tools/eqcheck.yaml \
+		tools/drop_ports.py $(CELL_LIBERTY) $(MACRO_LIBERTY),$(TOP) $(THREADS) $(MACROS) $(EQUIV_WALL))
+
+$(RESULTS)/equivalence/report.json: $(STAMPS)/eqcheck
+	$(call logged,$(RUN_EQUIVALENCE),$(RESULTS)/equivalence.log)
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is not present"; exit 1
+endif
+
+picture: doc/images/placed.png
+
+$(STAMPS)/picture: FORCE $(RESULTS)/placed.def
+	$(call stamp,$(RESULTS)/placed.def flow/picture.tcl $(LEF),)
+
+doc/images/placed.png: $(STAMPS)/picture
+	@mkdir -p $(@D)
+	$(call logged,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/placed.def PICTURE=$@ $(OPENROAD) flow/picture.tcl,$(RESULTS)/picture.log)
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(RESULTS)
+
+FORCE:

@@ -1,0 +1,278 @@
+Layout of the partitioner
+=========================
+
+The block is laid out flat from the synthesized netlist in two stages, floorplan and placement.
+Each stage is a script of flow/ run by the router, reads the previous stage's database and saves
+its own as a database and as a DEF in build/partitioner (floorplan.odb and floorplan.def, placed.odb
+and placed.def). The settings of both stages are in flow/settings.tcl, and the technology setup
+(dont-use lists, layer RC and the M7 reservation) is read from build/tech. The command lines and
+scripts of the synthesis, layout and equivalence tools are kept in tools/, as the document Tools
+describes.
+
+Outline
+-------
+
+The core is sized from the synthesized area so that standard cells and memories fill 52% of it,
+with an aspect ratio of 1.6 and the long edges north and south. The height is rounded up to whole
+rows (0.27 um) and the width to whole sites (0.054 um). The die adds a margin of 2.16 um (eight
+rows) on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (run 2026-12-21-tracker-48)
+   * - standard cells after synthesis
+     - 6,651 um\ :sup:`2`
+   * - memories
+     - 6,062 um\ :sup:`2`
+   * - core
+     - 197.75 x 123.66 um (24,454 um\ :sup:`2`)
+   * - die
+     - 202.07 x 127.98 um
+   * - utilization at the floorplan
+     - 52.0%
+
+Memories
+--------
+
+Every memory is found by its macro and instance name, and placed on the site grid with its lower
+edge on every eighth row, where its M4 pins meet their tracks. Each has a halo of 2.16 um, in which
+no row is left and no cell stands. All stand in R0 or MY, so that their pins face the logic they
+serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - place
+     - orientation
+   * - ``u_map0`` hash table, region table below it
+     - fakeram7_64x256, fakeram7_256x32
+     - against the west edge, hash table at the top of the core
+     - MY (pins east)
+   * - ``u_map1`` hash table, region table below it
+     - fakeram7_64x256, fakeram7_256x32
+     - against the east edge, hash table at the top of the core
+     - R0 (pins west)
+   * - ``u_queues.u_queue0`` and ``u_queue1``
+     - fakeregfile_128x64
+     - south band, west end, beside the port 0 region table
+     - MY and R0, facing across a 12.96 um channel
+   * - ``u_copier.u_buffer0`` to ``u_buffer3``
+     - fakeregfile_128x64
+     - south band, two facing pairs centred on the core with 21.6 um between them
+     - MY, R0, MY, R0
+   * - ``u_queues.u_queue2`` and ``u_queue3``
+     - fakeregfile_128x64
+     - south band, east end, beside the port 1 region table
+     - MY and R0
+
+The south band stands 6.48 um above the core edge, which leaves a channel for the wires of the
+south pins. A table column needs at least 46.8 + 2 x 2.16 + 42.0 = 93.1 um and the south band
+6.48 + 33.6 = 40.1 um, together more than the core height of 123.66 um, so the region tables reach
+down beside the south band. Each queue pair therefore starts 6.48 um inward of its region table rather than at the
+core edge.
+
+M7 bands
+--------
+
+Two bands of M7 are kept for the top's buses. Each reaches from the die edge to a sixth of the core
+width inside the core, over the full height of the die, and carries a routing blockage on M7. The
+supply grid puts no M7 shape inside them. The blockages are those of the technology setup.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, west to east or south to north
+     - layers
+   * - north
+     - port 0 requests, ring input, ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``, ring output,
+       port 1 requests
+     - M5 and M7, alternating
+   * - south
+     - command buses 0 and 1, credits 0 to 7, completions 0 and 1, copy read return, copy write
+       data, completions 2 and 3, credits 8 to 15, command buses 2 and 3
+     - M5 and M7, alternating
+   * - west
+     - ``scan_en``, ``scan_in``
+     - M4 and M6
+   * - east
+     - ``scan_out``
+     - M4 and M6
+
+North and south pins are spread evenly, with a free slot between interfaces, over the middle two
+thirds of the core width, which is the span between the bands. The side pins stand below the
+table columns. Every pin is on a track of its layer and 0.4 um long.
+
+Supply grid
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over the whole core, tied to the rails and to the memories' M4 supply pins
+     - 0.12
+     - 5.4
+   * - M6
+     - feeds of the M5 straps inside the bands, from the bands to 10.8 um beyond them
+     - 0.288
+     - 10.8
+   * - M8
+     - mesh
+     - 1.6
+     - 21.6
+   * - M9
+     - mesh, the block's supply pins
+     - 1.6
+     - 21.6
+
+Outside the bands the M5 straps reach M8 by via stacks. The M7 blockages keep these stacks out of
+the bands, so inside them the M5 straps are fed sideways by the M6 feeds, which meet the stacked M5
+straps just outside each band. The grid is drawn twice: the first pass shows where the M8 straps
+lie, and in the second M6 is held off the middle of the core between the M8 straps, so that the
+feeds stop beyond the bands while the stacks keep their M6 landing. The stacks between M5 and M8
+have a cut pitch of 0.078 um and the vias between M8 and M9 one of 0.114 um, since the default
+arrays break the spacing of V6 and the sign-off's wire check. M8 and M9 get a resistance of 8.4
+and 8.9 ohm/um, since the kit leaves them without one.
+
+Scan flops
+----------
+
+Synthesis maps every register to ``DFFHQNx1`` to ``x3``. After the grid each becomes its ``SDFH``
+twin of the same drive and flavour, with ``SE`` on ``scan_en`` and ``SI`` on its own output until
+the chains are stitched after the first global placement, so that functional timing and loads are
+as they will be. The clock gates that the RTL instantiates open on ``scan_en``.
+
+Placement
+---------
+
+Every port that switches gets a buffer, ``scan_en`` one of its own, since it is under case analysis.
+The hold buffers are barred from this stage, whose repairs would otherwise use them as slow data
+buffers; they serve hold repair behind the clock tree. Global placement is timing-driven with a target density of 0.62 and seed 1, and is followed by
+``repair_design`` (which also builds the tree of ``scan_en``) and detailed placement. Timing is
+reported at the slow corner in functional mode against a setup margin of 25 ps, which is removed at
+routing: placed.setup.rpt and placed.hold.rpt hold the 20 worst paths of each kind, and
+placed.figures the slacks, the endpoints under the margin, cells and utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 2026-12-21-tracker-48
+   * - setup WNS, TNS
+     - +6.1 ps, 0 ps (three endpoints under the 25 ps margin)
+   * - hold WNS, ideal clocks
+     - +23.3 ps
+   * - cells, area
+     - 55,241, 7,958 um\ :sup:`2`
+   * - utilization
+     - 57.3%
+
+doc/images/placed.png shows the placed block of run 2026-12-21-tracker-48. It is written by ``make
+picture`` from placed.def.
+
+Checks
+------
+
+checks/placed.tcl holds the placed block to the targets above, once with each mode's constraints.
+It fails when it cannot read an input, and otherwise reports each of these as passed or failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - outline
+     - core of the floorplan figures, 52% at the floorplan within 0.5 points, aspect ratio 1.6
+       within 2%
+   * - macros
+     - twelve memories, R0 or MY, inside the core, fixed, no overlap; each table column against
+       its edge with the hash table at the top of the north half and the region table below it;
+       queues at the ends of the south band and copy buffers centred between them
+   * - keep-outs
+     - a halo of 2.16 um on every memory, and no cell within it
+   * - bands
+     - both M7 blockages as above, no M7 shape or via inside them
+   * - pins
+     - every port on its edge and layers, north and south pins within the middle two thirds,
+       supply pins on M9 alone
+   * - layers
+     - signal and clock layer ranges within M1 to M7, no special wiring on signal nets
+   * - scan
+     - no flop without a scan input; every ``SE``, and every clock gate's test pin, driven from
+       ``scan_en`` through buffers and an even number of inverters
+   * - slvt
+     - the share of SLVT cells within the technology setup's limit
+   * - supply
+     - every supply pin on its net, and each net connected in one piece
+   * - placement
+     - ``check_placement``
+   * - constraint names
+     - no message while the constraints are read, so every name matches
+   * - constraint coverage
+     - no ``check_setup`` warning and no unconstrained endpoint
+
+In shift mode, ``scan_en`` holds every clock gate open, and OpenSTA passes no edge through a clock
+gate whose test pin is held at 1. The registers behind the gates are then untimed here, and the
+check counts them apart with a note. Sign-off times them.
+
+Each case in tests/cases/floorplan breaks one rule (a turned memory, overlapping memories, a cell
+in a halo, an open supply pin, M7 metal in a band, a pin on the wrong edge, a flop without scan, a
+name that matches nothing, outputs without a budget, a missing input) and must make the check fail
+on that rule. ``make check-cases`` runs them.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - time
+   * - ``make synth``
+     - build/partitioner/synth/synth.v and its reports
+     - 20 s
+   * - ``make floorplan``
+     - floorplan.odb, floorplan.def, floorplan.figures
+     - 4 s
+   * - ``make place``
+     - placed.odb, placed.def, timing reports and figures
+     - 14 s
+   * - ``make -j2 check``
+     - placed.func.check, placed.shift.check
+     - 125 s
+   * - ``make check-cases``
+     - a verdict for each case in build/partitioner/cases
+     - 409 s
+   * - ``make eqcheck``
+     - the equivalence proof of synth.v against the RTL
+     - 23 s
+   * - ``make picture``
+     - doc/images/placed.png
+     - 6 s
+   * - ``make early``
+     - the sign-off's early run on placed.def
+     - 216 s
+
+The times are those of run 2026-12-21-tracker-48, with 8 threads. ``make flow-ci`` runs synthesis through
+placement with both checks and the cases, and ``make ci`` adds the technology setup. A stage is
+redone only when the content of one of its inputs changes: each has a stamp in
+build/partitioner/stamps that holds a hash of its input files and settings and is rewritten only
+when that hash changes. ``make all`` rebuilds every result, and ``TECH_COMMAND`` names the command
+that writes the technology setup for ``make tech``.

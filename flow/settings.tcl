@@ -1,0 +1,40 @@
+# floorplan
+set UTILIZATION 0.52
+set ASPECT_RATIO 1.6
+set CORE_MARGIN 2.16
+set SITE asap7sc7p5t
+
+# macros (um)
+set MACRO_HALO 2.16
+set MACRO_ORIENTATIONS {R0 MY}
+set SOUTH_CHANNEL 6.48
+set SIDE_GAP 6.48
+set PAIR_CHANNEL 12.96
+set PAIR_GAP 21.6
+
+# pins
+set PIN_SHARE [expr {2.0 / 3.0}]
+set PIN_LAYERS_NORTH_SOUTH {M5 M7}
+set PIN_LAYERS_SIDES {M4 M6}
+set PIN_LENGTH 0.4
+
+# M7 bands kept for the top
+set BAND_SHARE [expr {1.0 / 6.0}]
+set BAND_LAYER M7
+
+# routing layers
+set SIGNAL_LAYERS M2-M7
+set CLOCK_LAYERS M4-M7
+set SUPPLY_PIN_LAYER M9
+
+# taps
+set TAP_DISTANCE 25
+
+# placement
+set PLACE_DENSITY 0.62
+set PLACE_SEED 1
+set PORT_BUFFER BUFx2_ASAP7_75t_R
+set HOLD_BUFFERS {HB*_ASAP7_75t_*}
+
+# setup margin of the placed stage in ps, which routing removes
+set SETUP_SLACK_MARGIN 25

@@ -1,0 +1,72 @@
+Runs
+====
+
+Each recorded run of the layout flow has a row here. Timing is at the slow corner (SS, 0.63 V,
+100 C) in functional mode, on estimated wires and ideal clocks, with scan flops, clock gates, 5%
+derates and the clock uncertainties in. Area is that of the standard cells, taps and port buffers;
+the memories add 6,062 um\ :sup:`2`. Cells are logic cells, without taps. Overflow is the density
+overflow at the end of global placement. Runs that decided something have a record of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um\ :sup:`2`)
+     - cells
+   * - `2026-12-21-first-placement <2026-12-21-first-placement.rst>`_
+     - efa529b
+     - placement
+     - +47.4
+     - 0
+     - +24.3
+     - 0.098
+     - not routed
+     - 8,365
+     - 58,405
+   * - 2026-12-21-repeat (same netlist and DEFs as the first placement)
+     - efa529b
+     - placement
+     - +47.4
+     - 0
+     - +24.3
+     - 0.098
+     - not routed
+     - 8,365
+     - 58,405
+   * - `2026-12-21-tracker-sizing <2026-12-21-tracker-sizing.rst>`_
+     - efa529b
+     - synthesis, four settings of ``TRACKER_ENTRIES``
+     - estimate met
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 12,295 to 12,948 with the memories
+     - 47,583 to 53,227
+   * - `2026-12-21-hold-buffers-barred <2026-12-21-hold-buffers-barred.rst>`_
+     - efa529b
+     - placement
+     - +19.2
+     - 0
+     - +23.6
+     - 0.100
+     - not routed
+     - 8,391
+     - 58,474
+   * - `2026-12-21-tracker-48 <2026-12-21-tracker-48.rst>`_
+     - 1b212ea
+     - placement
+     - +6.1
+     - 0
+     - +23.3
+     - 0.100
+     - not routed
+     - 7,958
+     - 55,241
