@@ -232,13 +232,18 @@ module channel_queues (
     assign cmd_data[64*bus +: 64] = {1'b0, cmd_word_q};
   end
 
-  logic credit_error_q;
+  // the dropped credits are registered before they are ORed, to keep the grant off this path
+  logic [15:0] overflow_q;
+  logic        credit_error_q;
 
   always_ff @(posedge clk) begin
-    if (core_reset)
+    if (core_reset) begin
+      overflow_q <= '0;
       credit_error_q <= 1'b0;
-    else
-      credit_error_q <= |overflow;
+    end else begin
+      overflow_q <= overflow;
+      credit_error_q <= |overflow_q;
+    end
   end
 
   assign credit_error = credit_error_q;
