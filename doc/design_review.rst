@@ -139,3 +139,18 @@ The last column names the test or run that covers it.
      - medium
      - The write FIFO is 16 entries deep, so nine entries are kept for commands in flight.
      - ``FIGURE requests_per_cycle`` of the bench's ``test=workload``
+   * - DR-18
+     - Reads of the copier's issue line on alternating ports, admitted one after another, make
+       the copier yield in every cycle in which it could allocate, so the migration never
+       advances (found by the pipeline model).
+     - high
+     - Once the copier has yielded its issue line, stage 1 holds requests to that line until the
+       copier has allocated it.
+     - pipeline model, property ``copier_wait_bound``; no bench run drives a hot issue line yet
+   * - DR-19
+     - If port 1 counts as having lost a collision in a cycle in which both ports were held, a
+       tracked write of port 1 makes it win every later release, and port 0 starves (found by the
+       pipeline model).
+     - medium
+     - Port 1 has lost a collision only in a cycle in which port 0 was admitted.
+     - pipeline model, bad case ``flag_without_admission``; bench run ``test=collide``

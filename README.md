@@ -1,0 +1,75 @@
+# Kingbird-AMU instance address partitioner
+
+The partitioner is the GPU memory front end of one 16-channel LPDDR5X memory side. It takes two
+request streams from the crossbar, maps each 128-byte line through the color of its region to a
+channel, bank group, bank, row and column, and issues the commands on four command buses. A
+migration copier moves one region at a time to a new color and frame while traffic continues,
+and a hazard tracker keeps demand traffic and copies of the same line apart. The tables are
+loaded over a register ring on its own clock. The block is one flat ASAP7 level, `partitioner`,
+with 12 SRAM macros, at 1.0 GHz at SS (0.63 V, 100 C).
+
+![placed block](doc/images/placed.png)
+
+The placed block at commit `e60ee90`: hash and region tables against the west and east edges,
+the copy buffers and channel queues in the south band, and the M7 reservation bands (shaded) over
+the outer sixths of the core.
+
+**Status: not signed off.** The RTL, bench, protocol models, constraints and the flow through
+placement are in place. Clock trees, routing, GDS and the whole sign-off run are not done yet.
+
+## Targets and results
+
+Figures come from the runs named, all at commit `RESULT_COMMIT` unless stated.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, SS, func | 1.0 GHz, WNS no worse than -50 ps at placement | PLACED_WNS | `make place` (runs/runs.rst) |
+| throughput | at least 2.0 requests a cycle (`bench_requests_per_cycle`) | 2.0000 | bench run `test=workload` |
+| port to queue write, uncontended | at most 7 cycles | queue write at edge 7, bus at edge 9 | bench check `latency` |
+| size | about 50,000 cells, ceiling 100,000 | SYNTH_CELLS synthesized, PLACED_CELLS placed | `make synth`, `make place` |
+| SLVT share | at most 32% of cells | SLVT_SHARE | `make check` |
+| starting utilization | 52% | 52.0% | `make floorplan` |
+| pre-route layer R and C, M2 to M7 | within 5% of the kit's extraction | within 0.9% | `make tech` (doc/tech_setup.rst) |
+| copy rate | one line in six cycles (64 entries) | 9.75 cycles a line (48 entries) | bench run `test=workload` |
+| mutants | 85% of 30, 70% of 20 in control | MUTANTS_ALL, MUTANTS_CONTROL | `make ci-function` |
+| equivalence, synthesized netlist and RTL | proved | EQUIVALENT | `make eqcheck` |
+| hold at FF, IR drop 2.5%, wire-delay and slack correlation, DRC, LVS | as the requirements state | not measured: no clock tree or routing yet | |
+
+Open items stand in signoff/pending with their figures.
+
+## Building and testing
+
+The test command is `make ci`. It runs the sign-off command's lock, design, bench and mutant
+checks beside the technology setup, synthesis, floorplan and placement, the check of the placed
+design against the floorplan and scan targets with its bad cases, the equivalence proof of the
+synthesized netlist and the early sign-off run on the placed DEF.
+
+| target | what it does |
+|---|---|
+| `make tech` | technology setup from the installed kit into build/tech |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database and DEF |
+| `make check`, `make check-cases` | floorplan and scan targets on the placed design, and the bad cases that must fail |
+| `make eqcheck` | equivalence of the synthesized netlist with the RTL |
+| `make early` | `signoff run --early` on the placed DEF |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make model` | the Murphi models (about 15 minutes, outside CI; needs the Debian packages rumur and gcc) |
+| `make picture` | doc/images/placed.png |
+
+The project needs the installed `signoff` command, which is its sign-off, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, and the synthesis, layout,
+simulation and equivalence tools that tools/ names with their versions (tools/README.rst).
+
+## Repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file (rtl/files.f) |
+| macros/ | behavioural models of the SRAM macros |
+| tb/, model/ | self-checking testbench, reference model and Murphi models |
+| constraints/ | SDC for the `func` and `shift` modes |
+| flow/ | floorplan, grid, scan and placement scripts, and the technology setup (flow/tech) |
+| checks/, tests/cases/ | the placed-design check and the project's bad cases |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
+| doc/ | specification, interface, design review, protocol models, technology setup, layout |
+| runs/ | the table of runs and a record of each run that decided something |
+| tools/ | tool command lines, synthesis script and versions |
