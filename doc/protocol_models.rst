@@ -162,6 +162,10 @@ Properties
        could otherwise go and the other port went)
      - pipeline
      - invariant
+   * - the copier loses at most one cycle in a row to requests on its issue line (counted in
+       cycles in which it could otherwise allocate the line)
+     - pipeline
+     - invariant
    * - the pointers stay ordered within the window, the copier within its slots and identifiers
      - both
      - invariant
@@ -169,15 +173,15 @@ Properties
      - pipeline
      - liveness
 
-Rumur's liveness is the property that from every reachable state a state with the property can
-be reached. It assumes no fairness, so it shows deadlock and livelock but not starvation, and the
-bounded waits above stand in for starvation of the ports. The clock edge rule is always enabled,
-so deadlock in the pipeline model shows through the liveness properties. In the messages model a
-state with no enabled rule is an error as well. Cover properties confirm that the checked runs
-reach a copy slot reused while an earlier copy write is outstanding, a faulted tracked write, a
-core reset during the migration, the migration end, a same-line pair on both ports, three
-commands into the FIFO in one cycle, an entry replaced in stage 2 and a request held by the
-pointers.
+Rumur's liveness is the property that from every reachable state a state with the property can be
+reached. It assumes no fairness, so it shows deadlock and livelock but not starvation, and the
+bounded waits above stand in for starvation of the ports and the copier. The clock edge rule is
+always enabled, so deadlock in the pipeline model shows through the liveness properties. In the
+messages model a state with no enabled rule is an error as well. Cover properties confirm that
+the checked runs reach a copy slot reused while an earlier copy write is outstanding, a faulted
+tracked write, a core reset during the migration, the migration end, a same-line pair on both
+ports, three commands into the FIFO in one cycle, an entry replaced in stage 2, a request held by
+the pointers and a request held by the copier flag.
 
 Results
 -------
@@ -233,8 +237,11 @@ The models had to settle these points, which the specification leaves open.
 3. When both ports present writes that need a demand-write entry in one cycle and one entry is
    free, port 0 takes it.
 4. The room check of stage 1 stalls both ports and the copier together.
-5. The copier yields only to a request admitted on its issue line in the same cycle. A held
-   request does not block the allocation, since it will find the line between the pointers.
+5. The copier yields to a request on its issue line, admitted or held, only in a cycle in
+   which it could otherwise allocate the line (room, no bubble, no copy write waiting, a free
+   copy entry, room in the window and no entry on the line). That cycle sets the copier flag.
+   While the flag is set, stage 1 holds every request to the issue line and the copier does not
+   yield. The flag is cleared when the copier allocates and while no migration runs.
 6. The copier issues at most one command a cycle, a copy write before a new allocation, and
    none in a stage 1 bubble.
 7. A table write takes effect at a clock edge. The entries captured at that edge are replaced,
@@ -252,8 +259,8 @@ The models had to settle these points, which the specification leaves open.
 Counterexamples
 ---------------
 
-Each bad case in tests/cases/model/ is a sed script that changes one line of a model, and the
-runner requires the named failure. Each should become the directed bench test named here.
+Each bad case in tests/cases/model/ is a sed script that changes one or two lines of a model, and
+the runner requires the named failure. Each should become the directed bench test named here.
 
 .. list-table::
    :header-rows: 1
@@ -326,17 +333,19 @@ runner requires the named failure. Each should become the directed bench test na
      - ``pair_tracked_writes``: during a migration, tracked writes to line X on port 1 and a
        read of X on port 0, with completions returned, and the read is issued after at most one
        of the writes
-   * - ``copier_wait_bound``
-     - the copier's losses on its issue line are bounded by 3
-     - copier waits without bound
-     - ``hot_line_migration``: read the line at ``MIGRATE_ISSUE`` on port 0 in every cycle and
-       check that ``MIGRATE_ISSUE`` advances
+   * - ``no_copier_flag``
+     - the copier never sets its flag
+     - the copier loses two cycles in a row to requests on its line
+     - ``hot_line_migration``: during a migration, read the line at the issue pointer on port 0
+       and port 1 in alternate cycles, check that the migration ends, and assert that the copier
+       is granted in the first cycle in which it is ready after ``copier_first`` is set
 
-The last case is a listed miss and not a bad input: the specification gives the copier no
-priority over a stream of requests to its issue line, so a polled line can hold a migration for
-as long as the stream lasts. Stage 1 admits a read to that line in every cycle and the copier
-tries again each time. Tracked writes to the line do the same, one entry after another. The
-runner reports this case as a miss while it fails and as a failure once the copier is bounded.
+The copier's wait was once a listed miss. An earlier form of the specification settled every
+meeting of a request and the copier on the issue line in favour of the request, so a stream of
+requests to one line could hold a migration for as long as the stream lasted. The copier flag of
+Instance address partitioner, section Hazards and migration, bounds the wait, and the hazard
+tracker has it. Without the flag, the model's counterexample is a read of line 0 on port 1 and
+then on port 0 in the next cycle, which makes the copier yield twice.
 
 Not checked
 -----------

@@ -452,8 +452,10 @@ Floorplan
 The outline is a rectangle of 1.6:1 with the long edges north and south, sized for 52% starting
 utilization (standard cells and macros over the core). Requests enter from the north and
 commands leave from the south, so logic flows downward. Each port's hash table and, below it,
-its region table stand in one column against the west (port 0) and east (port 1) edges in the
-north half, pins facing the core. The tracker lies in the middle of the north half between the
+its region table stand in one column against the west (port 0) and east (port 1) edges, pins
+facing the core. The hash tables fill the north half. A column needs 93.1 um with its halos and
+the south band 40.1 um, more than the core height of about 124 um, so the region tables reach
+down beside the south band and each pair of queue macros stands inward of its region table. The tracker lies in the middle of the north half between the
 two stage 1 registers, and the copier with its mapper in the middle of the south half. The eight
 two-port macros stand in the south band: the four copy-buffer macros in the middle under the
 copy bus pins, and two channel-queue macros at each end under their command bus pins. The ring

@@ -70,3 +70,23 @@ overflow at the end of global placement. Runs that decided something have a reco
      - not routed
      - 7,958
      - 55,241
+   * - 2026-12-21-ci-clone
+     - e60ee90
+     - placement
+     - -55.3
+     - -55.3
+     - +22.1
+     - 0.099
+     - not routed
+     - 8,042
+     - 55,871
+   * - `2026-12-21-credit-error <2026-12-21-credit-error.rst>`_
+     - b90ea0d
+     - placement
+     - +81.3
+     - 0
+     - +21.6
+     - 0.099
+     - not routed
+     - 8,063
+     - 55,949

@@ -10,7 +10,7 @@ with 12 SRAM macros, at 1.0 GHz at SS (0.63 V, 100 C).
 
 ![placed block](doc/images/placed.png)
 
-The placed block at commit `e60ee90`: hash and region tables against the west and east edges,
+The placed block at commit `b90ea0d`: hash and region tables against the west and east edges,
 the copy buffers and channel queues in the south band, and the M7 reservation bands (shaded) over
 the outer sixths of the core.
 
@@ -19,23 +19,30 @@ placement are in place. Clock trees, routing, GDS and the whole sign-off run are
 
 ## Targets and results
 
-Figures come from the runs named, all at commit `RESULT_COMMIT` unless stated.
+Figures come from the runs named. The flow figures are from run 2026-12-21-credit-error at commit
+`b90ea0d` (runs/runs.rst). The bench and mutant figures are from the CI target on a clean clone of
+commit `e60ee90`, whose RTL differs from `b90ea0d` only in the timing of the dropped-credit error
+bit; all ten bench runs were repeated on `b90ea0d` with the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS, func | 1.0 GHz, WNS no worse than -50 ps at placement | PLACED_WNS | `make place` (runs/runs.rst) |
+| core clock, SS, func | 1.0 GHz, WNS no worse than -50 ps at placement | +81.3 ps, TNS 0 (estimated wires, ideal clocks, scan flops, 5% derates) | `make place` |
 | throughput | at least 2.0 requests a cycle (`bench_requests_per_cycle`) | 2.0000 | bench run `test=workload` |
 | port to queue write, uncontended | at most 7 cycles | queue write at edge 7, bus at edge 9 | bench check `latency` |
-| size | about 50,000 cells, ceiling 100,000 | SYNTH_CELLS synthesized, PLACED_CELLS placed | `make synth`, `make place` |
-| SLVT share | at most 32% of cells | SLVT_SHARE | `make check` |
-| starting utilization | 52% | 52.0% | `make floorplan` |
+| size | about 50,000 cells, ceiling 100,000 | 51,158 synthesized, 55,949 placed (48 tracker entries) | `make synth`, `make place` |
+| SLVT share | at most 32% of cells | 2.1% | `make check` |
+| starting utilization | 52% | 52.0% (57.3% placed), core 198.4 x 124.2 um | `make floorplan` |
 | pre-route layer R and C, M2 to M7 | within 5% of the kit's extraction | within 0.9% | `make tech` (doc/tech_setup.rst) |
 | copy rate | one line in six cycles (64 entries) | 9.75 cycles a line (48 entries) | bench run `test=workload` |
-| mutants | 85% of 30, 70% of 20 in control | MUTANTS_ALL, MUTANTS_CONTROL | `make ci-function` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make ci-function` |
 | equivalence, synthesized netlist and RTL | proved | EQUIVALENT | `make eqcheck` |
 | hold at FF, IR drop 2.5%, wire-delay and slack correlation, DRC, LVS | as the requirements state | not measured: no clock tree or routing yet | |
 
-Open items stand in signoff/pending with their figures.
+Open items stand in signoff/pending with their figures. The one surviving mutant inverts a
+compaction term that only a hash row with nine or more pivots reaches, which the specification
+leaves undefined, so no test of the specification can catch it. The protocol models and the
+specification bound the copier's wait on a hot issue line, but no bench run drives such a line
+yet. The copy rate falls short of the requirements' one line in six cycles (signoff/pending).
 
 ## Building and testing
 
