@@ -1,4 +1,4 @@
-TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
+TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
 
 RUN_SYNTHESIS = SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_FILE_LIST=$(RTL_LIST) \
 	SYNTH_LIBS="$(CELL_LIBERTY)" SYNTH_MACRO_LIBS="$(MACRO_LIBERTY)" SYNTH_MACROS="$(MACROS)" \
@@ -11,3 +11,8 @@ RUN_EQUIVALENCE = EQUIV_THREADS=$(THREADS) EQUIV_TOP=$(TOP) EQUIV_FILE_LIST=$(RT
 	EQUIV_LIBERTY="$(CELL_LIBERTY) $(MACRO_LIBERTY)" EQUIV_MACROS="$(MACROS)" \
 	EQUIV_NETLIST=$(RESULTS)/synth/synth.v EQUIV_STAGES=$(RESULTS)/synth/stages EQUIV_WALL=$(EQUIV_WALL) \
 	sh tools/equivalence.sh $(RESULTS)/equivalence
+
+# the bench in the four-state simulator; the ICG cell's model is read from the kit where it lies
+RUN_SIMULATION = poppy sim -f $(RTL_LIST) $(wildcard macros/*.v) \
+	$(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -f tb/files.f \
+	--top partitioner_tb --threads 1 --cache $(BUILD)/sim/cache
