@@ -48,7 +48,7 @@ OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 # the two modes' checks may run side by side within the eight threads
 CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)
 
-.PHONY: all ci ci-function ci-flow tech synth floorplan place early eqcheck check check-cases flow-ci bench model picture versions clean FORCE
+.PHONY: all ci ci-function ci-flow sim tech synth floorplan place early eqcheck check check-cases flow-ci bench model picture versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMPS)/check.%
 
@@ -143,7 +143,22 @@ ci-function:
 ci-flow: tech flow-ci eqcheck early
 
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j2 ci-function ci-flow sim
+
+# the bench's runs in the four-state simulator, each ending in BENCH PASS
+sim:
+	@mkdir -p $(BUILD)/sim
+	@passed=0; failed=0; \
+	while read -r run; do \
+	  log=$(BUILD)/sim/$$(echo "$$run" | tr -c 'a-z0-9_\n' '_').log; \
+	  if $(RUN_SIMULATION) $$run +period_ns=1 > $$log 2>&1 && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "failed: $$run ($$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < tb/runs.txt; \
+	echo "simulator: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
 
 early: $(RESULTS)/placed.def
 	signoff run $(SIGNOFF) --early $(RESULTS)/placed.def
