@@ -49,7 +49,8 @@ yet. The copy rate falls short of the requirements' one line in six cycles (sign
 The test command is `make ci`. It runs the sign-off command's lock, design, bench and mutant
 checks beside the technology setup, synthesis, floorplan and placement, the check of the placed
 design against the floorplan and scan targets with its bad cases, the equivalence proof of the
-synthesized netlist and the early sign-off run on the placed DEF.
+synthesized netlist, the early sign-off run on the placed DEF, and the bench's runs in the
+four-state simulator.
 
 | target | what it does |
 |---|---|
@@ -59,6 +60,7 @@ synthesized netlist and the early sign-off run on the placed DEF.
 | `make eqcheck` | equivalence of the synthesized netlist with the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make sim` | every bench run in the four-state simulator |
 | `make model` | the Murphi models (about 15 minutes, outside CI; needs the Debian packages rumur and gcc) |
 | `make picture` | doc/images/placed.png |
 
