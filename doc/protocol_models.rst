@@ -186,8 +186,8 @@ the pointers and a request held by the copier flag.
 Results
 -------
 
-The figures below are from one run of ``make model`` with rumur 2025.02.02 and gcc 12.4 on two
-threads, on a shared machine.
+The figures below are from one run of ``model/run.sh`` with rumur 2025.02.02 and gcc 12.4 on
+two threads, on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -200,26 +200,28 @@ threads, on a shared machine.
    * - messages
      - 5,076,345
      - 22,958,044
-     - 154
+     - 151
      - no error
    * - pipeline, safety
-     - 5,853,498
-     - 32,456,190
-     - 186
+     - 6,592,753
+     - 36,111,096
+     - 213
      - no error
    * - pipeline, liveness
-     - 966,864
-     - 4,639,594
-     - 81
+     - 1,180,510
+     - 5,549,756
+     - 105
      - no error
 
-The two safety runs take between half and two thirds of the five-minute limit of a run, and the
-bad case ``faulted_write_no_completion`` (5,119,824 states, 180 s) as long, since it must finish
-the search before the liveness proof fails. The runner fails a run that passes the limit, as it
-did for two earlier forms of ``room_for_none``, one that reserved room for one new command and
-one that let requests to every line arrive, neither of which reached a full queue within the
-limit. The present form lets only reads of line 0 arrive. The whole of ``make model`` took
-14 minutes 41 seconds and ended with 15 passed, 0 failed and the one listed miss below.
+The copier flag added 13 percent to the states of the pipeline safety run (5,853,498 before) and
+22 percent to the liveness run (966,864 before). The safety runs take half and seven tenths of
+the five-minute limit of a run, and the bad cases ``faulted_write_no_completion`` (5,119,824
+states, 186 s) and ``pair_holds_both`` (903,575 states, 118 s) take nearly as long as their own
+models, since they must finish the search before the liveness proof fails. The runner fails a
+run that passes the limit, as it did for two earlier forms of ``room_for_none``, one that
+reserved room for one new command and one that let requests to every line arrive, neither of
+which reached a full queue within the limit. The present form lets only reads of line 0 arrive.
+The whole of ``model/run.sh`` took 16 minutes 46 seconds and ended with 16 passed and 0 failed.
 
 Decisions
 ---------

@@ -9,7 +9,6 @@ const
   IN_FLIGHT: 16;
   COPIER_LANE: 1;
   RING_WRITES: 1;
-  COPIER_WAIT_LIMIT: 0;
 
 type
   port_t: 0..1;
@@ -84,10 +83,11 @@ var
   dw_state: dw_state_t;
   dw_line: line_t;
   port1_lost: boolean;
+  copier_first: boolean;
 
   -- bounded waits
   pair_wait: array [port_t] of 0..2;
-  copier_lost: 0..COPIER_WAIT_LIMIT+1;
+  copier_lost: 0..2;
 
 -- helpers
 -- two commands meet when they reach one location and one of them writes
@@ -139,6 +139,11 @@ end;
 function pointer_hold(l: line_t): boolean;
 begin
   return copier_on() & l >= done & l < issue;
+end;
+
+function copier_hold(l: line_t): boolean;
+begin
+  return copier_first & l = issue;
 end;
 
 function needs_entry(r: request_t): boolean;
@@ -282,6 +287,7 @@ begin
   dw_state := FREE;
   undefine dw_line;
   port1_lost := false;
+  copier_first := false;
   copier_lost := 0;
 end;
 
@@ -359,6 +365,7 @@ begin
   for p: port_t do
     want[p] := stage1[p].valid & !bubble & room_ok
              & !entry_matches(stage1[p].line) & !pointer_hold(stage1[p].line)
+             & !copier_hold(stage1[p].line)
              & !(needs_entry(stage1[p]) & dw_state != FREE);
     pair_held[p] := false;
   end;
@@ -372,11 +379,11 @@ begin
     admit[1] := false;
   end;
 
-  -- copier: one command a cycle, the copy write before a new line; it yields only to a
-  -- request admitted on its line, since a held request will see the line between the pointers
+  -- copier: one command a cycle, the copy write before a new line
   copy_write := false;
   allocate := false;
   undefine copy_line;
+  if copier != ACTIVE then copier_first := false; end;
   if copier = ACTIVE & room_ok & !bubble then
     for l: line_t do
       if line_state[l] = COLLECTED & ids_used() < IDS then
@@ -386,11 +393,15 @@ begin
     end;
     if !copy_write & issue < LINES & issue - done < WINDOW & slots_used() < SLOTS
        & !(dw_state != FREE & dw_line = issue) then
-      if exists p: port_t do admit[p] & stage1[p].line = issue end then
-        if COPIER_WAIT_LIMIT > 0 then copier_lost := copier_lost + 1; end;
+      -- a request on the line, admitted or held, goes first once; the flag then holds the
+      -- line at stage 1 from the next cycle until the allocation
+      if !copier_first & exists p: port_t do stage1[p].valid & stage1[p].line = issue end then
+        copier_first := true;
+        copier_lost := copier_lost + 1;
       else
         allocate := true;
         copy_line := issue;
+        copier_first := false;
         copier_lost := 0;
       end;
     end;
@@ -600,8 +611,8 @@ invariant "port 1 loses at most one collision in a row"
 invariant "port 0 loses at most one collision in a row"
   pair_wait[0] <= 1;
 
-invariant "copier waits a bounded number of collisions"
-  COPIER_WAIT_LIMIT = 0 | copier_lost <= COPIER_WAIT_LIMIT;
+invariant "copier loses at most one cycle to requests on its line"
+  copier_lost <= 1;
 
 invariant "pointers ordered"
   copier_on() -> done <= issue & issue - done <= WINDOW;
@@ -620,6 +631,9 @@ cover "region entry replaced in stage 2"
 
 cover "request held by the pointers"
   exists p: port_t do stage1[p].valid & pointer_hold(stage1[p].line) end;
+
+cover "request held by the copier flag"
+  exists p: port_t do stage1[p].valid & copier_hold(stage1[p].line) end;
 
 cover "migration ended with traffic in flight"
   table_switched & copier = IDLE & !pipeline_empty();

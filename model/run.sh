@@ -14,7 +14,6 @@ fi
 
 passed=0
 failed=0
-misses=
 
 # smaller queues for the liveness run, which rumur proves on one thread
 liveness_size() {
@@ -63,7 +62,11 @@ for script in "$cases"/*.sed; do
   name=$(basename "$script" .sed)
   model=$(sed -n 's/^# model: //p' "$script")
   expect=$(sed -n 's/^# expect: //p' "$script")
-  finding=$(sed -n 's/^# finding: //p' "$script")
+  if [ -z "$model" ] || [ -z "$expect" ]; then
+    echo "FAIL $name: the case names no model or no expected failure"
+    failed=$((failed + 1))
+    continue
+  fi
   if [ "$model" = pipeline ]; then
     liveness_size "$root/model/pipeline.m" > "$work/base_$name.m"
   else
@@ -77,10 +80,7 @@ for script in "$cases"/*.sed; do
   fi
   check "$name" "$work/$name.m"
   rc=$?
-  if [ $rc -eq 1 ] && grep -qF "$expect" "$work/$name.log" && [ -n "$finding" ]; then
-    echo "MISS $name: $finding, counterexample \"$expect\" after $explored (wall ${elapsed}s)"
-    misses="$misses $name"
-  elif [ $rc -eq 1 ] && grep -qF "$expect" "$work/$name.log"; then
+  if [ $rc -eq 1 ] && grep -qF "$expect" "$work/$name.log"; then
     echo "PASS $name: counterexample \"$expect\" after $explored (wall ${elapsed}s)"
     passed=$((passed + 1))
   else
@@ -89,6 +89,5 @@ for script in "$cases"/*.sed; do
   fi
 done
 
-[ -n "$misses" ] && echo "listed misses, open against the specification:$misses"
 echo "model: $passed passed, $failed failed"
 [ $failed -eq 0 ]
