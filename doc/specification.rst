@@ -280,7 +280,10 @@ has lost a collision only in a cycle in which port 0 was admitted, so a collisio
 ports are held for other reasons sets nothing. So a stream of reads on one port never starves a
 write on the other. The losing port is held even when the winner is held for a reason of its own,
 which keeps the order. Two reads never hold each other. When both ports present writes that need
-a demand-write entry and one entry is free, port 0 takes it.
+a demand-write entry and one entry is free, port 0 takes it. Port 1 also waits for that cycle when
+port 0's write is held for another reason, which keeps port 0's entry compare out of port 1's
+admission. The pipeline model lets port 1 take the entry in that case, so it covers a superset of
+the admissions that the RTL makes.
 
 A request and the copier's allocation for the same line in the same cycle are settled in favour
 of the request, and the copier tries again. A request present on the issue line makes the copier
