@@ -1353,6 +1353,7 @@ module partitioner_tb;
     logic [7:0] region;
     int p;
     int refused;
+    int lines;
 
     load_stable_regions(6);
     load_hash_row(7, random_hash_row());
@@ -1491,6 +1492,28 @@ module partitioner_tb;
     end
     expect_register(MIGRATE_TARGET, 32'h0015_2a5b, "readback");
     note($sformatf("%0d of 8 reads right after a one-cycle ring reset were refused", refused));
+
+    // ring reset alone in mid-migration: traffic and the copier go on
+    load_migrating_region(random_hash_row(), random_hash_row());
+    lines = 512;
+    traffic_on();
+    wait_cycles(200);
+    start_migration(MIGRATING_REGION, int'(REGION_END) - lines, MIGRATING_NEW_COLOR, MIGRATING_NEW_FRAME);
+    while (migration_done_line() < int'(REGION_END) - lines + 100)
+      wait_cycles(20);
+    accepted_before = accepted_count[0] + accepted_count[1];
+    set_ring_reset(0);
+    u_ring.wait_ring(4);
+    if (accepted_count[0] + accepted_count[1] - accepted_before < 40)
+      fail("ring_reset", "requests stopped during the ring reset in mid-migration");
+    set_ring_reset(1);
+    @(posedge ring_clk);
+    wait_migration_end(40000);
+    if (migration_active())
+      fail("ring_reset_migration", "the migration did not finish after a ring reset in its middle");
+    traffic_off();
+    sweep_migration(current_migration);
+    drain(8000);
   endtask
 
   task automatic test_both_reset();

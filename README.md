@@ -42,7 +42,10 @@ Open items stand in signoff/pending with their figures. The one surviving mutant
 compaction term that only a hash row with nine or more pivots reaches, which the specification
 leaves undefined, so no test of the specification can catch it. The protocol models and the
 specification bound the copier's wait on a hot issue line, but no bench run drives such a line
-yet. The copy rate falls short of the requirements' one line in six cycles (signoff/pending).
+yet. The latency bound is asserted on the uncontended requests of `test=tables` only, and a
+demand-write completion is not checked against its command's queue write. The copy rate falls
+short of the requirements' one line in six cycles (signoff/pending). Coverage passed once, at
+commit `8b98e44` (99.5% of lines, 99.4% of branches), and joins CI at RTL freeze.
 
 ## Building and testing
 
