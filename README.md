@@ -20,9 +20,9 @@ placement are in place. Clock trees, routing, GDS and the whole sign-off run are
 ## Targets and results
 
 Figures come from the runs named. The flow figures are from run 2026-12-21-credit-error at commit
-`b90ea0d` (runs/runs.rst). The bench and mutant figures are from the CI target on a clean clone of
-commit `e60ee90`, whose RTL differs from `b90ea0d` only in the timing of the dropped-credit error
-bit; all ten bench runs were repeated on `b90ea0d` with the same figures.
+`b90ea0d` (runs/runs.rst), which the CI target on a clean clone of commit `c216b4b` repeated
+exactly. The bench and mutant figures are from that CI run, which passed in 17.7 minutes. The RTL
+has not changed since `b90ea0d`; the bench gained one check at `65c8dcb`, with the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
