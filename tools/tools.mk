@@ -7,6 +7,9 @@ RUN_SYNTHESIS = SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_FILE_LIST=$(RTL_
 
 RUN_LAYOUT = timeout $(LAYOUT_TIMEOUT) laypnr -exit
 
+# the equivalence job's own files, whose content reruns it
+EQUIVALENCE_FILES = tools/equivalence.sh tools/eqcheck.yaml tools/drop_ports.py
+
 RUN_EQUIVALENCE = EQUIV_THREADS=$(THREADS) EQUIV_TOP=$(TOP) EQUIV_FILE_LIST=$(RTL_LIST) \
 	EQUIV_LIBERTY="$(CELL_LIBERTY) $(MACRO_LIBERTY)" EQUIV_MACROS="$(MACROS)" \
 	EQUIV_NETLIST=$(RESULTS)/synth/synth.v EQUIV_STAGES=$(RESULTS)/synth/stages EQUIV_WALL=$(EQUIV_WALL) \
