@@ -48,11 +48,11 @@ OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 # the two modes' checks may run side by side within the eight threads
 CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)
 
-.PHONY: all ci ci-function ci-flow sim tech synth floorplan place early eqcheck check check-cases flow-ci bench model picture versions clean FORCE
+.PHONY: all ci ci-function ci-flow sim tech synth floorplan place early equivalence check check-cases flow-ci bench model picture versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMPS)/check.%
 
-all: place check eqcheck picture
+all: place check equivalence picture
 
 # a stage is redone when the content of its inputs changes: its stamp is rewritten only then
 define stamp
@@ -140,7 +140,7 @@ SIGNOFF_CORES = 4
 ci-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
 
-ci-flow: tech flow-ci eqcheck early
+ci-flow: tech flow-ci equivalence early
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow sim
@@ -164,13 +164,13 @@ early: $(RESULTS)/placed.def
 	signoff run $(SIGNOFF) --early $(RESULTS)/placed.def
 
 # equivalence of the synthesized netlist with the RTL
-eqcheck: $(RESULTS)/equivalence/report.json
+equivalence: $(RESULTS)/equivalence/report.json
 
-$(STAMPS)/eqcheck: FORCE $(RESULTS)/synth/synth.v
-	$(call stamp,$(RESULTS)/synth/synth.v $(RTL_LIST) $(RTL_FILES) tools/equivalence.sh tools/eqcheck.yaml \
-		tools/drop_ports.py $(CELL_LIBERTY) $(MACRO_LIBERTY),$(TOP) $(THREADS) $(MACROS) $(EQUIV_WALL))
+$(STAMPS)/equivalence: FORCE $(RESULTS)/synth/synth.v
+	$(call stamp,$(RESULTS)/synth/synth.v $(RTL_LIST) $(RTL_FILES) $(EQUIVALENCE_FILES) tools/tools.mk \
+		$(CELL_LIBERTY) $(MACRO_LIBERTY),$(TOP) $(THREADS) $(MACROS) $(EQUIV_WALL))
 
-$(RESULTS)/equivalence/report.json: $(STAMPS)/eqcheck
+$(RESULTS)/equivalence/report.json: $(STAMPS)/equivalence
 	$(call logged,$(RUN_EQUIVALENCE),$(RESULTS)/equivalence.log)
 
 bench:

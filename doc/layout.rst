@@ -260,7 +260,7 @@ Running the flow
    * - ``make check-cases``
      - a verdict for each case in build/partitioner/cases
      - 409 s
-   * - ``make eqcheck``
+   * - ``make equivalence``
      - the equivalence proof of synth.v against the RTL
      - 23 s
    * - ``make picture``

@@ -89,7 +89,7 @@ var
   pair_wait: array [port_t] of 0..2;
   copier_lost: 0..2;
 
--- helpers
+-- functions
 -- two commands meet when they reach one location and one of them writes
 function conflicts(l: line_t; m: mapping_t; a: kind_t; ol: line_t; om: mapping_t; b: kind_t): boolean;
 begin

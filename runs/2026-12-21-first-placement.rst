@@ -17,7 +17,7 @@ Results
      - result
    * - synthesis
      - 53,227 cells, 11,280 registers, 12,948 um\ :sup:`2` with the memories; the estimate meets
-       1000 ps with 2 ps to spare (FLOW-040)
+       1000 ps with 2 ps to spare
    * - floorplan
      - core 200.45 x 125.55 um, die 204.77 x 129.87 um, utilization 0.5200; 11,280 flops swapped
        for their scan twins
@@ -106,5 +106,5 @@ Open and unchecked
 - No clock tree, routing or extraction: hold is on ideal clocks, and no DRC count exists.
 - The scan chains are not stitched; ``SI`` is tied to each flop's own output.
 - The RTL's clock gates are ``ICGx1_ASAP7_75t_R`` (74 of them), which the technology setup's dont-use
-  lists bar; synthesis keeps them with a warning (OUT-012).
+  lists bar; synthesis keeps them with a warning.
 - Registers behind clock gates are untimed in shift mode in this flow and are left to sign-off.

@@ -35,7 +35,7 @@ has not changed since `b90ea0d`; the bench gained one check at `65c8dcb`, with t
 | pre-route layer R and C, M2 to M7 | within 5% of the kit's extraction | within 0.9% | `make tech` (doc/tech_setup.rst) |
 | copy rate | one line in six cycles (64 entries) | 9.75 cycles a line (48 entries) | bench run `test=workload` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make ci-function` |
-| equivalence, synthesized netlist and RTL | proved | EQUIVALENT | `make eqcheck` |
+| equivalence, synthesized netlist and RTL | proved | EQUIVALENT | `make equivalence` |
 | hold at FF, IR drop 2.5%, wire-delay and slack correlation, DRC, LVS | as the requirements state | not measured: no clock tree or routing yet | |
 
 Open items stand in signoff/pending with their figures. The one surviving mutant inverts a
@@ -60,7 +60,7 @@ four-state simulator.
 | `make tech` | technology setup from the installed kit into build/tech |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database and DEF |
 | `make check`, `make check-cases` | floorplan and scan targets on the placed design, and the bad cases that must fail |
-| `make eqcheck` | equivalence of the synthesized netlist with the RTL |
+| `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make sim` | every bench run in the four-state simulator |
