@@ -106,5 +106,6 @@ Open and unchecked
 - No clock tree, routing or extraction: hold is on ideal clocks, and no DRC count exists.
 - The scan chains are not stitched; ``SI`` is tied to each flop's own output.
 - The RTL's clock gates are ``ICGx1_ASAP7_75t_R`` (74 of them), which the technology setup's dont-use
-  lists bar; synthesis keeps them with a warning.
+  lists bar; synthesis keeps them with a warning. From commit e60ee90 on, the technology setup
+  takes the clock gates from the R flavour, so they are in its clock-tree list.
 - Registers behind clock gates are untimed in shift mode in this flow and are left to sign-off.
