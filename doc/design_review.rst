@@ -147,7 +147,7 @@ The last column names the test or run that covers it.
      - Once the copier has yielded its issue line, stage 1 holds requests to that line until the
        copier has allocated it.
      - pipeline model, invariant that the copier loses at most one cycle to requests on its line,
-       and bad case ``no_copier_flag``; no bench run drives a hot issue line yet
+       and bad case ``no_copier_flag``; bench run ``test=copy_hold``, check ``hot_issue_line``
    * - DR-19
      - If port 1 counts as having lost a collision in a cycle in which both ports were held, a
        tracked write of port 1 makes it win every later release, and port 0 starves (found by the

@@ -187,6 +187,8 @@ module partitioner_tb;
   longint accepted_cycle [int];
   int first_tags [$];
   bit mark_first = 0;
+  bit hot_issue = 0;
+  int hot_accepted = 0;
 
   initial begin
     req0_valid = 0;
@@ -232,6 +234,8 @@ module partitioner_tb;
           request = offer_word[p];
           accept(p, offer_word[p], scoreboard::cycle + 1, offer_isolated[p]);
           accepted_cycle[request.tag] = scoreboard::cycle + 1;
+          if (hot_issue)
+            hot_accepted++;
           if (mark_first && release_edges > 0 && release_edges <= 8) begin
             first_tags.push_back(request.tag);
             if (first_tags.size() >= 2)
@@ -328,6 +332,14 @@ module partitioner_tb;
     return 0;
   endfunction
 
+  // the copier's issue line as the copy reads on the buses show it
+  function automatic int model_issue_line();
+    int line;
+    if (copy_read_seen.last(line))
+      return line + 1;
+    return migrations[current_migration].start;
+  endfunction
+
   function automatic bit make_request(int p, output logic [63:0] word);
     target_t target;
     logic [24:0] line;
@@ -335,6 +347,11 @@ module partitioner_tb;
     logic [3:0] requester;
     int low;
     int high;
+    if (hot_issue && migration_active() && model_issue_line() < int'(REGION_END)) begin
+      word = request_word(p, KIND_READ, migrating_owner, migrations[current_migration].region,
+                          25'(model_issue_line()));
+      return 1;
+    end
     if (chance(idle_percent))
       return 0;
     kind = chance(write_percent) ? KIND_WRITE : KIND_READ;
@@ -1625,6 +1642,66 @@ module partitioner_tb;
     return tracked_entry_of.exists(key) && tracked_done_of[key] == NEVER;
   endfunction
 
+  // reads of the issue line on both ports
+  // A read that meets the copier after it has yielded is held and then waits between the
+  // pointers, as specified. The bound allows three times the copy rate of about 10.8 cycles a
+  // line (9.8 cycles plus the one cycle that reads of a line can take from the copier).
+  localparam int HOT_WINDOW = 200;
+  localparam int HOT_LINES = 6;
+
+  task automatic hot_issue_line(int windows);
+    logic [31:0] issue_first;
+    logic [31:0] issue_last;
+    logic [31:0] done_first;
+    logic [31:0] done_last;
+    longint first_read_end;
+    longint last_read_start;
+    int required;
+    int from_line;
+    int advance;
+    int slowest;
+
+    traffic_off();
+    idle_percent = 0;
+    migrating_percent = 0;
+    hot_accepted = 0;
+    hot_issue = 1;
+    traffic_on();
+
+    u_ring.read(MIGRATE_DONE, done_first);
+    u_ring.read(MIGRATE_ISSUE, issue_first);
+    first_read_end = scoreboard::cycle;
+
+    // issue line progress per window, from the copy reads
+    slowest = HOT_WINDOW;
+    for (int w = 0; w < windows; w++) begin
+      from_line = model_issue_line();
+      wait_cycles(HOT_WINDOW);
+      advance = model_issue_line() - from_line;
+      if (advance < slowest)
+        slowest = advance;
+      if (advance < HOT_LINES)
+        fail("hot_issue_line", $sformatf("copy reads advanced %0d lines in %0d cycles from line %07h under reads of the issue line, %0d required",
+                                         advance, HOT_WINDOW, from_line, HOT_LINES));
+    end
+
+    // the same bound on the issue pointer register over the whole phase
+    last_read_start = scoreboard::cycle;
+    u_ring.read(MIGRATE_ISSUE, issue_last);
+    u_ring.read(MIGRATE_DONE, done_last);
+    required = int'(last_read_start - first_read_end) * HOT_LINES / HOT_WINDOW;
+    if (int'(issue_last) - int'(issue_first) < required)
+      fail("hot_issue_line", $sformatf("issue pointer moved from %07h to %07h in %0d cycles under reads of the issue line, %0d lines required",
+                                       issue_first, issue_last, last_read_start - first_read_end, required));
+    if (hot_accepted < 2 * windows)
+      fail("bench", $sformatf("only %0d reads of the issue line were accepted", hot_accepted));
+
+    hot_issue = 0;
+    traffic_off();
+    note($sformatf("issue line reads: %0d accepted, issue pointer %07h to %07h, done pointer %07h to %07h, slowest window %0d lines",
+                   hot_accepted, issue_first, issue_last, done_first, done_last, slowest));
+  endtask
+
   task automatic test_copy_hold();
     int start;
     int hold_line;
@@ -1721,8 +1798,12 @@ module partitioner_tb;
     // back again between two other pivot sets
     load_hash_row(MIGRATING_COLOR, pivot_set_row(12));
     start_migration(MIGRATING_REGION, int'(REGION_END) - 512, MIGRATING_COLOR, MIGRATING_FRAME);
-    migrating_percent = 20;
     migrating_owner = MIGRATING_OWNER;
+    await_copy_read(int'(REGION_END) - 512, 2000);
+    wait_cycles(100);
+    hot_issue_line(5);
+    idle_percent = 60;
+    migrating_percent = 20;
     traffic_on();
     wait_migration_end(20000);
     traffic_off();

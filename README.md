@@ -40,9 +40,10 @@ has not changed since `b90ea0d`; the bench gained one check at `65c8dcb`, with t
 
 Open items stand in signoff/pending with their figures. The one surviving mutant inverts a
 compaction term that only a hash row with nine or more pivots reaches, which the specification
-leaves undefined, so no test of the specification can catch it. The protocol models and the
-specification bound the copier's wait on a hot issue line, but no bench run drives such a line
-yet. The latency bound is asserted on the uncontended requests of `test=tables` only, and a
+leaves undefined, so no test of the specification can catch it. The bench's check of the
+copier's progress under reads of its issue line (`hot_issue_line`) catches a copier that yields
+for ever, but its bound is loose, about three times the specified one lost cycle a line. The
+latency bound is asserted on the uncontended requests of `test=tables` only, and a
 demand-write completion is not checked against its command's queue write. The copy rate falls
 short of the requirements' one line in six cycles (signoff/pending). Coverage passed once, at
 commit `8b98e44` (99.5% of lines, 99.4% of branches), and joins CI at RTL freeze.
