@@ -20,9 +20,9 @@ placement are in place. Clock trees, routing, GDS and the whole sign-off run are
 ## Targets and results
 
 Figures come from the runs named. The flow figures are from run 2026-12-21-credit-error at commit
-`b90ea0d` (runs/runs.rst), which the CI target on a clean clone of commit `c216b4b` repeated
-exactly. The bench and mutant figures are from that CI run, which passed in 17.7 minutes. The RTL
-has not changed since `b90ea0d`; the bench gained one check at `65c8dcb`, with the same figures.
+`b90ea0d` (runs/runs.rst). The CI target on a clean clone of commit `cc7d135`, the last change of
+RTL, bench or flow, repeated them exactly and gave the bench and mutant figures below, passing in
+17.1 minutes. The RTL has not changed since `b90ea0d`.
 
 | target | specification | measured | run |
 |---|---|---|---|
