@@ -24,13 +24,26 @@ def drop(text, ports):
     return text
 
 
+# taps, fillers and decaps have no Liberty view and no pins, so a routed netlist loses them here
+PHYSICAL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\);\s*\n", re.M)
+
+
+def drop_physical(text):
+    text, count = PHYSICAL.subn("", text)
+    if re.search(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s", text, re.M):
+        raise SystemExit("drop_ports: a physical cell with pins is left in the netlist")
+    return text, count
+
+
 def main():
     if len(sys.argv) < 4:
         raise SystemExit("usage: drop_ports.py NETLIST OUT PORT..")
     with open(sys.argv[1]) as source:
         text = source.read()
+    text, physical = drop_physical(text)
     with open(sys.argv[2], "w") as target:
         target.write(drop(text, sys.argv[3:]))
+    print(f"drop_ports: {physical} physical cells left out")
 
 
 if __name__ == "__main__":

@@ -10,12 +10,22 @@ RUN_LAYOUT = timeout $(LAYOUT_TIMEOUT) laypnr -exit
 # the equivalence job's own files, whose content reruns it
 EQUIVALENCE_FILES = tools/equivalence.sh tools/eqcheck.yaml tools/drop_ports.py
 
-RUN_EQUIVALENCE = EQUIV_THREADS=$(THREADS) EQUIV_TOP=$(TOP) EQUIV_FILE_LIST=$(RTL_LIST) \
+# $(1) the netlist, $(2) the job's folder
+EQUIVALENCE_ON = EQUIV_THREADS=$(THREADS) EQUIV_TOP=$(TOP) EQUIV_FILE_LIST=$(RTL_LIST) \
 	EQUIV_LIBERTY="$(CELL_LIBERTY) $(MACRO_LIBERTY)" EQUIV_MACROS="$(MACROS)" \
-	EQUIV_NETLIST=$(RESULTS)/synth/synth.v EQUIV_STAGES=$(RESULTS)/synth/stages EQUIV_WALL=$(EQUIV_WALL) \
-	sh tools/equivalence.sh $(RESULTS)/equivalence
+	EQUIV_NETLIST=$(1) EQUIV_STAGES=$(RESULTS)/synth/stages EQUIV_WALL=$(EQUIV_WALL) \
+	sh tools/equivalence.sh $(2)
+
+RUN_EQUIVALENCE = $(call EQUIVALENCE_ON,$(RESULTS)/synth/synth.v,$(RESULTS)/equivalence)
+RUN_EQUIVALENCE_FINAL = $(call EQUIVALENCE_ON,$(RESULTS)/6_final.v,$(RESULTS)/equivalence_final)
 
 # the bench in the four-state simulator; the ICG cell's model is read from the kit where it lies
 RUN_SIMULATION = poppy sim -f $(RTL_LIST) $(wildcard macros/*.v) \
 	$(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -f tb/files.f \
 	--top partitioner_tb --threads 1 --cache $(BUILD)/sim/cache
+
+# gate-level scan shift and reset checks in the four-state simulator; checks/scan/gate_check.py runs
+# this line with GATE_FILES, GATE_INCLUDE and GATE_TOP set for each run
+GATE_SIMULATION_TIMEOUT = 600
+GATE_SIMULATION = timeout $(GATE_SIMULATION_TIMEOUT) poppy sim -f "$$GATE_FILES" +incdir+"$$GATE_INCLUDE" \
+	--top "$$GATE_TOP" --timescale 1ns/1ps -nospecify --threads 2 --build-threads 2
