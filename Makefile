@@ -26,6 +26,7 @@ MACROS = fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64
 CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
 	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+CELL_LIBERTY_FAST = $(subst _SS_,_FF_,$(CELL_LIBERTY))
 MACRO_LIBERTY = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -39,6 +40,7 @@ export FLOW_RESULTS = $(RESULTS)
 export FLOW_THREADS = $(THREADS)
 export FLOW_LEF = $(LEF)
 export FLOW_LIBERTY = $(CELL_LIBERTY) $(MACRO_LIBERTY)
+export FLOW_LIBERTY_FAST = $(CELL_LIBERTY_FAST) $(MACRO_LIBERTY)
 export FLOW_SDC = $(SDC_FUNC)
 export FLOW_NETLIST = $(RESULTS)/synth/synth.v
 
@@ -48,7 +50,7 @@ OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 # the two modes' checks may run side by side within the eight threads
 CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)
 
-.PHONY: all ci ci-function ci-flow sim tech synth floorplan place early equivalence check check-cases flow-ci bench model picture versions clean FORCE
+.PHONY: all ci ci-function ci-flow sim tech synth floorplan place cts route gds signoff equivalence-final early equivalence check check-cases flow-ci bench model picture versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMPS)/check.%
 
@@ -112,11 +114,44 @@ $(RESULTS)/floorplan.figures: $(RESULTS)/floorplan.def
 place: $(RESULTS)/placed.def
 
 $(STAMPS)/place: FORCE $(RESULTS)/floorplan.def
-	$(call stamp,$(RESULTS)/floorplan.def $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/report.tcl \
+	$(call stamp,$(RESULTS)/floorplan.def $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/stitch.tcl flow/report.tcl \
 		$(TECH_FILES) $(LEF) $(FLOW_LIBERTY),$(THREADS))
 
 $(RESULTS)/placed.def: $(STAMPS)/place
 	$(call logged,$(RUN_LAYOUT) flow/place.tcl,$(RESULTS)/place.log)
+
+# clock trees, setup repair, and hold repair at both corners
+cts: $(RESULTS)/cts.def
+
+$(STAMPS)/cts: FORCE $(RESULTS)/placed.def
+	$(call stamp,$(RESULTS)/placed.def $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/cts.tcl flow/report.tcl \
+		$(TECH_FILES) $(TECH)/cells_clock.txt $(TECH)/cells_hold.txt $(LEF) $(FLOW_LIBERTY) $(FLOW_LIBERTY_FAST),$(THREADS))
+
+$(RESULTS)/cts.def: $(STAMPS)/cts
+	$(call logged,$(RUN_LAYOUT) flow/cts.tcl,$(RESULTS)/cts.log)
+
+# global and detailed routing, fillers and extraction
+route: $(RESULTS)/6_final.def
+
+$(STAMPS)/route: FORCE $(RESULTS)/cts.def
+	$(call stamp,$(RESULTS)/cts.def $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/route.tcl flow/report.tcl \
+		$(TECH_FILES) $(TECH)/cells_physical.txt $(LEF) $(FLOW_LIBERTY) $(FLOW_LIBERTY_FAST),$(THREADS))
+
+$(RESULTS)/6_final.def: $(STAMPS)/route
+	$(call logged,$(RUN_LAYOUT) flow/route.tcl,$(RESULTS)/route.log)
+
+# the layout streamed with the kit's cell layouts; the memories have none, and keep their LEF view
+CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM)/KLayout/asap7.lyt
+
+gds: $(RESULTS)/6_final.gds
+
+$(STAMPS)/gds: FORCE $(RESULTS)/6_final.def
+	$(call stamp,$(RESULTS)/6_final.def flow/gds.py $(KLAYOUT_TECH) $(LEF) $(CELL_GDS),$(TOP))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds
+	$(call logged,python3 flow/gds.py --def $(RESULTS)/6_final.def --tech $(KLAYOUT_TECH) --lef $(LEF) \
+		--gds $(CELL_GDS) --top $(TOP) --allow-empty '^fake(ram|regfile)' --out $@,$(RESULTS)/gds.log)
 
 # checks of the placed block against the floorplan, scan and constraint targets, in each mode
 check: $(RESULTS)/placed.func.check $(RESULTS)/placed.shift.check
@@ -175,6 +210,27 @@ $(RESULTS)/equivalence/report.json: $(STAMPS)/equivalence
 
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench
+
+# equivalence of the routed netlist with the RTL, scan held off
+equivalence-final: $(RESULTS)/equivalence_final/report.json
+
+$(STAMPS)/equivalence_final: FORCE $(RESULTS)/6_final.def
+	$(call stamp,$(RESULTS)/6_final.v $(RTL_LIST) $(RTL_FILES) $(EQUIVALENCE_FILES) tools/tools.mk \
+		$(CELL_LIBERTY) $(MACRO_LIBERTY),$(TOP) $(THREADS) $(MACROS) $(EQUIV_WALL))
+
+$(RESULTS)/equivalence_final/report.json: $(STAMPS)/equivalence_final
+	$(call logged,$(RUN_EQUIVALENCE_FINAL),$(RESULTS)/equivalence_final.log)
+
+# the whole sign-off run on the routed block, then the project's own checks of it; every step runs, and
+# the target fails if any of them failed
+PROJECT_CHECKS = equivalence-final
+
+signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
+	@status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; done; \
+	exit $$status
+
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -529,6 +529,21 @@ proc check_design {} {
     set lines [regexp -all -inline -line {^Warning.*$} $setup_log]
     foreach line $lines { puts "  $line" }
 
+    proc held_open {clock_pin} {
+        set gate [clock_gate_of $clock_pin]
+        return [expr {$gate ne "" && [sta::pin_sim_logic_value [get_pins "[$gate getName]/SE"]] eq "1"}]
+    }
+    proc chain_source {scan_pin} {
+        set net [$scan_pin getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                return [$iterm getInst]
+            }
+        }
+        return ""
+    }
+
     # registers behind a clock gate whose SE is held at 1 are untimed by OpenSTA, which passes no edge
     # through such a gate; they are counted apart, as sign-off times them
     tee -variable open_log -quiet {check_setup -verbose -unconstrained_endpoints}
@@ -540,9 +555,17 @@ proc check_design {} {
         set pin [get_pins -quiet $name]
         set held 0
         if {$pin ne ""} {
-            set gate [clock_gate_of [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]]
-            if {$gate ne "" && [sta::pin_sim_logic_value [get_pins "[$gate getName]/SE"]] eq "1"} {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[held_open [$inst findITerm CLK]]} {
                 set held 1
+            }
+
+            # a scan input launched by the previous flop of its chain, when that flop is behind such a gate
+            if {!$held && [string match */SI $name]} {
+                set source [chain_source [$inst findITerm SI]]
+                if {$source ne "" && [held_open [$source findITerm CLK]]} {
+                    set held 1
+                }
             }
         }
         if {$held} {

@@ -83,3 +83,18 @@ set x [expr {$x + $pair_span + $gap}]
 place [lindex $buffers 2] $x $band_y MY
 place [lindex $buffers 3] [expr {$x + $step}] $band_y R0
 set band_top [expr {$band_y + $band_height}]
+
+# the register files' pins are 24 nm squares on M4 with a free gap before the obstruction, beside the
+# supply stripes: a via dropped from M5 onto a pin's inner half grows an M4 patch into that gap, which
+# breaks end-of-line and spacing rules, so M5 is kept off the strip above the pins' inner half and the gap
+set pin_layer [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {MY FN}} {
+        set strip [list [expr {[$box xMax] - [um 0.100]}] [expr {[$box xMax] - [um 0.012]}]]
+    } else {
+        set strip [list [expr {[$box xMin] + [um 0.012]}] [expr {[$box xMin] + [um 0.100]}]]
+    }
+    odb::dbObstruction_create $block $pin_layer [lindex $strip 0] [$box yMin] [lindex $strip 1] [$box yMax]
+}

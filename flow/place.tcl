@@ -15,6 +15,7 @@ buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
 insert_buffer -buffer_cell $PORT_BUFFER -net scan_en -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 
 global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
+source [file join [file dirname [info script]] stitch.tcl]
 estimate_parasitics -placement
 
 # scan_en is under case analysis, so its tree is built only when asked
@@ -25,4 +26,4 @@ global_connect
 
 estimate_parasitics -placement
 report_stage placed $SETUP_SLACK_MARGIN
-save_stage placed
+save_stage placed 1

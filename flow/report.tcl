@@ -24,6 +24,7 @@ proc report_stage {stage margin} {
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]

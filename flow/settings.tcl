@@ -38,3 +38,14 @@ set HOLD_BUFFERS {HB*_ASAP7_75t_*}
 
 # setup margin of the placed stage in ps, which routing removes
 set SETUP_SLACK_MARGIN 25
+
+# clock tree (ps)
+set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set CLOCK_MAX_SKEW 25
+set CLOCK_MAX_SINK_SLEW 55
+set CTS_SETUP_MARGIN 15
+set HOLD_SLACK_MARGIN 10
+
+# routing (ps)
+set ROUTE_SETUP_MARGIN 5
+set ROUTE_ITERATIONS 64

@@ -27,8 +27,19 @@ set_thread_count [setting FLOW_THREADS]
 foreach lef [setting FLOW_LEF] {
     read_lef [need_file $lef]
 }
-foreach liberty [setting FLOW_LIBERTY] {
-    read_liberty [need_file $liberty]
+# from the clock tree on, the fast corner is loaded beside the slow one for hold repair
+if {[info exists ::both_corners] && $::both_corners} {
+    define_corners slow fast
+    foreach liberty [setting FLOW_LIBERTY] {
+        read_liberty -corner slow [need_file $liberty]
+    }
+    foreach liberty [setting FLOW_LIBERTY_FAST] {
+        read_liberty -corner fast [need_file $liberty]
+    }
+} else {
+    foreach liberty [setting FLOW_LIBERTY] {
+        read_liberty [need_file $liberty]
+    }
 }
 
 # after the design is linked or read, since set_dont_use needs one
@@ -41,7 +52,10 @@ proc read_constraints {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-proc save_stage {name} {
+proc save_stage {name {netlist 0}} {
     write_db $::results/$name.odb
     write_def $::results/$name.def
+    if {$netlist} {
+        write_verilog $::results/$name.v
+    }
 }
