@@ -50,7 +50,7 @@ OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 # the two modes' checks may run side by side within the eight threads
 CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)
 
-.PHONY: all ci ci-function ci-flow sim tech synth floorplan place cts route gds signoff equivalence-final early equivalence check check-cases flow-ci bench model picture versions clean FORCE
+.PHONY: all ci ci-function ci-flow sim tech synth floorplan place cts route gds signoff equivalence-final scan-shift reset-x gate-cases cells figures layout-cases correlation correlation-cases early equivalence check check-cases flow-ci bench model picture versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMPS)/check.%
 
@@ -173,7 +173,7 @@ flow-ci: check check-cases
 SIGNOFF_CORES = 4
 
 ci-function:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
 
 ci-flow: tech flow-ci equivalence early
 
@@ -221,9 +221,67 @@ $(STAMPS)/equivalence_final: FORCE $(RESULTS)/6_final.def
 $(RESULTS)/equivalence_final/report.json: $(STAMPS)/equivalence_final
 	$(call logged,$(RUN_EQUIVALENCE_FINAL),$(RESULTS)/equivalence_final.log)
 
+# gate-level checks of a netlist: scan shift through every chain, and known control outputs out of reset
+NETLIST ?= $(RESULTS)/6_final.v
+GATE_OUT = $(BUILD)/gate/$(basename $(notdir $(NETLIST)))
+GATE_CHECK = env GATE_SIMULATION='$(GATE_SIMULATION)' python3 checks/scan/gate_check.py
+
+scan-shift:
+	$(GATE_CHECK) shift --netlist $(NETLIST) --out $(GATE_OUT)/shift
+
+reset-x:
+	$(GATE_CHECK) reset-x --netlist $(NETLIST) --out $(GATE_OUT)/reset_x
+
+gate-cases:
+	env GATE_SIMULATION='$(GATE_SIMULATION)' sh tests/cases/scan/run.sh $(NETLIST) $(GATE_OUT)/cases/scan
+	env GATE_SIMULATION='$(GATE_SIMULATION)' sh tests/cases/reset_x/run.sh $(NETLIST) $(GATE_OUT)/cases/reset_x
+
+# cell lists and clock-tree cells of a layout
+CELL_LISTS = timeout 600 python3 checks/cell_lists.py --tech $(TECH) --lef $(LEF) --macros $(MACROS) --clocks clk ring_clk
+
+cells: $(RESULTS)/cts.cells $(RESULTS)/6_final.cells
+
+$(RESULTS)/%.cells: $(RESULTS)/%.def checks/cell_lists.py $(TECH)/tech.json
+	$(call logged,$(CELL_LISTS) --def $< --figures $@,$@.log)
+
+# areas and clock arrivals of a layout at each corner, from the stage's SPEF where it has one
+FIGURES_RUN = FIGURES_SDC=$(SDC_FUNC) FIGURES_CLOCKS="clk ring_clk" $(CHECK_OPENROAD) checks/layout_figures.tcl
+
+figures: $(foreach stage,cts 6_final,$(RESULTS)/$(stage).ss.figures $(RESULTS)/$(stage).ff.figures)
+
+$(RESULTS)/%.ss.figures: $(RESULTS)/%.def checks/layout_figures.tcl $(SDC_FUNC) $(TECH)/layer_rc.tcl
+	$(call logged,env FIGURES_CORNER=SS FIGURES_LIBERTY="$(FLOW_LIBERTY)" FIGURES_DEF=$< FIGURES_SPEF=$(wildcard $(RESULTS)/$*.spef) FIGURES_OUT=$@ $(FIGURES_RUN),$@.log)
+
+$(RESULTS)/%.ff.figures: $(RESULTS)/%.def checks/layout_figures.tcl $(SDC_FUNC) $(TECH)/layer_rc.tcl
+	$(call logged,env FIGURES_CORNER=FF FIGURES_LIBERTY="$(FLOW_LIBERTY_FAST)" FIGURES_DEF=$< FIGURES_SPEF=$(wildcard $(RESULTS)/$*.spef) FIGURES_OUT=$@ $(FIGURES_RUN),$@.log)
+
+# bad layouts made from the good ones at run time, each of which must fail its check
+layout-cases: $(RESULTS)/6_final.cells $(RESULTS)/cts.ss.figures
+	env CHECK_MACROS="$(MACROS)" sh tests/cases/cells/run.sh $(RESULTS)/cases/cells $(RESULTS)/6_final.def
+	sh tests/cases/layout_figures/run.sh $(RESULTS)/cases/layout_figures $(RESULTS)/cts.def
+
+# estimates before routing against the kit's extraction of the routed block, at SS in func
+correlation: $(RESULTS)/correlation.check
+
+$(STAMPS)/correlation: FORCE $(RESULTS)/6_final.def $(RESULTS)/cts.def $(TECH)/tech.json
+	$(call stamp,$(RESULTS)/6_final.def $(RESULTS)/cts.def $(TECH)/layer_rc.tcl $(SDC_FUNC) \
+		$(wildcard checks/correlation/*) flow/tech/check_layer_rc.py flow/tech/layer_rc.py \
+		flow/tech/rc_structures.py flow/tech/extract.tcl $(LEF) $(FLOW_LIBERTY) $(PLATFORM)/rcx_patterns.rules,$(THREADS))
+
+# a miss leaves the report in $(RESULTS)/correlation; only a pass writes the target
+$(RESULTS)/correlation.check: $(STAMPS)/correlation
+	$(call logged,env CORRELATION_OUT=$(RESULTS)/correlation CORRELATION_LAYER_RC=$(TECH)/layer_rc.tcl \
+		CORRELATION_ROUTED_DEF=$(RESULTS)/6_final.def CORRELATION_CTS_DEF=$(RESULTS)/cts.def \
+		CORRELATION_SDC=$(SDC_FUNC) CORRELATION_JOBS=4 CORRELATION_THREADS=$(shell expr $(THREADS) / 4) \
+		FLOW_HOME=$(FLOW_HOME) timeout $(LAYOUT_TIMEOUT) python3 checks/correlation/correlate.py,$@.log)
+	@mv $@.log $@
+
+correlation-cases: $(RESULTS)/6_final.def $(RESULTS)/cts.def
+	FLOW_HOME=$(FLOW_HOME) sh tests/cases/correlation/run.sh $(RESULTS)/correlation_cases
+
 # the whole sign-off run on the routed block, then the project's own checks of it; every step runs, and
 # the target fails if any of them failed
-PROJECT_CHECKS = equivalence-final
+PROJECT_CHECKS = equivalence-final scan-shift reset-x cells figures correlation
 
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	@status=0; \
@@ -239,14 +297,14 @@ model:
 	@echo "model/model.mk is not present"; exit 1
 endif
 
-picture: doc/images/placed.png
+picture: doc/images/layout.png
 
-$(STAMPS)/picture: FORCE $(RESULTS)/placed.def
-	$(call stamp,$(RESULTS)/placed.def flow/picture.tcl $(LEF),)
+$(STAMPS)/picture: FORCE $(RESULTS)/6_final.def
+	$(call stamp,$(RESULTS)/6_final.def flow/picture.tcl $(LEF),)
 
-doc/images/placed.png: $(STAMPS)/picture
+doc/images/layout.png: $(STAMPS)/picture
 	@mkdir -p $(@D)
-	$(call logged,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/placed.def PICTURE=$@ $(OPENROAD) flow/picture.tcl,$(RESULTS)/picture.log)
+	$(call logged,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE=$@ $(OPENROAD) flow/picture.tcl,$(RESULTS)/picture.log)
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -1,0 +1,140 @@
+#!/bin/sh
+set -u
+out=$1
+results=${FLOW_RESULTS:?}
+tech=${FLOW_TECH:?}
+: "${FLOW_HOME:?}"
+routed=${CORRELATION_ROUTED_DEF:-$results/6_final.def}
+cts=${CORRELATION_CTS_DEF:-$results/cts.def}
+inputs=$out/inputs
+mkdir -p "$inputs"
+rm -f "$out"/*.verdict "$out"/*.status
+
+# each case runs one session at a time on one thread, and two cases go side by side
+check() {
+    name=$1
+    shift
+    mkdir -p "$out/$name"
+    status=0
+    env CORRELATION_OUT="$out/$name" CORRELATION_LAYER_RC="$tech/layer_rc.tcl" CORRELATION_ROUTED_DEF="$routed" \
+        CORRELATION_CTS_DEF="$cts" CORRELATION_SDC=constraints/func.sdc CORRELATION_THREADS=1 CORRELATION_JOBS=1 \
+        "$@" timeout 3600 python3 checks/correlation/correlate.py > "$out/$name.log" 2>&1 || status=$?
+    echo $status > "$out/$name.status"
+}
+
+figure() {
+    awk -v name="$2" '$1 == name { print $2 }' "$out/$1/correlation.figures" 2>/dev/null
+}
+
+expect() {
+    name=$1
+    code=$2
+    pattern=$3
+    status=$(cat "$out/$name.status")
+    line=$(grep -E -m1 "$pattern" "$out/$name.log")
+    if [ "$status" -ne "$code" ]; then
+        echo "MISS $name: exit $status, expected $code (see $out/$name.log)"
+        return 1
+    fi
+    if [ -z "$line" ]; then
+        echo "MISS $name: no line matching '$pattern' (see $out/$name.log)"
+        return 1
+    fi
+    echo "ok $name: $line"
+}
+
+# the bad figure must lie between low and high times the good one, both taken as 1 + error
+scaled() {
+    name=$1
+    key=$2
+    low=$3
+    high=$4
+    good=$(figure good "$key")
+    bad=$(figure "$name" "$key")
+    if [ -z "$good" ] || [ -z "$bad" ]; then
+        echo "MISS $name: $key is missing from the good or the bad figures"
+        return 1
+    fi
+    if awk -v good="$good" -v bad="$bad" -v low="$low" -v high="$high" \
+        'BEGIN { ratio = (100 + bad) / (100 + good); exit !(ratio >= low && ratio <= high) }'; then
+        echo "ok $name: $key $good -> $bad %"
+    else
+        echo "MISS $name: $key $good -> $bad %, expected a factor of $low to $high"
+        return 1
+    fi
+}
+
+# good input
+check good CORRELATION_JOBS=2
+expect good 0 '^3 passed, 0 failed$' > "$out/good.verdict"
+spef=$out/good/routed.spef
+if [ ! -s "$spef" ]; then
+    echo "the good case extracted no SPEF, so the other cases cannot run"
+    cat "$out/good.verdict"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
+# bad inputs, written here from the good ones
+awk '$1 == "set_layer_rc" && $3 == "M6" {
+        for (i = 1; i < NF; i++) if ($i == "-capacitance") $(i + 1) = sprintf("%.5e", $(i + 1) * 1.2)
+    }
+    { print }' "$tech/layer_rc.tcl" > "$inputs/layer_rc_m6_capacitance.tcl"
+awk '{ print }
+    $1 == "set_layer_rc" && $2 == "-layer" && $3 ~ /^M[2-5]$/ { resistance += $5; capacitance += $7; layers++ }
+    END {
+        printf "set_wire_rc -signal -resistance %.5e -capacitance %.5e\n", 2 * resistance / layers, capacitance / layers
+    }' "$tech/layer_rc.tcl" > "$inputs/layer_rc_wire_resistance.tcl"
+awk '/^\*CAP/ { section = 1; print; next }
+    /^\*/ { section = 0 }
+    section && $1 ~ /^[0-9]+$/ { $NF = $NF * 2 }
+    { print }' "$spef" > "$inputs/slow.spef"
+head -n $(($(wc -l < "$spef") / 2)) "$spef" > "$inputs/truncated.spef"
+for edited in layer_rc_m6_capacitance.tcl layer_rc_wire_resistance.tcl slow.spef; do
+    original=$tech/layer_rc.tcl
+    [ "$edited" = slow.spef ] && original=$spef
+    if cmp -s "$inputs/$edited" "$original"; then
+        echo "the edit of $edited changed nothing"
+        exit 1
+    fi
+done
+
+check layer_capacitance CORRELATION_PARTS=layers CORRELATION_LAYER_RC="$inputs/layer_rc_m6_capacitance.tcl" &
+check wire_resistance CORRELATION_PARTS=wires CORRELATION_SPEF="$spef" \
+    CORRELATION_LAYER_RC="$inputs/layer_rc_wire_resistance.tcl" &
+wait
+check slow_parasitics CORRELATION_PARTS=slack CORRELATION_SPEF="$inputs/slow.spef" &
+check truncated_parasitics CORRELATION_PARTS=wires CORRELATION_SPEF="$inputs/truncated.spef" &
+check missing_layout CORRELATION_PARTS=wires CORRELATION_ROUTED_DEF="$out/missing.def"
+wait
+
+only_m6='^FAIL layers: M6 capacitance off by \+[0-9.]+% at 30 um; M6 capacitance off by \+[0-9.]+% at 150 um$'
+expect layer_capacitance 1 "$only_m6" > "$out/layer_capacitance.verdict"
+# wire delay goes with R at a fixed C, so doubled R doubles 1 + error whatever the good figure is
+{
+    expect wire_resistance 1 '^FAIL wire delay: ' &&
+        scaled wire_resistance wire_short_median_error_pct 1.8 2.2 &&
+        scaled wire_resistance wire_long_median_error_pct 1.8 2.2
+} > "$out/wire_resistance.verdict"
+# doubled capacitance must cost the routed layout far more than the limit against the good run
+{
+    expect slow_parasitics 1 '^FAIL slack: ' && {
+        good=$(figure good slack_median_difference_ps)
+        bad=$(figure slow_parasitics slack_median_difference_ps)
+        if [ -n "$good" ] && [ -n "$bad" ] &&
+            awk -v good="$good" -v bad="$bad" 'BEGIN { exit !(bad < good - 25) }'; then
+            echo "ok slow_parasitics: median difference $good -> $bad ps"
+        else
+            echo "MISS slow_parasitics: median difference '$good' -> '$bad' ps, expected 25 ps lower"
+        fi
+    }
+} > "$out/slow_parasitics.verdict"
+expect truncated_parasitics 2 '^FAIL check: ' > "$out/truncated_parasitics.verdict"
+expect missing_layout 2 '^FAIL check: cannot read .*missing\.def' > "$out/missing_layout.verdict"
+
+cat "$out"/*.verdict
+missed=$(cat "$out"/*.verdict | grep -c '^MISS ')
+cases=$(ls "$out"/*.verdict | wc -l)
+passed=$((cases - $(grep -l '^MISS ' "$out"/*.verdict | wc -l)))
+echo "$passed passed, $((cases - passed)) failed"
+[ "$missed" -eq 0 ]
