@@ -285,7 +285,7 @@ PROJECT_CHECKS = equivalence-final scan-shift reset-x cells figures correlation
 
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	@status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) --record || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; done; \
 	exit $$status
 

@@ -1,13 +1,13 @@
 Layout of the partitioner
 =========================
 
-The block is laid out flat from the synthesized netlist in two stages, floorplan and placement.
-Each stage is a script of flow/ run by the router, reads the previous stage's database and saves
-its own as a database and as a DEF in build/partitioner (floorplan.odb and floorplan.def, placed.odb
-and placed.def). The settings of both stages are in flow/settings.tcl, and the technology setup
-(dont-use lists, layer RC and the M7 reservation) is read from build/tech. The command lines and
-scripts of the synthesis, layout and equivalence tools are kept in tools/, as the document Tools
-describes.
+The block is laid out flat from the synthesized netlist in four stages: floorplan, placement, clock
+tree and routing. Each stage is a script of flow/ run by the router, reads the previous stage's
+database and saves its own as a database and as a DEF in build/partitioner (floorplan, placed, cts,
+routed and 6_final, the last with fillers), and the last three also as a Verilog netlist. The
+settings of every stage are in flow/settings.tcl, and the technology setup (dont-use lists, cell
+lists, layer RC and the M7 reservation) is read from build/tech. The command lines and scripts of
+the synthesis, layout and equivalence tools are kept in tools/, as the document Tools describes.
 
 Outline
 -------
@@ -185,6 +185,67 @@ placed.figures the slacks, the endpoints under the margin, cells and utilization
 
 doc/images/placed.png shows the placed block of run 2026-12-21-tracker-48. It is written by ``make
 picture`` from placed.def.
+
+Scan chains
+-----------
+
+The chains are stitched right after global placement, by location. The ``clk`` flops are sorted
+from south to north into 15 bands of equal count, and each band is ordered from west to east, since
+``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge. The 178 ``ring_clk``
+flops form chain 15, also ordered from west to east. Each flop's ``SI`` takes the ``QN`` of the one
+before it, so every stage inverts. The first flop takes its ``scan_in`` port through a new port
+buffer, and the last drives the ``scan_out`` port buffer that synthesis tied low. A chain never ends
+on the first stage of a synchronizer: where one would, it changes places with the flop before it.
+The clock of every flop is traced back through clock gates and buffers to its port, and a flop on
+any other clock stops the stage. build/partitioner/chains.figures holds the lengths (704 or 705 on
+chains 0 to 14, and 178 on chain 15).
+
+Clock trees
+-----------
+
+The trees of ``clk`` and ``ring_clk`` are built from the clock-tree list of the technology setup
+(L-flavour ``BUFx4`` to ``BUFx16f`` and ``INVx4``, ``INVx8``) with a ``BUFx16f`` root, a skew
+limit of 25 ps and a sink slew limit of 55 ps. The memories' clock pins are taken off the net
+before the tree is built, since the tree builder would give them a tree of their own and clock them
+early against their flops. Afterwards each memory gets one buffer of the leaf buffers' master,
+placed just outside its clock pin and fed from the net above the nearest leaf buffer of the
+ungated ``clk`` tree, so that the memory sits one level down like a leaf. ``repair_clock_tree``
+then evens the tree out.
+
+The constraints are read again with ``::clock_tree_built`` set, so that the port budgets follow the
+tree, and the stage repairs with ``scan_en`` free of its case analysis: the tree of ``scan_en``
+meets the slew limits and the scan inputs get hold repair. Setup is repaired to a margin of 15 ps.
+Hold is repaired at SS and FF together to a margin of 10 ps, and only the hold-buffer list
+(R-flavour ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``) may be inserted: every other buffer and
+inverter is barred for that step.
+
+Routing
+-------
+
+Global routing is followed by ``repair_design`` and by setup and hold repair on the global routes,
+with the same restriction to the hold-buffer list, and by detailed routing on M2 to M7 with up to 64
+iterations. The M7 band obstructions of the floorplan keep all block metal off M7 in the bands.
+
+The register files' M4 pins are 24 nm squares at the macro's edge, with a free gap of 76 nm before
+the macro's M4 obstruction and the macro's own M4 supply stripes beside them. Where an M5 track fell
+on a pin's inner half, the router dropped a via there and grew an M4 patch into the gap, which broke
+end-of-line and spacing rules at two of the eight register files (233 markers in the first routed
+run). The floorplan therefore puts an M5 obstruction over the strip from 12 nm to 100 nm inside
+each register file's pin edge, so that vias meet the pins only at their outer end, and the route
+closed with no marker.
+
+Fillers of the three flavours fill the rows after routing. The routed database and DEF are written
+before extraction, since extraction drops the router's patches. The stage then extracts with the
+kit's rules, writes 6_final.spef and reports timing at SS and FF on it.
+
+Stream
+------
+
+flow/gds.py reads 6_final.def with the kit's LEF files into KLayout under the kit's layer map,
+replaces each standard cell's LEF view with its layout from the kit's three GDS files, and writes
+6_final.gds. A placed master without a drawn layout stops it, except the memories, which the kit
+ships without one: they keep only their outline, because their LEF pins and supply stripes stand
+24 nm apart and would read as spacing faults of the block.
 
 Checks
 ------

@@ -140,12 +140,14 @@ read_sdc [need_file [setting FLOW_SDC]]
 estimate_parasitics -placement
 repair_clock_tree -max_skew $CLOCK_MAX_SKEW
 
+# scan_en is freed for the repairs, so that its tree meets the slew limits and the scan inputs get hold
+# repair; the constraints are read again before the stage's report
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
 detailed_placement
 
-# hold at both corners, shift paths included: the enable is freed so that scan inputs are timed, and only
-# the hold-buffer list may be inserted
-unset_case_analysis [get_ports scan_en]
+# hold at both corners with the hold-buffer list only
 set hold_cells {}
 set hold_list [open $tech/cells_hold.txt]
 foreach line [split [read $hold_list] \n] {
@@ -158,6 +160,13 @@ set_dont_use [get_lib_cells {*/BUF* */INV* */HB*}]
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+
+# a hold buffer on a long wire can break the slew limit: the kit's lists come back for a last
+# electrical repair
+unset_dont_use [get_lib_cells {*/BUF* */INV* */HB*}]
+source [need_file $tech/dont_use.tcl]
+set_dont_use $HOLD_BUFFERS
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 detailed_placement
 check_placement
 global_connect

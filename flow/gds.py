@@ -49,6 +49,15 @@ def main():
         sys.exit(f"gds.py: no drawn layout for {len(missing)} masters: {' '.join(missing[:20])}")
     empty = sorted(name for name in used - drawn - vias if allowed.match(name))
 
+    # a memory without a drawn layout keeps only its outline: its LEF pins and supply stripes stand
+    # 24 nm apart, which the metal spacing rules would report as faults of the block
+    outline = layout.find_layer(db.LayerInfo(235, 0))
+    for name in empty:
+        cell = layout.cell(name)
+        for index in layout.layer_indexes():
+            if index != outline:
+                cell.shapes(index).clear()
+
     for cell in layout.top_cells():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()

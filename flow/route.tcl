@@ -8,8 +8,17 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
+set_dont_use $HOLD_BUFFERS
 
-# the hold repair inside timing repair may insert only the hold-buffer list
+# global route
+global_route -congestion_report_file $results/route.congestion.rpt
+estimate_parasitics -global_routing
+
+# repairs with scan_en free, as in the clock tree stage
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+
+# setup and hold repair may insert only the hold-buffer list
 set hold_cells {}
 set hold_list [open $tech/cells_hold.txt]
 foreach line [split [read $hold_list] \n] {
@@ -20,18 +29,21 @@ foreach line [split [read $hold_list] \n] {
 close $hold_list
 set_dont_use [get_lib_cells {*/BUF* */INV* */HB*}]
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
-
-# global route
-global_route -congestion_report_file $results/route.congestion.rpt
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+
+# a hold buffer on a long wire can break the slew limit: the kit's lists come back for a last
+# electrical repair
+unset_dont_use [get_lib_cells {*/BUF* */INV* */HB*}]
+source [need_file $tech/dont_use.tcl]
+set_dont_use $HOLD_BUFFERS
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 detailed_placement
 global_route
+read_sdc [need_file [setting FLOW_SDC]]
 
 # detailed route
-# a via onto a memory pin keeps its M4 enclosure inside the pin, since the pins are only 24 nm long and
-# an enclosure that reaches past them meets the memory's supply stripes and obstruction
-detailed_route -output_drc $results/route.drc.rpt -droute_end_iter $ROUTE_ITERATIONS -via_in_pin_top_layer M4
+detailed_route -output_drc $results/route.drc.rpt -droute_end_iter $ROUTE_ITERATIONS
 save_stage routed
 
 # fillers last, since detailed placement no longer runs

@@ -49,3 +49,11 @@ set HOLD_SLACK_MARGIN 10
 # routing (ps)
 set ROUTE_SETUP_MARGIN 5
 set ROUTE_ITERATIONS 64
+
+# electrical repair margins (%), for the difference between estimated and extracted wires
+set SLEW_MARGIN 10
+set CAP_MARGIN 10
+
+# M6 feeds of the bands (um): offsets within each 21.6 um period of the M8 straps
+set FEED_WIDTH 0.576
+set FEED_OFFSETS {8.4 11.0 13.6 16.2 18.8 21.4}
