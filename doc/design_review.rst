@@ -83,9 +83,10 @@ The last column names the test or run that covers it.
      - Each table macro is narrower than its M7 band, so every M5 strap over it runs inside
        the band, where via stacks would take the top's tracks.
      - medium
-     - No block metal on M7 inside the bands; M6 straps feed the band sideways from via stacks
+     - No block metal on M7 inside the bands; M6 straps feed the band sideways from M7 straps
        outside it; the abstract shows the bands free.
-     - floorplan check ``m7_bands``; sign-off ``ir``
+     - floorplan check ``m7_bands``; sign-off ``ir``, which still fails at 8.2% on VDD and 10.6%
+       on VSS (run 2026-12-21-signoff-2), in the lower halves of the bands
    * - DR-11
      - A copy entry and its slot are reused while the earlier copy write still waits in a deep
        queue. The later copy's beats and completion carry the same slot and entry, so the

@@ -129,9 +129,18 @@ Supply grid
      - 0.12
      - 5.4
    * - M6
-     - feeds of the M5 straps inside the bands, from the bands to 10.8 um beyond them
-     - 0.288
-     - 10.8
+     - feeds of the M5 straps inside the bands, from the bands to 10.8 um beyond them, six pairs in
+       each 21.6 um period between the M8 straps
+     - 0.576
+     - 2.6 within a period
+   * - M7
+     - two pairs in each feed zone, 10.8 um outside each band, tying the feeds to M8
+     - 0.544
+     - 5.4
+   * - M5, M6, M7
+     - mesh over each memory outside the bands, from its M4 supply pins to the M8 straps
+     - 0.12, 0.288, 0.544
+     - 1.35, 2.7, 2.7
    * - M8
      - mesh
      - 1.6
@@ -141,14 +150,22 @@ Supply grid
      - 1.6
      - 21.6
 
-Outside the bands the M5 straps reach M8 by via stacks. The M7 blockages keep these stacks out of
-the bands, so inside them the M5 straps are fed sideways by the M6 feeds, which meet the stacked M5
-straps just outside each band. The grid is drawn twice: the first pass shows where the M8 straps
-lie, and in the second M6 is held off the middle of the core between the M8 straps, so that the
-feeds stop beyond the bands while the stacks keep their M6 landing. The stacks between M5 and M8
-have a cut pitch of 0.078 um and the vias between M8 and M9 one of 0.114 um, since the default
-arrays break the spacing of V6 and the sign-off's wire check. M8 and M9 get a resistance of 8.4
-and 8.9 ohm/um, since the kit leaves them without one.
+Outside the bands the M5 straps reach M8 by via stacks, whose cut arrays keep four rows so that
+their M6 landing stays under M6's width limit of 640 nm. The M7 blockages keep these stacks out of
+the bands, so inside them the M5 straps are fed sideways by the M6 feeds, and the feeds reach M8
+through the M7 straps of the feed zones just outside each band. The grid is drawn twice: the first
+pass shows where the M8 straps lie, and in the second M6 is held off the middle of the core between
+the M8 straps, so that the feeds stop beyond the bands while the stacks keep their M6 landing.
+
+The memories inside the bands (the four tables and the two outer channel queues) have a grid of
+their own that only ties their M4 pins to the M5 straps, which the feeds cross. The six memories
+outside the bands have a mesh on M5 to M7 up to the M8 straps above them. Both grids reach three
+rows beyond a memory's top and bottom, so that an M8 strap across a memory's edge belongs wholly to
+the memory's grid and the core grid's stacks keep clear of its M7 straps. The stacks between M5 and
+M8 and the vias between M6, M7 and M8 have a cut pitch of 0.078 um and the vias between M8 and M9
+one of 0.114 um, since the default arrays break the spacing of V6 and the sign-off's wire check. M8
+and M9 get a resistance of 8.4 and 8.9 ohm/um, since the kit leaves them without one. The IR drop
+of each change to this grid is in the run record 2026-12-21-first-signoff.
 
 Scan flops
 ----------
@@ -183,8 +200,9 @@ placed.figures the slacks, the endpoints under the margin, cells and utilization
    * - utilization
      - 57.3%
 
-doc/images/placed.png shows the placed block of run 2026-12-21-tracker-48. It is written by ``make
-picture`` from placed.def.
+doc/images/layout.png shows the routed block, with its cells, memories, clock wires and the shaded M7
+bands, and without the supply grid, the signal wires and the fillers. It is written by ``make
+picture`` from 6_final.def.
 
 Scan chains
 -----------
@@ -311,29 +329,52 @@ Running the flow
      - 20 s
    * - ``make floorplan``
      - floorplan.odb, floorplan.def, floorplan.figures
-     - 4 s
+     - 10 s
    * - ``make place``
-     - placed.odb, placed.def, timing reports and figures
-     - 14 s
+     - placed.odb, placed.def, placed.v, chains.figures, timing reports and figures
+     - 15 s
+   * - ``make cts``
+     - cts.odb, cts.def, cts.v, timing reports and figures
+     - 40 s
+   * - ``make route``
+     - routed.odb and routed.def, then 6_final.odb, 6_final.def, 6_final.v, 6_final.spef, timing
+       reports and figures
+     - 80 s
+   * - ``make gds``
+     - 6_final.gds
+     - 85 s
    * - ``make -j2 check``
      - placed.func.check, placed.shift.check
      - 125 s
    * - ``make check-cases``
      - a verdict for each case in build/partitioner/cases
      - 409 s
-   * - ``make equivalence``
-     - the equivalence proof of synth.v against the RTL
-     - 23 s
+   * - ``make equivalence``, ``make equivalence-final``
+     - the equivalence proofs of synth.v and of 6_final.v against the RTL
+     - 23 s, 90 s
+   * - ``make scan-shift``, ``make reset-x``
+     - the gate-level checks of 6_final.v in build/gate/6_final
+     - 20 s each
+   * - ``make cells``, ``make figures``
+     - cts.cells and 6_final.cells, and the SS and FF figures of both layouts
+     - 15 s, 7 min
+   * - ``make correlation``
+     - build/partitioner/correlation/report.txt and correlation.check
+     - 4 min
    * - ``make picture``
-     - doc/images/placed.png
-     - 6 s
+     - doc/images/layout.png
+     - 10 s
    * - ``make early``
      - the sign-off's early run on placed.def
      - 216 s
+   * - ``make signoff``
+     - the whole sign-off run in build/signoff/partitioner, then the own checks above
+     - 33 min
 
-The times are those of run 2026-12-21-tracker-48, with 8 threads. ``make flow-ci`` runs synthesis through
-placement with both checks and the cases, and ``make ci`` adds the technology setup. A stage is
-redone only when the content of one of its inputs changes: each has a stamp in
-build/partitioner/stamps that holds a hash of its input files and settings and is rewritten only
-when that hash changes. ``make all`` rebuilds every result, and ``TECH_COMMAND`` names the command
-that writes the technology setup for ``make tech``.
+The times are those of run 2026-12-21-signoff-2, with 8 threads; the checks and the early run are
+from earlier runs. ``make flow-ci`` runs synthesis through placement with both checks and the
+cases, and ``make ci`` adds the technology setup. A stage is redone only when the content of one of
+its inputs changes: each has a stamp in build/partitioner/stamps that holds a hash of its input
+files and settings and is rewritten only when that hash changes. ``make all`` rebuilds every result
+up to placement, and ``TECH_COMMAND`` names the command that writes the technology setup for
+``make tech``.

@@ -473,8 +473,9 @@ M4 and M6 on the sides.
 
 The grid has M1 and M2 rails, M5 straps tied to the rails and to the macros' M4 supply pins, and
 an M8 and M9 mesh whose M9 straps are the block's supply pins. Outside the bands M5 reaches M8
-through via stacks. Inside them the M5 straps are fed sideways by M6 straps from via stacks just
-outside each band. Static IR drop is held to 2.5% of the supply on each of VDD and VSS with 5 mW
+through via stacks, and the memories there have a mesh of their own on M5 to M7 up to M8. Inside
+the bands the M5 straps are fed sideways by M6 straps, which M7 straps just outside each band tie
+to M8. Static IR drop is held to 2.5% of the supply on each of VDD and VSS with 5 mW
 for each macro. The clock enters at the middle of the north edge. The macros' clock pins are
 joined to the register tree after it is built, and the tree uses the clock-tree cell list of the
 technology setup.

@@ -2,10 +2,15 @@ Runs
 ====
 
 Each recorded run of the layout flow has a row here. Timing is at the slow corner (SS, 0.63 V,
-100 C) in functional mode, on estimated wires and ideal clocks, with scan flops, clock gates, 5%
-derates and the clock uncertainties in. Area is that of the standard cells, taps and port buffers;
-the memories add 6,062 um\ :sup:`2`. Cells are logic cells, without taps. Overflow is the density
-overflow at the end of global placement. Runs that decided something have a record of their own.
+100 C) in functional mode, with scan flops, clock gates, 5% derates and the clock uncertainties in:
+up to placement on estimated wires and ideal clocks, and for routed runs the sign-off command's
+worst setup and hold slack over both modes and all corners on extracted parasitics. Area is that of
+the standard cells, taps and port buffers, without fillers; the memories add 6,062 um\ :sup:`2`.
+Cells are logic cells, without taps. Overflow is the density overflow at the end of global placement
+for placed runs, and the overflow of global routing for routed ones, where global routing stops with
+an error on any overflow. DRC count is the router's markers and, after the slash, the markers of the
+sign-off deck in the rules that stock blocks keep clean. Runs that decided something have a record
+of their own.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +95,23 @@ overflow at the end of global placement. Runs that decided something have a reco
      - not routed
      - 8,063
      - 55,949
+   * - `2026-12-21-first-signoff <2026-12-21-first-signoff.rst>`_
+     - 01b80ac
+     - GDS and sign-off (failed: IR drop, DRC, slew, structure, crossings)
+     - +64.0
+     - 0
+     - +0.7
+     - 0
+     - 0 / 160
+     - 8,088
+     - 57,283
+   * - `2026-12-21-signoff-2 <2026-12-21-signoff-2.rst>`_
+     - 11e154b
+     - GDS and sign-off (failed: IR drop)
+     - +12.7
+     - 0
+     - +9.0
+     - 0
+     - 0 / 0
+     - 8,121
+     - 58,081
