@@ -24,4 +24,11 @@ cd "$run"
 status=0
 timeout $((EQUIV_WALL + 600)) eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep 'Verdict' run.log || true
+
+# the result in plain words for the project's cases: 1 is a proven difference, anything else but 0 no answer
+case $status in
+    0) echo "equivalent" ;;
+    1) echo "not equivalent" ;;
+    *) echo "no answer" ;;
+esac > result.txt
 exit $status
