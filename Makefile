@@ -50,7 +50,7 @@ OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 # the two modes' checks may run side by side within the eight threads
 CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)
 
-.PHONY: all ci ci-function ci-flow sim tech synth floorplan place cts route gds signoff equivalence-final scan-shift reset-x gate-cases cells figures layout-cases correlation correlation-cases early equivalence check check-cases flow-ci bench model picture versions clean FORCE
+.PHONY: all ci ci-function ci-flow sim tech synth floorplan place cts route gds signoff equivalence-final scan-shift reset-x gate-cases cells figures layout-cases correlation correlation-cases equivalence-job equivalence-cases early equivalence check check-cases flow-ci bench model picture versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMPS)/check.%
 
@@ -278,6 +278,14 @@ $(RESULTS)/correlation.check: $(STAMPS)/correlation
 
 correlation-cases: $(RESULTS)/6_final.def $(RESULTS)/cts.def
 	FLOW_HOME=$(FLOW_HOME) sh tests/cases/correlation/run.sh $(RESULTS)/correlation_cases
+
+# the equivalence proof on a netlist that a case names, and the cases that must fail it
+equivalence-job:
+	@test -n "$(EQUIV_CASE_NETLIST)" && test -n "$(EQUIV_CASE_OUT)"
+	$(call EQUIVALENCE_ON,$(EQUIV_CASE_NETLIST),$(EQUIV_CASE_OUT))
+
+equivalence-cases: $(RESULTS)/6_final.def
+	sh tests/cases/equivalence/run.sh $(RESULTS)/6_final.v $(RESULTS)/cases/equivalence
 
 # the whole sign-off run on the routed block, then the project's own checks of it; every step runs, and
 # the target fails if any of them failed
