@@ -24,7 +24,9 @@ correlation report miss (see Open items). The RTL is frozen.
 The figures of the routed block come from run 2026-12-21-signoff-2 (runs/runs.rst), `make signoff`
 at commit `11e154b`: the sign-off command's whole run (both modes, SS, TT and FF, extracted
 parasitics) and the project's own checks of the same layout. The bench and mutant figures are the
-sign-off command's, from the same run.
+sign-off command's, from the same run. The commits after `11e154b` add documents, the run records
+and the bad cases of the equivalence proof, and change no RTL, constraint or flow script. The CI
+target passed on a clean clone of `11e154b` in 17.3 minutes.
 
 | target | specification | measured | run |
 |---|---|---|---|
