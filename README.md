@@ -26,7 +26,8 @@ at commit `11e154b`: the sign-off command's whole run (both modes, SS, TT and FF
 parasitics) and the project's own checks of the same layout. The bench and mutant figures are the
 sign-off command's, from the same run. The commits after `11e154b` add documents, the run records
 and the bad cases of the equivalence proof, and change no RTL, constraint or flow script. The CI
-target passed on a clean clone of `11e154b` in 17.3 minutes.
+target passed on a clean clone of `11e154b` in 17.3 minutes, and on one of `a96cfe7` in 15.9
+minutes.
 
 | target | specification | measured | run |
 |---|---|---|---|
