@@ -88,9 +88,10 @@ load_ff = 5
 # 5 mW for each SRAM at full activity. The sign-off run adds this figure to the macro's own
 # Liberty power, whose clock pins already carry 1.345 pJ an edge: 2.8 mW for a single-port RAM and
 # 5.5 mW for a two-clock register file at 1 GHz, leakage included. So each RAM gets the 2.2 mW that
-# makes up 5 mW, and the register files get nothing.
+# makes up 5 mW. The register files already exceed 5 mW on their own Liberty power and are left
+# out of the list, since an entry must add a power above zero.
 [power]
-macro_mw = { fakeram7_256x32 = 2.2, fakeram7_64x256 = 2.2, fakeregfile_128x64 = 0.0 }
+macro_mw = { fakeram7_256x32 = 2.2, fakeram7_64x256 = 2.2 }
 
 # signals on M1 to M7, power on M8 and M9
 [routing]
