@@ -52,7 +52,7 @@ OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 # the two modes' checks may run side by side within the eight threads
 CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)
 
-.PHONY: all ci ci-function ci-flow sim bench-cases copy-life tech tech-check wire-estimate synth floorplan place cts route eco gds signoff channels ir ir-cases equivalence-final scan-shift reset-x gate-cases cells figures layout-cases correlation correlation-cases equivalence-job equivalence-cases early equivalence check check-cases flow-ci bench model picture versions clean FORCE
+.PHONY: all ci ci-function ci-flow sim bench-cases copy-life tech tech-check wire-estimate synth floorplan place cts route eco gds signoff channels equivalence-final scan-shift reset-x gate-cases cells figures layout-cases correlation correlation-cases equivalence-job equivalence-cases early equivalence check check-cases flow-ci bench model picture versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMPS)/check.%
 
@@ -349,29 +349,12 @@ equivalence-job:
 equivalence-cases: $(RESULTS)/6_final.def
 	sh tests/cases/equivalence/run.sh $(RESULTS)/6_final.v $(RESULTS)/cases/equivalence
 
-# static drop on each rail at the limits' memory power; the sign-off command's own ir check refuses the
-# limits' zero added power for the register files, so this check stands in, on the power analysis that the
-# sign-off run made of the same layout
-IR_POWER = $(BUILD)/signoff/$(TOP)/power/instances.tsv
-IR_CHECK = python3 checks/ir/run.py --def $(RESULTS)/6_final.def --lef $(LEF) --limits signoff/$(TOP).limits.toml \
-	--kit-rc $(PLATFORM)/setRC.tcl --tech-rc $(TECH)/layer_rc.tcl \
-	--openroad "timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)"
-
-ir: $(RESULTS)/ir.check
-
-$(RESULTS)/ir.check: $(RESULTS)/6_final.def $(IR_POWER) checks/ir/run.py checks/ir/ir.tcl signoff/$(TOP).limits.toml
-	$(call logged,$(IR_CHECK) --power $(IR_POWER) --out $(RESULTS)/ir,$@.log)
-	@mv $@.log $@
-
-ir-cases: $(RESULTS)/6_final.def
-	env IR_CHECK='$(IR_CHECK)' sh tests/cases/ir/run.sh $(RESULTS)/cases/ir $(IR_POWER)
-
 # the block's views for chip integration, and their own check
 include flow/lib/views.mk
 
 # the whole sign-off run on the routed block, then the project's own checks of it; every step runs, and
 # the target fails if any of them failed
-PROJECT_CHECKS = channels ir equivalence-final scan-shift reset-x cells figures correlation views-check
+PROJECT_CHECKS = channels equivalence-final scan-shift reset-x cells figures correlation views-check
 
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	@status=0; \

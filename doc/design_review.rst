@@ -90,7 +90,7 @@ covers it.
        VDD (57.6 mV) and 10.62% on VSS (74.4 mV) against 2.5%, in the lower halves of the bands,
        up to 33 um from a stack. The reservation is now a row of narrow channels between the strap
        pairs, so no part of the block is fed sideways.
-     - floorplan check ``channels``; the own IR check ``make ir`` at 2.5% on each rail
+     - floorplan check ``channels``; the sign-off ``ir`` check at 2.5% on each rail
    * - DR-11
      - A copy entry and its slot are reused while the earlier copy write still waits in a deep
        queue. The later copy's beats and completion carry the same slot and entry, so the

@@ -347,9 +347,9 @@ Running the flow
    * - ``make views``, ``make views-check``
      - the views in build/partitioner/views, and their check
      - 30 s, 60 s
-   * - ``make channels``, ``make ir``
-     - channels.check on 6_final.def, and ir.check on the sign-off power analysis
-     - 20 s, 60 s
+   * - ``make channels``
+     - channels.check on 6_final.def
+     - 20 s
    * - ``make gds``
      - 6_final.gds
      - 85 s
