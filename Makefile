@@ -32,6 +32,7 @@ LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 
 include tools/tools.mk
+include tools/estimate.mk
 
 export FLOW_BLOCK_DIR = $(BLOCK_DIR)
 export FLOW_TOP = $(TOP)
@@ -52,7 +53,7 @@ OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 # the two modes' checks may run side by side within the eight threads
 CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)
 
-.PHONY: all ci ci-function ci-flow sim bench-cases copy-life tech tech-check wire-estimate synth floorplan place cts route eco gds signoff channels equivalence-final scan-shift reset-x gate-cases cells figures layout-cases correlation correlation-cases equivalence-job equivalence-cases early equivalence check check-cases flow-ci bench model picture versions clean FORCE
+.PHONY: all ci ci-function ci-flow sim bench-cases copy-life tech tech-check wire-estimate synth floorplan place cts route eco gds signoff channels equivalence-final scan-shift reset-x gate-cases cells figures layout-cases correlation correlation-cases correlation-record equivalence-job equivalence-cases early equivalence check check-cases flow-ci bench model picture versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMPS)/check.%
 
@@ -302,12 +303,13 @@ correlation: $(RESULTS)/correlation.check
 CORRELATION_DERIVATION = checks/correlation/2026-12-21-signoff-2.derivation.figures
 CORRELATION_RECORDS = $(addprefix checks/correlation/,2026-12-21-signoff-2.layers.figures \
 	2026-12-21-signoff-2.derived.figures channel-grid-trial.layers.figures channel-grid-trial.derived.figures \
-	2026-12-21-signoff-3.layers.figures 2026-12-21-signoff-3.derived.figures)
+	2026-12-21-signoff-3.layers.figures 2026-12-21-signoff-3.derived.figures 2026-12-21-signoff-3.rules.figures \
+	2026-12-21-release-1.0.rules.figures)
 CORRELATION_COLUMN ?= final sign-off run
 
 $(STAMPS)/correlation: FORCE $(RESULTS)/6_final.def $(RESULTS)/cts.def $(TECH)/tech.json
 	$(call stamp,$(RESULTS)/6_final.def $(RESULTS)/cts.def $(TECH)/layer_rc.tcl $(FLOW_WIRE_ESTIMATE) $(SDC_FUNC) \
-		$(wildcard checks/correlation/*) flow/tech/check_layer_rc.py flow/tech/layer_rc.py \
+		$(wildcard checks/correlation/*) tools/estimate.mk flow/tech/check_layer_rc.py flow/tech/layer_rc.py \
 		flow/tech/rc_structures.py flow/tech/extract.tcl $(LEF) $(FLOW_LIBERTY) $(PLATFORM)/rcx_patterns.rules,$(THREADS))
 
 # a miss leaves the report in $(RESULTS)/correlation; only a pass writes the target. The tables of
@@ -318,6 +320,7 @@ $(RESULTS)/correlation.check: $(STAMPS)/correlation
 	@status=0; \
 	env CORRELATION_OUT=$(RESULTS)/correlation CORRELATION_LAYER_RC=$(TECH)/layer_rc.tcl \
 		CORRELATION_WIRE_ESTIMATE=$(FLOW_WIRE_ESTIMATE) CORRELATION_COLUMN="$(CORRELATION_COLUMN)" \
+		CORRELATION_ROUTER="$(ESTIMATE_TIMER)" \
 		CORRELATION_ROUTED_DEF=$(RESULTS)/6_final.def CORRELATION_CTS_DEF=$(RESULTS)/cts.def \
 		CORRELATION_SDC=$(SDC_FUNC) CORRELATION_JOBS=4 CORRELATION_THREADS=$(shell expr $(THREADS) / 4) \
 		FLOW_HOME=$(FLOW_HOME) timeout $(LAYOUT_TIMEOUT) python3 checks/correlation/correlate.py \
@@ -329,8 +332,28 @@ $(RESULTS)/correlation.check: $(STAMPS)/correlation
 	@mv $@.log $@
 
 correlation-cases: $(RESULTS)/6_final.def $(RESULTS)/cts.def
-	FLOW_HOME=$(FLOW_HOME) CORRELATION_WIRE_ESTIMATE=$(FLOW_WIRE_ESTIMATE) \
+	FLOW_HOME=$(FLOW_HOME) CORRELATION_WIRE_ESTIMATE=$(FLOW_WIRE_ESTIMATE) CORRELATION_ROUTER="$(ESTIMATE_TIMER)" \
 		sh tests/cases/correlation/run.sh $(RESULTS)/correlation_cases
+
+# the check's figures for another estimate or layout, kept as checks/correlation/RECORD.figures for the
+# tables of doc/correlation.rst; ESTIMATE_MODEL is values for set_wire_rc lines, rules for the router's
+# estimate from the kit's rules (ESTIMATE=$(ESTIMATE_FROM_RULES)); RECORD_LAYOUT names a routed DEF of
+# another build, with cts.def beside it
+ESTIMATE ?= $(FLOW_WIRE_ESTIMATE)
+ESTIMATE_MODEL ?= values
+RECORD_LAYOUT ?= $(RESULTS)/6_final.def
+correlation-record: $(RECORD_LAYOUT) $(dir $(RECORD_LAYOUT))cts.def $(TECH)/tech.json
+	@test -n "$(RECORD)" && test -n "$(RECORD_COLUMN)" || { echo "RECORD and RECORD_COLUMN name the record"; exit 1; }
+	@mkdir -p $(RESULTS)/records
+	env CORRELATION_OUT=$(RESULTS)/records/$(RECORD) CORRELATION_LAYER_RC=$(TECH)/layer_rc.tcl \
+		CORRELATION_WIRE_ESTIMATE=$(ESTIMATE) CORRELATION_ESTIMATE_MODEL=$(ESTIMATE_MODEL) \
+		CORRELATION_PARTS="$(if $(filter rules,$(ESTIMATE_MODEL)),layers wires slack,layers wires slack timers)" \
+		CORRELATION_COLUMN="$(RECORD_COLUMN)" CORRELATION_ROUTER="$(ESTIMATE_TIMER)" \
+		CORRELATION_ROUTED_DEF=$(RECORD_LAYOUT) CORRELATION_CTS_DEF=$(dir $(RECORD_LAYOUT))cts.def \
+		CORRELATION_SDC=$(SDC_FUNC) CORRELATION_JOBS=4 CORRELATION_THREADS=$(shell expr $(THREADS) / 4) \
+		FLOW_HOME=$(FLOW_HOME) timeout $(LAYOUT_TIMEOUT) python3 checks/correlation/correlate.py \
+		> $(RESULTS)/records/$(RECORD).log 2>&1; status=$$?; tail -n 40 $(RESULTS)/records/$(RECORD).log; \
+		test $$status -le 1 && cp $(RESULTS)/records/$(RECORD)/correlation.figures checks/correlation/$(RECORD).figures
 
 # the wire estimate before routing, derived from the build's routed layout of the run that ESTIMATE_RUN
 # names; the new estimate must then be scored on another routed layout

@@ -22,9 +22,11 @@ over or derive their own. The limits are the flow bring-up targets of the requir
 Estimate before routing
 -----------------------
 
-Before global routing, OpenROAD estimates a net from the Steiner tree of its pins. Every micron of
-the tree gets one resistance and capacitance for horizontal and one for vertical wire, and each pin
-is joined to the tree through the via resistors between its own layer and the lowest signal layer.
+The placement and clock-tree stages run in the router (tools/README.rst), which takes OpenROAD's
+``estimate_parasitics -placement`` and ``set_wire_rc``. Before global routing it estimates a net from
+the Steiner tree of its pins. Every micron of the tree gets one resistance and capacitance for
+horizontal and one for vertical wire, and each pin is joined to the tree through the via resistors
+between its own layer and the lowest signal layer.
 Signal nets and the leaf nets of the clock trees take the signal values. Only the clock nets above
 the leaf level take the clock values. Global placement, the repairs of the placement and clock-tree
 stages and their timing reports use this estimate. The repairs of the routing stage use the global
@@ -34,8 +36,15 @@ The values stand in flow/tech/wire_estimate.tcl, which checks/correlation/derive
 routed layout. ``read_constraints`` sources it after layer_rc.tcl, whose two ``set_wire_rc`` lines it
 replaces. Those lines average the layer values of M2 to M5 for signal nets and of M4 and M5 for
 clock nets (24.5 ohm/um and 0.1385 fF/um for signal nets), and are called the layer-average estimate
-here. The correlation check sources the same file, so its figures are those of the flow's own
-estimate.
+here. The correlation check sources the same file and times the estimate in the router, so its
+figures are those of the flow's own estimate.
+
+With the same layout, constraints and values, the router and OpenROAD time the estimate alike.
+The check times it in both on every run and reports the comparison. On the layout of
+RUN11, the TIMERS_TEXT The router leaves a net without an estimate where the mode's case analysis
+holds it at a constant, which neither timer times (12,083 arcs, nearly all on the scan enable tree
+in functional mode); the check leaves these arcs out. The router also counts the CON pins of the
+adder cells as endpoints (205 more than OpenROAD), none of them among the 500 worst.
 
 Derivation
 ----------
@@ -324,10 +333,52 @@ that no value meets both classes:
      - +49.6
      - +59.7
 
-The short class needs at least about 25.5 ohm/um and the long class at most about 20 ohm/um. The
-wire-delay figure therefore stays open on the long class. Closing it needs an estimate before
-routing whose resistance follows the net length or the layer a net will take, which the placement
-estimate of OpenROAD does not offer.
+The short class needs at least about 25.5 ohm/um and the long class at most about 20 ohm/um, so
+no estimate of fixed values per micron meets both. Closing the figure needs an estimate before
+routing whose resistance follows the net length or the layer a net will take.
+
+Rules estimate
+--------------
+
+The router can also foretell the extraction from the kit's extraction rules (rcx_patterns.rules),
+the file that the routed block's extraction reads, in place of values per micron. This is the fourth
+estimate tried, called the rules estimate here. tools/estimate_rules.tcl selects it and reads the
+rules file. It is sourced where the wire estimate is, after layer_rc.tcl, whose via values join the
+pins to the tree and whose layer lists name the layers of signal and clock nets. Nothing in it is
+fitted to a layout. Without layer_rc.tcl the router guesses the via resistance from the LEF's sizes,
+and the short arcs come out more than twice too slow.
+
+The rules estimate counts the wires that surround a net where there are any. The placement and
+clock-tree stages have none, so the check takes the signal wires out of the routed layout before it
+times any estimate. The estimates of fixed values give the same delays with and without the wires.
+
+``make correlation-record`` scored it on two routed layouts, the release layout and the layout of
+run 2026-12-21-signoff-3 (the columns "rules estimate" below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - short arcs
+     - long arcs
+     - post-route less post-CTS slack
+   * - run 2026-12-21-release-1.0
+     - -8.7%
+     - -13.8%
+     - +3.5 ps
+   * - run 2026-12-21-signoff-3
+     - -7.9%
+     - -15.2%
+     - +29.7 ps
+
+It meets the short class and misses the long class by 3.8 to 5.2 points, so it is not adopted and
+the flow keeps the derived estimate. On the long arcs of the release layout its path resistance is
+9.8% below the extraction at the median and its net capacitance 1.8% above it: it puts more of a
+long path on the upper layers than the router does, and the distributed delay of the routed tree,
+whose branches load the path unevenly, adds the rest of the miss. On the short arcs its path
+resistance is 5.0% low and its net capacitance 2.1% high. These resistance and capacitance figures
+come from the estimate written as SPEF and compared with the extraction outside the committed
+scripts.
 
 Slack and stage margins
 -----------------------
@@ -392,6 +443,12 @@ recorded sign-off run, and run 2026-12-21-signoff-3 is ``make signoff`` at commi
 sha256 890819ace4f3). Both were built with the layer-average estimate, and each is timed here with
 both estimates. The layer values do not depend on the layout or the wire estimate, so the layer
 table shows one layout.
+
+The rules columns time the rules estimate on run 2026-12-21-signoff-3 and on the release 1.0
+layout. The columns before them were written by the check as it stood before release 1.1, which
+timed the estimate in OpenROAD, on the routed layout with its wires, and kept the arcs on constant
+nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the present check gives
+RELEASE_NEW_SHORT and RELEASE_NEW_LONG (the last column, the same layout rebuilt by release 1.1).
 
 .. generated layers begin
 
@@ -575,21 +632,31 @@ The check
 
 ``make correlation`` runs checks/correlation/correlate.py on 6_final.def and cts.def of the build
 and then rewrites the tables above. The check runs its sessions side by side: the layer check of
-the technology setup, the kit's extraction of the routed layout, the routed layout timed on the
-extraction, the routed layout timed on the estimate, and the post-CTS layout timed on the estimate.
+the technology setup, the kit's extraction of the routed layout and its timing in OpenROAD, and in
+the router the routed layout without its signal wires and the post-CTS layout, each timed on the
+estimate. A last session times the routed layout's estimate again in OpenROAD for the comparison of
+the two timers, which is reported and not judged.
 
 The wire delay of an arc is the late delay of the timer's wire edge from the driver pin to the load
 pin, averaged over rise and fall. An arc is short and capacitance-dominated when the extracted
 resistance from its driver to its load (Rw) is below the Liberty drive resistance of the driver
 (Rd), and long and resistance-dominated otherwise. This follows the path delay
 td = (Rd + Rw)(Cf + Cw) and its two scenarios in "Parasitic Interconnect Corner (RC Corner) - Part 2",
-chapter 2. Arcs on clock nets, arcs driven by block ports or tie cells, and arcs below 0.01 ps of
-extracted delay are left out.
+chapter 2. Arcs on clock nets, arcs on nets that case analysis holds constant, arcs driven by
+block ports or tie cells, and arcs below 0.01 ps of extracted delay are left out.
 
 The check fails when an input is missing, a session stops or runs out of its hour, a table or SPEF
 line cannot be read, or an input changes while it runs. The wire estimate may hold only comments
 and one ``set_wire_rc`` line each for signal and clock nets, with layers or positive values. Any
-other line fails the check, because the timer would take it as well.
+other line fails the check, because the timer would take it as well. The rules estimate is the one
+exception: with ``CORRELATION_ESTIMATE_MODEL=rules`` its file is sourced as it stands, and the
+comparison of the timers cannot run.
+
+``make correlation-record RECORD=NAME RECORD_COLUMN=TITLE`` runs the same check on the build's
+layout, or on the routed DEF that ``RECORD_LAYOUT`` names with cts.def beside it, and keeps its
+figures as checks/correlation/NAME.figures for the tables. ``ESTIMATE`` and ``ESTIMATE_MODEL`` choose
+the estimate; the two rules columns were written with ``ESTIMATE=tools/estimate_rules.tcl
+ESTIMATE_MODEL=rules``.
 
 ``make correlation-cases`` runs tests/cases/correlation/run.sh. The good case is the build's own
 layout. Each other case changes one input, written from the good one, and must fail in the way
@@ -631,10 +698,17 @@ given:
    * - ``tables_missing_figure``
      - a kept record without the long arcs' median
      - the table writer fails and leaves the document unchanged
+   * - ``unrouted_layout``
+     - the post-CTS layout given as the routed one
+     - check fails, since it has no routed net to take out
+   * - ``estimate_model``
+     - an estimate model other than values or rules
+     - check fails on the setting
+   * - ``rules_in_openroad``
+     - the rules estimate with the comparison of the timers
+     - check fails, since OpenROAD cannot read the rules estimate
 
-On the layout of run 2026-12-21-signoff-2 with the derived estimate, every case but the good one
-failed as expected. The good case misses, as it did with the layer-average estimate, because the
-wire-delay figure misses on long arcs.
+CASES_TEXT
 
 Not covered
 -----------

@@ -4,6 +4,7 @@ import csv
 import hashlib
 import os
 import resource
+import shlex
 import signal
 import statistics
 import subprocess
@@ -34,7 +35,10 @@ RESISTANCE_SPLIT = 1.0
 MIN_CLASS_ARCS = 20
 
 SESSION_TIMEOUT_S = 3600
-PARTS = ("layers", "wires", "slack")
+PARTS = ("layers", "wires", "slack", "timers")
+
+# the two timers agree on an arc within this share
+TIMER_AGREEMENT = 0.01
 
 
 class Unavailable(Exception):
@@ -81,16 +85,21 @@ def paragraph(text):
     return textwrap.wrap(text, 108) + [""]
 
 
+# the estimate sessions run in the router, as the flow's stages do; extraction and the timing of its SPEF
+# run in OpenROAD
 class Sessions:
-    def __init__(self, out, threads):
+    def __init__(self, out, threads, router=None):
         self.out = out
         self.threads = threads
         self.times = {}
+        self.timers = {"openroad": ["openroad", "-exit", "-no_init"]}
+        if router:
+            self.timers["router"] = router
 
-    def run(self, name, script, variables, outputs):
+    def run(self, name, script, variables, outputs, timer="openroad"):
         log_path = os.path.join(self.out, f"{name}.log")
         environment = dict(os.environ, **variables)
-        command = ["openroad", "-exit", "-no_init", "-threads", str(self.threads), os.path.join(HERE, script)]
+        command = self.timers[timer] + ["-threads", str(self.threads), os.path.join(HERE, script)]
         start = time.monotonic()
         with open(log_path, "w") as log:
             try:
@@ -215,7 +224,40 @@ def estimate_text(options):
             f"{capacitance[0]:.4f} and {capacitance[1]:.4f} fF/um (horizontal and vertical)")
 
 
-ARC_COLUMNS = ("net", "driver", "load", "clock", "macro", "drive_kohm", "wire_ff", "rise_ps", "fall_ps")
+# the estimate sees the routed layout as the placement and clock-tree stages see theirs, with no signal wire:
+# the router's own estimate from the rules counts the wires around a net where there are any
+ROUTING_STATEMENTS = ("+ ROUTED", "+ FIXED", "+ COVER", "+ NOSHIELD")
+
+
+def without_wires(source, target):
+    nets = routing = False
+    dropped = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            text = line.strip()
+            if text.startswith("NETS "):
+                nets = True
+            elif text.startswith("END NETS"):
+                nets = False
+            if nets and (routing or text.startswith(ROUTING_STATEMENTS)):
+                if text.startswith(ROUTING_STATEMENTS):
+                    routing = True
+                    dropped += 1
+                elif not text.startswith("NEW ") and text.startswith(("+ ", "- ")):
+                    routing = False
+                if routing:
+                    if text.endswith(";"):
+                        writer.write("  ;\n")
+                        routing = False
+                    continue
+            writer.write(line)
+    if nets or dropped == 0:
+        raise Unavailable(f"{source}: {'no end of the NETS section' if nets else 'no routed net'}")
+    return dropped
+
+
+ARC_COLUMNS = ("net", "driver", "load", "clock", "constant", "macro", "drive_kohm", "wire_ff", "rise_ps",
+               "fall_ps")
 SLACK_COLUMNS = ("endpoint", "slack_ps")
 
 
@@ -312,12 +354,17 @@ def layer_part(report, candidate, work):
 def wire_part(report, estimated, extracted, spef_path, estimate_path, estimate):
     if set(estimated) != set(extracted):
         raise Unavailable(f"the two sessions list different arcs ({len(set(estimated) ^ set(extracted))} differ)")
-    counts = {"arcs": len(extracted), "clock": 0, "port": 0, "tie": 0}
+    unlike = [key for key, arc in extracted.items() if arc["constant"] != estimated[key]["constant"]]
+    if unlike:
+        raise Unavailable(f"the two sessions differ on the constants of {len(unlike)} arcs, such as {unlike[0]}")
+    counts = {"arcs": len(extracted), "clock": 0, "constant": 0, "port": 0, "tie": 0}
     wanted = {}
     kept = []
     for key, arc in extracted.items():
         if arc["clock"] == "1":
             counts["clock"] += 1
+        elif arc["constant"] == "1":
+            counts["constant"] += 1
         elif arc["drive_kohm"] == "port":
             counts["port"] += 1
         elif arc["drive_kohm"] <= 0:
@@ -353,22 +400,29 @@ def wire_part(report, estimated, extracted, spef_path, estimate_path, estimate):
         value = extracted[key]["wire_ff"]
         return estimated[key]["wire_ff"] / value - 1 if value > 0 else None
 
+    if estimate is None:
+        values = ("The router's own estimate model sets its values from the kit's extraction rules, as that "
+                  "file asks, with no values of the project.")
+    else:
+        values = (f"Its signal nets take {estimate_text(estimate['signal'])}, and the clock nets above the leaf "
+                  f"level {estimate_text(estimate['clock'])}.")
     lines = paragraph(
-        "The estimate is estimate_parasitics -placement on the routed layout, which takes its placement alone, "
-        f"after the layer values and then the wire estimate of {estimate_path} are sourced. Its signal nets "
-        f"take {estimate_text(estimate['signal'])}, and the clock nets above the leaf level "
-        f"{estimate_text(estimate['clock'])}. The extraction reads the same layout with the kit's rules in a "
-        "session of its own, and its SPEF is read back. The wire delay of an arc is the late delay of the "
-        "timer's wire edge from the driver pin to the load pin, averaged over rise and fall.")
+        "The estimate is estimate_parasitics -placement on the routed layout with its signal wires taken out, "
+        "timed in the router as the flow's stages time it, after the layer values and then the wire estimate of "
+        f"{estimate_path} are sourced. {values} The extraction reads the same layout with the kit's rules in a "
+        "session of OpenROAD, and its SPEF is read back there. The wire delay of an arc is the late delay of "
+        "the timer's wire edge from the driver pin to the load pin, averaged over rise and fall.")
     lines += paragraph(
         "An arc is short and capacitance dominated when the extracted resistance of the way from its driver to "
         "its load (Rw) is below the Liberty drive resistance of the driver (Rd), and long and resistance "
         "dominated otherwise. This follows td = (Rd + Rw)(Cf + Cw) in the article \"Parasitic Interconnect "
         "Corner (RC Corner) - Part 2\", chapter 2, \"Parasitic Interconnect Corner (RC Corner)\".")
     lines += paragraph(
-        f"Of {counts['arcs']} arcs, {counts['clock']} on clock nets, {counts['port']} driven by block ports and "
-        f"{counts['tie']} driven by tie cells are left out, and so are {small['short']} short and {small['long']} "
-        f"long arcs below {MIN_WIRE_DELAY_PS} ps of extracted delay.")
+        f"Of {counts['arcs']} arcs, {counts['clock']} on clock nets, {counts['constant']} on nets that the "
+        f"mode's case analysis holds constant (which are never timed, and which the router leaves without an "
+        f"estimate), {counts['port']} driven by block ports and {counts['tie']} driven by tie cells are left out, "
+        f"and so are {small['short']} short and {small['long']} long arcs below {MIN_WIRE_DELAY_PS} ps of "
+        "extracted delay.")
     body = []
     problems = []
     for kind, title in (("short", "short, C dominated (Rw < Rd)"), ("long", "long, R dominated (Rw >= Rd)")):
@@ -407,8 +461,49 @@ def wire_part(report, estimated, extracted, spef_path, estimate_path, estimate):
         low = band
     lines += table(["Rw / Rd", "arcs", "extracted ps", "median"], body)
     lines.append("")
-    report.figure("wire_arcs_left_out", counts["clock"] + counts["port"] + counts["tie"] + sum(small.values()))
+    report.figure("wire_arcs_left_out", counts["clock"] + counts["constant"] + counts["port"] + counts["tie"]
+                  + sum(small.values()))
     report.judge("wire delay", problems, lines)
+    return lines
+
+
+def timers_part(report, router, openroad, router_slacks, openroad_slacks):
+    if set(router) != set(openroad):
+        raise Unavailable(f"the two timers list different arcs ({len(set(router) ^ set(openroad))} differ)")
+    constants = [key for key, arc in openroad.items() if arc["constant"] == "1"]
+    unestimated = sum(router[key]["delay_ps"] == 0 for key in constants)
+    ratios = []
+    apart = 0
+    for key, arc in openroad.items():
+        if arc["constant"] == "1" or arc["delay_ps"] < MIN_WIRE_DELAY_PS:
+            continue
+        ratio = router[key]["delay_ps"] / arc["delay_ps"] - 1
+        ratios.append(ratio)
+        apart += abs(ratio) > TIMER_AGREEMENT
+    if len(ratios) < MIN_CLASS_ARCS:
+        raise Unavailable(f"{len(ratios)} arcs to compare between the timers")
+    common = set(router_slacks) & set(openroad_slacks)
+    worst = min(router_slacks[name] for name in common), min(openroad_slacks[name] for name in common)
+    lines = paragraph(
+        "The estimate of the wire-delay part, timed again in OpenROAD with the same layout, constraints, layer "
+        "values and wire estimate, against the router's timing of it. This compares the two timers and is not "
+        "judged against a limit.")
+    lines += table(["figure", "value"], [
+        ["arcs compared, 0.01 ps and more", len(ratios)],
+        ["median of router / OpenROAD - 1", percent(median(ratios))],
+        ["0.1% and 99.9% quantiles", f"{percent(quantile(ratios, 0.001))} and {percent(quantile(ratios, 0.999))}"],
+        [f"arcs more than {100 * TIMER_AGREEMENT:.0f}% apart", apart],
+        ["arcs on constant nets, without a router estimate", f"{unestimated} of {len(constants)}"],
+        ["endpoints, router and OpenROAD", f"{len(router_slacks)} and {len(openroad_slacks)}"],
+        ["worst setup slack over common endpoints (ps)", f"{worst[0]:.2f} and {worst[1]:.2f}"]])
+    lines.append("")
+    report.figure("timers_arcs", len(ratios))
+    report.figure("timers_median_pct", f"{100 * median(ratios):.3f}")
+    report.figure("timers_q001_pct", f"{100 * quantile(ratios, 0.001):.2f}")
+    report.figure("timers_q999_pct", f"{100 * quantile(ratios, 0.999):.2f}")
+    report.figure("timers_arcs_apart", apart)
+    report.figure("timers_constant_arcs", len(constants))
+    report.figure("timers_constant_arcs_unestimated", unestimated)
     return lines
 
 
@@ -458,21 +553,32 @@ def correlate(report, inputs):
     if unknown or not parts:
         raise Unavailable(f"CORRELATION_PARTS names {unknown or 'nothing'}; the parts are {', '.join(PARTS)}")
     jobs = int(setting("CORRELATION_JOBS", "1"))
-    sessions = Sessions(out, int(setting("CORRELATION_THREADS", "1")))
+    router = shlex.split(setting("CORRELATION_ROUTER"))
+    sessions = Sessions(out, int(setting("CORRELATION_THREADS", "1")), router)
     for name in os.listdir(out):
-        if name.endswith((".tsv", ".log")) or name in ("routed.spef", "report.txt", "correlation.figures"):
+        if name.endswith((".tsv", ".log")) or name in ("routed.spef", "report.txt", "correlation.figures",
+                                                       "routed_without_wires.def"):
             os.remove(os.path.join(out, name))
 
     layer_rc = readable(setting("CORRELATION_LAYER_RC"))
     files = [layer_rc]
     inputs.append(("layer values", layer_rc))
-    timed = {"wires", "slack"} & set(parts)
+    timed = {"wires", "slack", "timers"} & set(parts)
     estimate_path = None
+    estimate = None
     if timed:
         estimate_path = readable(setting("CORRELATION_WIRE_ESTIMATE"))
-        estimate = read_estimate(estimate_path)
+        # values: set_wire_rc lines of the project; rules: the router's own estimate from the kit's rules,
+        # sourced as it stands
+        model = setting("CORRELATION_ESTIMATE_MODEL", "values")
+        if model not in ("values", "rules"):
+            raise Unavailable(f"CORRELATION_ESTIMATE_MODEL is {model}, not values or rules")
+        if model == "values":
+            estimate = read_estimate(estimate_path)
+        elif "timers" in parts:
+            raise Unavailable("the timers part needs an estimate of values, which OpenROAD can read")
         files.append(estimate_path)
-        inputs.append(("wire estimate", estimate_path))
+        inputs.append(("wire estimate", f"{estimate_path}, {'values' if estimate else 'the router from the rules'}"))
         for name in ("FLOW_LEF", "FLOW_LIBERTY"):
             for path in setting(name).split():
                 readable(path)
@@ -522,28 +628,37 @@ def correlate(report, inputs):
         outputs = [value for key, value in variables.items() if key in ("TIMING_SLACKS", "TIMING_ARCS") and value]
         sessions.run("routed_extracted", "timing.tcl", variables, outputs)
 
-    def estimated_session():
-        sessions.run("routed_estimated", "timing.tcl",
-                     {"TIMING_DEF": routed, "TIMING_SDC": sdc, "TIMING_SPEF": "", "TIMING_LAYER_RC": layer_rc,
-                      "TIMING_WIRE_ESTIMATE": estimate_path, "TIMING_ARCS": path("arcs_estimated.tsv"),
-                      "TIMING_SLACKS": path("slacks_routed_estimated.tsv")},
-                     [path("arcs_estimated.tsv"), path("slacks_routed_estimated.tsv")])
+    def estimated_session(timer="router", suffix=""):
+        arcs, slacks = path(f"arcs_estimated{suffix}.tsv"), path(f"slacks_routed_estimated{suffix}.tsv")
+        sessions.run(f"routed_estimated{suffix}", "timing.tcl",
+                     {"TIMING_DEF": placed, "TIMING_SDC": sdc, "TIMING_SPEF": "", "TIMING_LAYER_RC": layer_rc,
+                      "TIMING_WIRE_ESTIMATE": estimate_path, "TIMING_ARCS": arcs, "TIMING_SLACKS": slacks},
+                     [arcs, slacks], timer)
 
     def cts_session():
         sessions.run("cts_estimated", "timing.tcl",
                      {"TIMING_DEF": cts_def, "TIMING_SDC": sdc, "TIMING_SPEF": "", "TIMING_LAYER_RC": layer_rc,
                       "TIMING_WIRE_ESTIMATE": estimate_path, "TIMING_ARCS": "",
                       "TIMING_SLACKS": path("slacks_cts_estimated.tsv")},
-                     [path("slacks_cts_estimated.tsv")])
+                     [path("slacks_cts_estimated.tsv")], "router")
+
+    placed = path("routed_without_wires.def")
+    if {"wires", "slack", "timers"} & set(parts):
+        begin = time.monotonic()
+        dropped = without_wires(routed, placed)
+        sessions.times["wires taken out"] = (time.monotonic() - begin, None)
+        inputs.append(("estimated layout", f"{placed}, the routed layout without the wires of {dropped} nets"))
 
     work = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
         if "layers" in parts:
             work["layers"] = pool.submit(layers)
-        if timed:
+        if {"wires", "slack"} & set(parts):
             work["extracted"] = pool.submit(extracted_session)
-        if "wires" in parts:
+        if {"wires", "slack", "timers"} & set(parts):
             work["estimated"] = pool.submit(estimated_session)
+        if "timers" in parts:
+            work["estimated_openroad"] = pool.submit(estimated_session, "openroad", "_openroad")
         if "slack" in parts:
             work["cts"] = pool.submit(cts_session)
     results = {}
@@ -567,8 +682,13 @@ def correlate(report, inputs):
         lines = wire_part(report, read_arcs(path("arcs_estimated.tsv")), read_arcs(path("arcs_extracted.tsv")),
                           spef_path, estimate_path, estimate)
         report.section("Wire delay", lines)
+    if "timers" in parts:
+        lines = timers_part(report, read_arcs(path("arcs_estimated.tsv")), read_arcs(path("arcs_estimated_openroad.tsv")),
+                            read_slacks(path("slacks_routed_estimated.tsv")),
+                            read_slacks(path("slacks_routed_estimated_openroad.tsv")))
+        report.section("Estimate in the router and in OpenROAD", lines)
     if "slack" in parts:
-        route_estimated = read_slacks(path("slacks_routed_estimated.tsv")) if "wires" in parts else None
+        route_estimated = read_slacks(path("slacks_routed_estimated.tsv"))
         lines = slack_part(report, read_slacks(path("slacks_cts_estimated.tsv")),
                            read_slacks(path("slacks_routed_extracted.tsv")), route_estimated)
         report.section("Slack", lines)

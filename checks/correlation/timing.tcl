@@ -41,7 +41,7 @@ proc wire_delays {edge} {
 
 proc write_arcs {path} {
     set out [open $path w]
-    puts $out "net\tdriver\tload\tclock\tmacro\tdrive_kohm\twire_ff\trise_ps\tfall_ps"
+    puts $out "net\tdriver\tload\tclock\tconstant\tmacro\tdrive_kohm\twire_ff\trise_ps\tfall_ps"
     set scene [lindex [sta::scenes] 0]
     set count 0
     foreach net [get_nets *] {
@@ -60,6 +60,8 @@ proc write_arcs {path} {
                 set macro [[[sta::sta_to_db_inst [$driver instance]] getMaster] isBlock]
             }
             set clock [sta::is_clock $driver]
+            # a net that the mode's case analysis holds at 0 or 1 is never timed
+            set constant [expr {[sta::pin_sim_logic_value $driver] in {0 1}}]
             foreach vertex [$driver vertices] {
                 if {$vertex eq "NULL"} continue
                 set edges [$vertex out_edge_iterator]
@@ -69,7 +71,7 @@ proc write_arcs {path} {
                     lassign [wire_delays $edge] rise fall
                     set load [get_full_name [$edge to_pin]]
                     puts $out [join [list [get_full_name $net] [get_full_name $driver] $load \
-                        $clock $macro $drive $wire $rise $fall] \t]
+                        $clock $constant $macro $drive $wire $rise $fall] \t]
                     incr count
                 }
                 $edges finish

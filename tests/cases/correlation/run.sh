@@ -4,6 +4,7 @@ out=$1
 results=${FLOW_RESULTS:?}
 tech=${FLOW_TECH:?}
 : "${FLOW_HOME:?}"
+: "${CORRELATION_ROUTER:?}"
 routed=${CORRELATION_ROUTED_DEF:-$results/6_final.def}
 cts=${CORRELATION_CTS_DEF:-$results/cts.def}
 estimate=${CORRELATION_WIRE_ESTIMATE:-flow/tech/wire_estimate.tcl}
@@ -128,6 +129,10 @@ check slow_parasitics CORRELATION_PARTS=slack CORRELATION_SPEF="$inputs/slow.spe
 check truncated_parasitics CORRELATION_PARTS=wires CORRELATION_SPEF="$inputs/truncated.spef" &
 check missing_layout CORRELATION_PARTS=wires CORRELATION_ROUTED_DEF="$out/missing.def"
 wait
+check unrouted_layout CORRELATION_PARTS=timers CORRELATION_ROUTED_DEF="$cts" &
+check estimate_model CORRELATION_PARTS=wires CORRELATION_ESTIMATE_MODEL=fitted &
+check rules_in_openroad CORRELATION_PARTS=timers CORRELATION_ESTIMATE_MODEL=rules &
+wait
 
 only_m6='^FAIL layers: M6 capacitance off by \+[0-9.]+% at 30 um; M6 capacitance off by \+[0-9.]+% at 150 um$'
 expect layer_capacitance 1 "$only_m6" > "$out/layer_capacitance.verdict"
@@ -155,15 +160,19 @@ expect estimate_twice 2 '^FAIL check: .*a second set_wire_rc -signal' > "$out/es
 expect estimate_layer 2 '^FAIL check: .*not a set_wire_rc -signal or -clock line: set_layer_rc' \
     > "$out/estimate_layer.verdict"
 expect missing_estimate 2 '^FAIL check: cannot read .*missing_estimate\.tcl' > "$out/missing_estimate.verdict"
-expect truncated_derivation 2 '^FAIL derive: ' > "$out/truncated_derivation.verdict"
+expect truncated_derivation 2 '^FAIL derive: .*truncated\.spef:[0-9]+: the file ends inside a net$' > "$out/truncated_derivation.verdict"
 if [ -e "$out/truncated_derivation/wire_estimate.tcl" ]; then
     echo "MISS truncated_derivation: an estimate was written" >> "$out/truncated_derivation.verdict"
 fi
 expect missing_layout 2 '^FAIL check: cannot read .*missing\.def' > "$out/missing_layout.verdict"
+expect unrouted_layout 2 '^FAIL check: .*: no routed net$' > "$out/unrouted_layout.verdict"
+expect estimate_model 2 '^FAIL check: CORRELATION_ESTIMATE_MODEL is fitted, not values or rules$' \
+    > "$out/estimate_model.verdict"
+expect rules_in_openroad 2 '^FAIL check: the timers part needs an estimate of values' > "$out/rules_in_openroad.verdict"
 
 # the report's tables: a record without a figure stops the writer, which leaves the document as it was
 cp doc/correlation.rst "$inputs/correlation.rst"
-grep -v '^wire_long_median_error_pct ' checks/correlation/new-grid.derived.figures > "$inputs/no_long_median.figures"
+grep -v '^wire_long_median_error_pct ' checks/correlation/channel-grid-trial.derived.figures > "$inputs/no_long_median.figures"
 status=0
 python3 checks/correlation/tables.py "$inputs/correlation.rst" \
     --derivation "$(ls checks/correlation/*.derivation.figures | head -n 1)" \
