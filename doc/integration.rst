@@ -165,6 +165,10 @@ Views
    * - ``partitioner_ss.lib``, ``partitioner_tt.lib``, ``partitioner_ff.lib``
      - timing models in func mode at SS (0.63 V, 100 C), TT and FF, each written in a session of its own
        from the extracted design, with the ports' driving cells left out
+   * - ``partitioner_shift_ss.lib``, ``partitioner_shift_ff.lib``
+     - timing models in shift mode at SS and FF, written in the same way with ``scan_en`` free
+   * - ``partitioner_shift_ss.sdc``, ``partitioner_shift_ff.sdc``
+     - the constraints that each shift model was written from
    * - ``partitioner.v``, ``partitioner.physical.v``
      - the routed netlist without and with fill, tap and decap cells
    * - ``partitioner.spef``
@@ -174,10 +178,51 @@ Views
    * - ``partitioner.pins``
      - pin order
 
-The memories' Liberty views are typical only, and their timing is derated by 10% at every corner. So
-every figure of the timing models that passes through a memory, and the memories' share of the power and
-of the drop, is an estimate. ``checks/views/check_views.py`` reads each view back against the design
-(``make views-check``).
+Each analysis of the top takes the block as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - analysis at the top
+     - view of the block
+   * - functional setup
+     - ``partitioner_ss.lib``
+   * - functional hold
+     - ``partitioner_ff.lib``, and ``partitioner_tt.lib`` at the typical corner
+   * - scan shift setup and hold
+     - ``partitioner_shift_ss.lib`` and ``partitioner_shift_ff.lib``
+   * - flat timing across the block's edge
+     - ``partitioner.v`` with ``partitioner.spef``, the kit's Liberty at the corner and the mode's SDC
+
+The shift models are written from the shift constraints without the case analysis that holds
+``scan_en`` at 1. A port held constant has no arc, and OpenSTA passes no rising clock edge through a
+clock gate whose SE pin is held at 1, which would leave the first flops of chains 9 to 14 without a
+clock. The shift models therefore give ``scan_en`` setup and hold arcs to ``clk`` and ``ring_clk``,
+and give ``scan_in`` and ``scan_out`` the same arcs as with ``scan_en`` held. The sign-off modes keep
+their case analysis. In the functional models ``scan_en`` has no arc.
+
+The models leave out the following, which the top must supply or accept:
+
+- The memories' Liberty views are typical only, and their timing is derated by 10% at every corner.
+  Every figure of the timing models that passes through a memory, and the memories' share of the power
+  and of the drop, is an estimate.
+- The clock-to-output arcs carry no derate, while the setup and hold arcs carry the block's. The top's
+  cell delay derates apply to the instance as to any cell, so with the block's 1.05 late and 0.95 early
+  on the instance the top reads the block's own figures. A check derate at the top would count a
+  second time.
+- The clock-crossing exceptions between ``clk`` and ``ring_clk`` (``set_max_delay`` and
+  ``set_false_path -hold``) are not in the models. The shift models' arcs from ``scan_en`` to
+  ``ring_clk`` include the clock arrival at chain 15's flops and stand without the block's 1 ns bound.
+- The ports' driving cells. The top's own drivers set the transitions at the pins.
+- The block's port budgets, which refer to the register clock nearest the mean arrival. The models'
+  arcs hold the clock arrival inside the block, so the top's port delays refer to the clock at the pin.
+- A shift model at TT.
+
+``checks/views/check_views.py`` reads each view back against the design (``make views-check``). It
+times each shift model in a wrapper against the flat block with the model's own constraints. On the
+layout of run 2026-12-21-release-1.0, the times at every scan port agreed within 0.46 ps at SS and
+0.22 ps at FF, against a tolerance of 1.5 ps. The crossing arcs of ``scan_en`` are not compared.
 
 What is not signed off
 ----------------------

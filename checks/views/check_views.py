@@ -11,10 +11,15 @@ from concurrent.futures import ThreadPoolExecutor
 sys.dont_write_bytecode = True
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-PARTS = ("lef", "pins", "liberty", "spef", "sdc", "netlists", "gds")
+PARTS = ("lef", "pins", "liberty", "spef", "sdc", "netlists", "gds", "shift")
 EDGES = ("north", "south", "west", "east")
 CHANNEL_LAYER = "M7"
 CORNER_ORDER = ("ss", "tt", "ff")
+SCAN_PORT = re.compile(r"scan_(in|out)\[\d+\]|scan_en")
+
+# largest difference between a shift model in its wrapper and the flat block at a scan port, in ps,
+# derived in the document on the hand-off views and their check, section Shift models
+SHIFT_TOLERANCE = 1.5
 
 
 class Unreadable(Exception):
@@ -499,11 +504,24 @@ class Netlist:
                         self.ports[f"{name}[{bit}]"] = direction
                 else:
                     self.ports[name] = direction
+        self.port_groups = re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([^;]+);", body, re.M)
         declarations = ("input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1", "tri")
         self.instances = [(master, name.strip(), dict(self.CONNECTION.findall(pins)))
                           for master, name, pins in self.INSTANCE.findall(body) if master not in declarations]
         if not self.instances:
             raise Unreadable(f"no instance in {path}")
+
+    def wrapper(self, path):
+        """A module that holds the top alone, as one instance of its own name, with the same ports."""
+        names = [name for _, _, group in self.port_groups for name in group.replace(",", " ").split()]
+        lines = [f"module {self.top}_wrapper ({', '.join(names)});"]
+        for direction, width, group in self.port_groups:
+            for name in group.replace(",", " ").split():
+                lines.append(f"  {direction} {width.strip() + ' ' if width else ''}{name};")
+        lines.append(f"  {self.top} u_model ({', '.join(f'.{name}({name})' for name in names)});")
+        lines.append("endmodule")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
 
     def constant_outputs(self):
         """Output ports driven by a tie cell, directly or through buffers."""
@@ -556,10 +574,11 @@ class Check:
                 self._abstract = abstract
             return self._abstract
 
-    def openroad(self, part, files, netlist=False):
+    def openroad(self, part, files, netlist=False, settings=None):
         environment = dict(os.environ, VIEWS_READ=part, VIEWS_TOP=self.top, VIEWS_FILE=" ".join(files))
         if netlist:
             environment["VIEWS_NETLIST"] = self.view(".v")
+        environment.update(settings or {})
         command = shlex.split(self.arguments.openroad) + [os.path.join(HERE, "read_views.tcl")]
         try:
             result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -925,6 +944,129 @@ class Check:
             problems.append(f"extent {found} against the die {self.design().die} (dbu of the layout)")
         return problems, [f"{layout.cells()} cells"]
 
+    def part_shift(self):
+        ports = sorted((name for name in self.design().pins() if SCAN_PORT.fullmatch(name)),
+                       key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+        if not ports:
+            raise Unreadable(f"no scan port in {self.arguments.def_file}")
+        corners = {entry[0]: entry[1:] for entry in self.arguments.liberty or []}
+        if not corners or not all(corners.values()):
+            raise Unreadable("no Liberty files given for the shift models (--liberty CORNER FILES)")
+        os.makedirs(self.arguments.work, exist_ok=True)
+        wrapper = os.path.join(self.arguments.work, f"{self.top}_wrapper.v")
+        Netlist(self.view(".v")).wrapper(wrapper)
+
+        # the block flat and the model in its wrapper, each corner with the constraints of its model
+        sessions = {}
+        with ThreadPoolExecutor(max_workers=self.arguments.jobs) as pool:
+            for corner, liberty in corners.items():
+                model = self.view(f"_shift_{corner}.lib")
+                settings = {"FLOW_LIBERTY": " ".join(liberty), "VIEWS_SDC": self.view(f"_shift_{corner}.sdc"),
+                            "VIEWS_PORTS": " ".join(ports), "VIEWS_SPEF": self.view(".spef"),
+                            "VIEWS_LEF": self.view(".lef"), "VIEWS_WRAPPER": wrapper}
+                for design, files in (("flat", [settings["VIEWS_SDC"]]), ("model", [model])):
+                    sessions[corner, design] = pool.submit(self.openroad, design, files, design == "flat", settings)
+
+        problems = []
+        notes = []
+        bounded = set()
+        for corner in corners:
+            path = self.view(f"_shift_{corner}.lib")
+            name = os.path.basename(path)
+            times = {}
+            for design in ("flat", "model"):
+                try:
+                    messages, results = sessions[corner, design].result()
+                except Unreadable as error:
+                    problems.append(f"{corner} {design}: {error}")
+                    continue
+                problems += [f"{corner} {design}: {message}" for message in messages[:5]]
+                times[design] = read_port_times(results, ports, f"{corner} {design}", problems)
+            if len(times) != 2:
+                continue
+            flat, model = times["flat"], times["model"]
+
+            # every scan port has an arc of the model to each clock that the flat timing finds for it
+            liberty = Liberty(path)
+            if liberty.library[1] != [f"{self.top}_shift_{corner}"]:
+                problems.append(f"{name}: library {liberty.library[1]}")
+            cells = groups(liberty.library[2], "cell")
+            if [cell for cell, _ in cells] != [[self.top]]:
+                problems.append(f"{name}: cells {[cell for cell, _ in cells]}, not {self.top} alone")
+                continue
+            pins = liberty_pins(("cell", cells[0][0], cells[0][1]))
+            for port in ports:
+                if port not in pins:
+                    problems.append(f"{corner}: no pin {port}")
+                    continue
+                timings = [timing for _, timing in groups(pins[port], "timing")]
+                if not timings:
+                    problems.append(f"{corner}: {port} has no arc")
+                    continue
+                for check, clock in sorted({(check, clock) for check, clock in flat["times"].get(port, {})}):
+                    kinds = ("rising_edge", "falling_edge") if port.startswith("scan_out") else \
+                        (f"{check}_rising", f"{check}_falling")
+                    source = flat["clocks"].get(clock)
+                    if not any(attribute(timing, "related_pin") == source and attribute(timing, "timing_type") in kinds
+                               for timing in timings):
+                        problems.append(f"{corner}: {port} has no {check} arc to {source}")
+
+            # times at the ports, the same in both within the tolerance
+            worst = (0.0, None)
+            for port in ports:
+                if not flat["times"].get(port):
+                    problems.append(f"{corner}: {port} is not timed in the flat block")
+                for key in sorted(set(flat["times"].get(port, {})) | set(model["times"].get(port, {}))):
+                    check, clock = key
+                    if key not in model["times"].get(port, {}):
+                        problems.append(f"{corner}: {port} {check} to {clock} has no time from the model")
+                        continue
+                    if key not in flat["times"].get(port, {}):
+                        problems.append(f"{corner}: {port} {check} to {clock} has no time from the flat block")
+                        continue
+                    difference = model["times"][port][key] - flat["times"][port][key]
+                    if abs(difference) >= abs(worst[0]):
+                        worst = (difference, f"{port} {check}")
+                    if abs(difference) > SHIFT_TOLERANCE:
+                        problems.append(f"{corner}: {port} {check} to {clock} differs by {difference:+.3f} ps "
+                                        f"(flat {flat['times'][port][key]:.3f}, model {model['times'][port][key]:.3f})")
+                if flat["bounded"].get(port) != model["bounded"].get(port):
+                    problems.append(f"{corner}: {port} has bounded paths {flat['bounded'].get(port)} flat and "
+                                    f"{model['bounded'].get(port)} in the model")
+            compared = sum(len(found) for found in flat["times"].values())
+            notes.append(f"{corner.upper()} {compared} times, worst {worst[0]:+.3f} ps ({worst[1]})")
+            bounded.update(f"{port} {check}" for port, checks in flat["bounded"].items() for check in checks)
+        if bounded:
+            notes.append("not compared, under a path delay bound: " + ", ".join(sorted(bounded)))
+        return problems, [f"{len(ports)} scan ports, tolerance {SHIFT_TOLERANCE:.1f} ps", *notes]
+
+
+def read_port_times(results, ports, label, problems):
+    """The clocks, the times of each port by check and clock, and the ports with bounded paths."""
+    found = {"clocks": {}, "times": {}, "bounded": {}}
+    for line in results:
+        words = line.split()
+        if len(words) == 3 and words[0] == "clock":
+            found["clocks"][words[1]] = words[2]
+        elif len(words) == 5 and words[0] == "time" and words[1] in ports and words[2] in ("setup", "hold"):
+            try:
+                found["times"].setdefault(words[1], {})[words[2], words[3]] = float(words[4])
+            except ValueError:
+                problems.append(f"{label}: unparsed line '{line}'")
+        elif len(words) == 4 and words[0] == "bounded" and words[1] in ports and words[3].isdigit():
+            found["bounded"].setdefault(words[1], []).append(words[2])
+        elif len(words) == 2 and words[0] == "missing":
+            problems.append(f"{label}: no port {words[1]}")
+        else:
+            problems.append(f"{label}: unparsed line '{line}'")
+    if not found["clocks"]:
+        problems.append(f"{label}: no clock")
+    for port, checks in found["times"].items():
+        for check, clock in checks:
+            if clock not in found["clocks"]:
+                problems.append(f"{label}: {port} timed to an unknown clock {clock}")
+    return found
+
 
 def main():
     parser = argparse.ArgumentParser(
@@ -940,6 +1082,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--timing-mode", default="func", help="the mode of the timing models")
     parser.add_argument("--openroad", default="openroad -exit -no_init -threads 1")
+    parser.add_argument("--liberty", nargs="+", action="append", metavar=("CORNER", "FILE"),
+                        help="a corner of the shift models and its cell and memory Liberty files")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--work", default=None)

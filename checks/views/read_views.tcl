@@ -91,6 +91,69 @@ switch $part {
             puts "views-read: unannotated drivers $drivers, of them with loads $loaded"
         }
     }
+    flat -
+    model {
+        foreach liberty [input FLOW_LIBERTY] {
+            read_liberty [readable $liberty]
+        }
+        if {$part eq "flat"} {
+            read_verilog [readable [input VIEWS_NETLIST]]
+            link_design $top
+            puts "views-read: begin"
+            read_spef [readable [input VIEWS_SPEF]]
+        } else {
+            read_lef [readable [input VIEWS_LEF]]
+            read_verilog [readable [input VIEWS_WRAPPER]]
+            puts "views-read: begin"
+            read_liberty [readable [input VIEWS_FILE]]
+            link_design ${top}_wrapper
+        }
+
+        # clocks propagated, as when the model was written
+        set ::clock_tree_built 1
+        read_sdc [readable [input VIEWS_SDC]]
+        foreach clock [all_clocks] {
+            puts "views-read: clock [get_name $clock] [get_full_name [get_property $clock sources]]"
+        }
+
+        # The port delays refer to a register that the model hides, so the slacks differ by its clock
+        # arrival. Each port gives instead the latest and earliest arrival that an input may have, and
+        # the arrival at an output. Paths outside the clocks' groups are the crossings under
+        # set_max_delay -ignore_clock_latency, which cannot take the capture clock arrival out of the
+        # model's arc, so they are only counted.
+        foreach name [input VIEWS_PORTS] {
+            set port [get_ports -quiet $name]
+            if {![llength $port]} {
+                puts "views-read: missing $name"
+                continue
+            }
+            set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+            foreach check {setup hold} delay {max min} {
+                set timed 0
+                foreach clock [all_clocks] {
+                    set group [get_name $clock]
+                    foreach end [find_timing_paths $side $port -path_delay $delay -path_group $group \
+                                     -group_path_count 1 -endpoint_path_count 1] {
+                        set points [get_property $end points]
+                        if {$side eq "-to"} {
+                            set time [get_property [lindex $points end] arrival]
+                        } elseif {$check eq "setup"} {
+                            set time [expr {[get_property [lindex $points 0] arrival] + [get_property $end slack]}]
+                        } else {
+                            set time [expr {[get_property [lindex $points 0] arrival] - [get_property $end slack]}]
+                        }
+                        puts [format "views-read: time %s %s %s %.3f" $name $check $group $time]
+                        incr timed
+                    }
+                }
+                set groups [llength [find_timing_paths $side $port -path_delay $delay -group_path_count 1 \
+                                         -endpoint_path_count 1]]
+                if {$groups > $timed} {
+                    puts "views-read: bounded $name $check [expr {$groups - $timed}]"
+                }
+            }
+        }
+    }
     default {
         error "unknown part $part"
     }

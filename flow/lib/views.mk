@@ -2,6 +2,7 @@
 VIEWS = $(RESULTS)/views
 VIEW_MODES = func shift
 VIEW_CORNERS = ss tt ff
+VIEW_SHIFT_CORNERS = ss ff
 VIEW_SDC_func = $(SDC_FUNC)
 VIEW_SDC_shift = $(SDC_SHIFT)
 VIEW_LIBERTY_ss = $(CELL_LIBERTY) $(MACRO_LIBERTY)
@@ -11,11 +12,14 @@ VIEW_SCRIPTS = $(LAYOUT_SCRIPTS) flow/lib/views.tcl $(wildcard flow/lib/views/*.
 VIEW_LAYOUT = $(addprefix $(VIEWS)/$(TOP),.lef .pins .v .physical.v)
 VIEW_FILES = $(VIEW_LAYOUT) $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).spef \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP).$(mode).sdc) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
-RUN_VIEWS = $(RUN_LAYOUT) flow/lib/views.tcl
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
+	$(foreach corner,$(VIEW_SHIFT_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib $(VIEWS)/$(TOP)_shift_$(corner).sdc)
+# half the threads, as the checks take, so that two sessions may run side by side
+VIEW_THREADS = $(shell expr $(THREADS) / 2)
+RUN_VIEWS = env FLOW_THREADS=$(VIEW_THREADS) $(RUN_LAYOUT) flow/lib/views.tcl
 
 .PHONY: views views-check views-cases
-.PRECIOUS: $(STAMPS)/views.constraints.% $(STAMPS)/views.timing.%
+.PRECIOUS: $(STAMPS)/views.constraints.% $(STAMPS)/views.timing.% $(STAMPS)/views.shift.%
 
 views: $(VIEW_FILES)
 
@@ -54,11 +58,26 @@ $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views.timing.%
 	$(call logged,env VIEWS_OUT=$(VIEWS) VIEWS_SESSION=timing VIEWS_MODE=func VIEWS_CORNER=$* FLOW_SDC=$(SDC_FUNC) \
 		FLOW_LIBERTY="$(VIEW_LIBERTY_$*)" $(RUN_VIEWS),$(VIEWS)/timing_$*.log)
 
+# timing models in shift mode for the top's scan shift, at the corners of its setup and hold, each with
+# the copy of the constraints that it was written from
+$(STAMPS)/views.shift.%: FORCE $(RESULTS)/6_final.def
+	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(SDC_SHIFT) $(VIEW_SCRIPTS) $(LEF) \
+		$(VIEW_LIBERTY_$*),$* $(THREADS))
+
+$(VIEWS)/$(TOP)_shift_%.lib: $(STAMPS)/views.shift.%
+	$(call logged,env VIEWS_OUT=$(VIEWS) VIEWS_SESSION=timing VIEWS_MODE=shift VIEWS_CORNER=$* FLOW_SDC=$(SDC_SHIFT) \
+		FLOW_LIBERTY="$(VIEW_LIBERTY_$*)" $(RUN_VIEWS),$(VIEWS)/timing_shift_$*.log)
+
+# written by the model's session after the model. As a second target of the rule above, make reran
+# the session on every call.
+$(VIEWS)/$(TOP)_shift_%.sdc: $(VIEWS)/$(TOP)_shift_%.lib ;
+
 # the views read back and compared with the routed design, and the bad views that must fail that check
 VIEW_CHECK = python3 checks/views/check_views.py --views $(VIEWS) --top $(TOP) --def $(RESULTS)/6_final.def \
 	--tech-lef $(firstword $(LEF)) --interface doc/interface.rst --pin-plan doc/layout.rst \
 	--physical-cells $(TECH)/cells_physical.txt --rules $(PLATFORM)/rcx_patterns.rules --modes $(VIEW_MODES) \
-	--openroad "timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads 1" --jobs $(shell expr $(THREADS) / 2)
+	--openroad "timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads 1" --jobs $(shell expr $(THREADS) / 2) \
+	$(foreach corner,$(VIEW_SHIFT_CORNERS),--liberty $(corner) $(VIEW_LIBERTY_$(corner)))
 
 views-check: views
 	@$(VIEW_CHECK) --work $(VIEWS)/check > $(VIEWS)/check.log 2>&1; status=$$?; cat $(VIEWS)/check.log; exit $$status

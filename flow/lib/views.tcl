@@ -75,20 +75,37 @@ switch $session {
         set source [open $sdc]
         set kept [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
         close $source
+        set notes [list \
+            "/* timing model of $top in $mode mode at $corner_name, from the routed layout and its extraction,\
+ written by flow/lib/views.tcl */" \
+            "/* estimate: the memories have typical Liberty views only, which this model uses at every corner */" \
+            "/* the derates of $sdc are in the setup and hold arcs, not in the clock-to-output arcs, which take the\
+ top's own derates; the driving cells are left out */"]
+        set library ${top}_$corner
         set bare $out/work/timing_$corner.sdc
+
+        # scan_en held at 1 would have no arc, and OpenSTA passes no clock edge through a clock gate whose
+        # SE is held at 1, which leaves the first flops of chains 9 to 14 untimed in the read-back. So the
+        # shift model is written with scan_en free, from a copy of the constraints kept beside it.
+        if {$mode eq "shift"} {
+            set kept [lsearch -all -inline -not -regexp $kept {^\s*set_case_analysis\s.*\[get_ports scan_en\]}]
+            lappend notes "/* scan_en has no case analysis here, so that it has setup and hold arcs */"
+            set library ${top}_shift_$corner
+            set bare $out/work/$library.sdc
+        }
         set file [open $bare w]
         puts $file [join $kept \n]
         close $file
 
         read_spef [need_file $results/6_final.spef]
         read_sdc $bare
-        set library ${top}_$corner
         write_timing_model -library_name $library -cell_name $top $out/work/$library.lib
-        with_notes $out/work/$library.lib $out/$library.lib [list \
-            "/* timing model of $top in $mode mode at $corner_name, from the routed layout and its extraction,\
- written by flow/lib/views.tcl */" \
-            "/* estimate: the memories have typical Liberty views only, which this model uses at every corner */" \
-            "/* the derates of $sdc are included and its driving cells left out */"]
+        with_notes $out/work/$library.lib $out/$library.lib $notes
+        if {$mode eq "shift"} {
+            with_notes $bare $out/$library.sdc [list \
+                "# constraints of the model $library: $sdc without set_driving_cell and without the case\
+ analysis of scan_en, written by flow/lib/views.tcl"]
+        }
         set written "$mode timing model at $corner_name"
     }
     default {

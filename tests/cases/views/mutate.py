@@ -33,6 +33,8 @@ CASES = {
     "sdc_pin": ("sdc", "shift: "),
     "netlists_physical": ("netlists", "physical cells, "),
     "gds_top": ("gds", "top cells ['other']"),
+    "shift_arc": ("shift", "ss: scan_out[3] has no arc"),
+    "shift_setup": ("shift", "ff: scan_in[5] setup to clk differs by -3."),
 }
 
 
@@ -173,6 +175,30 @@ def mutate(case, views, top, design_path):
         path = os.path.join(views, top + ".gds")
         layout.write(path + ".new.gds")
         os.replace(path + ".new.gds", path)
+    elif case == "shift_arc":
+        path = os.path.join(views, top + "_shift_ss.lib")
+        text = read(path)
+        begin, end = block(text, 'pin("scan_out[3]")')
+        pin = text[begin:end]
+        while "timing()" in pin:
+            timing_begin, timing_end = block(pin, "timing()")
+            pin = pin[:timing_begin] + pin[timing_end:]
+        replace_file(path, text[:begin] + pin + text[end:])
+    elif case == "shift_setup":
+        path = os.path.join(views, top + "_shift_ff.lib")
+        text = read(path)
+        begin, end = block(text, 'pin("scan_in[5]")')
+        pin = text[begin:end]
+        setup = re.search(r"timing\(\) \{\s*related_pin : \"clk\";\s*timing_type : setup_rising;", pin)
+        timing_begin, timing_end = block(pin, setup.group(0))
+
+        # every entry of the setup tables 3 ps later
+        def later(values):
+            return re.sub(r"-?[\d.]+", lambda number: f"{float(number.group(0)) + 3:.2f}", values.group(0))
+        changed = re.sub(r'values\((?:\s*"[^"]*",?\\?)+\s*\)', later, pin[timing_begin:timing_end])
+        if changed == pin[timing_begin:timing_end]:
+            raise SystemExit("no setup table of scan_in[5] to change")
+        replace_file(path, text[:begin] + pin[:timing_begin] + changed + pin[timing_end:] + text[end:])
     else:
         raise SystemExit(f"unknown case {case}")
 

@@ -46,7 +46,7 @@ run_case() {
 # the good views pass every part
 status=0
 check "$good" > "$out/good.log" || status=$?
-if [ $status -eq 0 ] && grep -q '^7 passed, 0 failed$' "$out/good.log"; then
+if [ $status -eq 0 ] && grep -q '^8 passed, 0 failed$' "$out/good.log"; then
     echo "ok good: passed" > "$out/good.verdict"
 else
     echo "MISS good: the check did not pass (see $out/good.log)" > "$out/good.verdict"
