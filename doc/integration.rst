@@ -82,7 +82,7 @@ two clocks are asynchronous. Every path between them goes through the ring hands
 synchronizers (``u_ring.request_q`` into the core and ``u_bridge.acknowledge_q`` back), whose data is
 held stable while qualified, so the top needs no timing between the clocks and must not balance them.
 The block's own clock tree starts at the ``clk`` pin, with an insertion delay of 174.3 to 195.3 ps at
-SS to the registers and memories (run 2026-12-21-release-1.0), so the top balances its flops against
+SS to the registers and memories (run 2026-12-22-release-1.1), so the top balances its flops against
 the pin with the latency of the Liberty model.
 
 ``rst_n`` and ``ring_rst_n`` are active low and synchronous to their clocks, and each is registered at the
@@ -111,9 +111,10 @@ Supply
 VDD and VSS are the block's M9 straps, 1.6 um wide at a 21.6 um pitch each, full height. The top joins
 them from above along their length. The block's share of the static drop is 2.5% of the supply on each
 rail, judged with the straps fed along their length and each memory at 5 mW (a register file at 5.5 mW
-from its own clock-pin power). In run 2026-12-21-release-1.0 the block drew 83.5 mW at TT in the
-bench's workload and dropped 14.4 mV (2.05%) on VDD and 13.2 mV (1.88%) on VSS, by the project's own
-check; the memories' share rests on their typical views and is an estimate.
+from its own clock-pin power). In run 2026-12-22-release-1.1 the block drew 83.5 mW at TT in the
+bench's workload, 64.4 mW of it in the memories, and the sign-off ``ir`` check found 16.3 mV (2.33%) on
+VDD, in the east region table 15 um east of the last VDD strap, and 13.4 mV (1.91%) on VSS. The
+memories' share rests on their typical views and is an estimate.
 
 M7 channels
 -----------
@@ -221,14 +222,13 @@ The models leave out the following, which the top must supply or accept:
 
 ``checks/views/check_views.py`` reads each view back against the design (``make views-check``). It
 times each shift model in a wrapper against the flat block with the model's own constraints. On the
-layout of run 2026-12-21-release-1.0, the times at every scan port agreed within 0.46 ps at SS and
+layout of run 2026-12-22-release-1.1, the times at every scan port agreed within 0.46 ps at SS and
 0.22 ps at FF, against a tolerance of 1.5 ps. The crossing arcs of ``scan_en`` are not compared.
 
 What is not signed off
 ----------------------
 
-Release 1.0 (commit ``18fc508``) is not signed off. The sign-off command's power and ir checks stop on
-its refusal of the limits' zero added power for the register files, and the project's own IR check
-stands in for them. The wire-delay correlation of long arcs misses, which touches the flow's estimates
-before routing and not these views, and the copy rate stays below the requirement's figure. The README
-gives each open item with its figure and cause.
+Release 1.1 (commit ``2703500``) passes the sign-off command. Two targets of the requirements stay
+open. The wire-delay correlation of long arcs misses, which touches the flow's estimates before
+routing and not these views, and the copy rate stays below the requirement's figure. The README gives
+each open item with its figure and cause.

@@ -159,7 +159,8 @@ drawn. The M8 phase gives each net two straps over every memory of the south ban
 tables, and three over the hash tables. The stacks between M5 and M8 and the vias between M6, M7 and
 M8 have a cut pitch of 0.078 um and the vias between M8 and M9 one of 0.114 um, since the default
 arrays break the spacing of V6 and the sign-off's wire check. The drop of each grid is in the run
-records 2026-12-21-first-signoff (bands) and 2026-12-21-channel-grid (channels).
+records 2026-12-21-first-signoff (bands), 2026-12-21-channel-grid (channels) and
+2026-12-22-release-1.1 (the sign-off ``ir`` check on the released grid).
 
 Scan flops
 ----------

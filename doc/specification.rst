@@ -482,8 +482,8 @@ above it. Static IR drop is held to 2.5% of the supply (17.5 mV) on each of VDD 
 SRAM at 5 mW at full activity. The sign-off run adds a fixed power to each macro's own Liberty
 power, and the Liberty of these macros already carries clock-pin energy of 1.345 pJ an edge, which
 is 2.8 mW for a single-port RAM and 5.5 mW for a register file with its two clocks at 1 GHz,
-leakage included. The limits therefore add 2.2 mW to each RAM and nothing to each register file,
-which leaves the register files 0.5 mW above 5 mW. The clock enters at the middle of the north edge. The macros' clock pins are
+leakage included. The limits therefore add 2.2 mW to each RAM and leave the register files out of
+the added power, so that they count at their own 5.5 mW, 0.5 mW above 5 mW. The clock enters at the middle of the north edge. The macros' clock pins are
 joined to the register tree after it is built, and the tree uses the clock-tree cell list of the
 technology setup.
 

@@ -145,3 +145,13 @@ of their own.
      - 0 / 0
      - 8,191
      - 59,522
+   * - `2026-12-22-release-1.1 <2026-12-22-release-1.1.rst>`_
+     - 2703500
+     - GDS, views and sign-off (pass; --release: pass)
+     - +49.8
+     - 0
+     - +10.4
+     - 0
+     - 0 / 0
+     - 8,191
+     - 59,522

@@ -9,6 +9,7 @@ partitioner,exceptions,10
 partitioner,hold_slack_ns,0.010381
 partitioner,max_delays_ns,1
 partitioner,period_ns,1
+partitioner,power_mw,83.5303
 partitioner,setup_slack_ns,0.049843
 partitioner,synth_cells,50727
 partitioner,timed_endpoints,46844
