@@ -225,8 +225,8 @@ times each shift model in a wrapper against the flat block with the model's own 
 layout of run 2026-12-22-release-1.1, the times at every scan port agreed within 0.46 ps at SS and
 0.22 ps at FF, against a tolerance of 1.5 ps. The crossing arcs of ``scan_en`` are not compared.
 
-What is not signed off
-----------------------
+Open targets
+------------
 
 Release 1.1 (commit ``2703500``) passes the sign-off command. Two targets of the requirements stay
 open. The wire-delay correlation of long arcs misses, which touches the flow's estimates before
