@@ -32,7 +32,7 @@ parasitics) and the project's own checks of the same layout. The commits after `
 only documents (the README, the integration notes, the correlation report with the tables that the
 run regenerated, the views check's notes), the run records, runs/signoff.csv and the pending list, and
 no RTL, constraint, flow setting or check. The CI target (`.ci/run`, `make ci`) passed on a clean clone
-of `2703500` in 24.1 minutes, beside the release run.
+of `2703500` in 24.1 minutes, beside the release run, and on one of `379bca0` in 21.3 minutes.
 
 | target | specification | measured | check |
 |---|---|---|---|
