@@ -48,7 +48,7 @@ export FLOW_NETLIST = $(RESULTS)/synth/synth.v
 export FLOW_WIRE_ESTIMATE = flow/tech/wire_estimate.tcl
 
 TECH_FILES = $(TECH)/dont_use.tcl $(TECH)/layer_rc.tcl $(TECH)/m7_reservation.tcl
-LAYOUT_SCRIPTS = flow/lib/setup.tcl $(BLOCK_SETTINGS) $(FLOW_WIRE_ESTIMATE)
+LAYOUT_SCRIPTS = flow/lib/setup.tcl $(BLOCK_SETTINGS) $(FLOW_WIRE_ESTIMATE) $(FLOW_NET_LAYERS)
 OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 # the two modes' checks may run side by side within the eight threads
 CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)
@@ -121,7 +121,7 @@ $(RESULTS)/floorplan.figures: $(RESULTS)/floorplan.def
 place: $(RESULTS)/placed.def
 
 $(STAMPS)/place: FORCE $(RESULTS)/floorplan.def
-	$(call stamp,$(RESULTS)/floorplan.def $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/lib/place.tcl $(BLOCK_PLACE) flow/lib/report.tcl \
+	$(call stamp,$(RESULTS)/floorplan.def $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/lib/place.tcl flow/lib/long_nets.tcl $(BLOCK_PLACE) flow/lib/report.tcl \
 		$(TECH_FILES) $(LEF) $(FLOW_LIBERTY),$(THREADS))
 
 $(RESULTS)/placed.def: $(STAMPS)/place
@@ -308,7 +308,8 @@ CORRELATION_RECORDS = $(addprefix checks/correlation/,2026-12-21-signoff-2.layer
 CORRELATION_COLUMN ?= final sign-off run
 
 $(STAMPS)/correlation: FORCE $(RESULTS)/6_final.def $(RESULTS)/cts.def $(TECH)/tech.json
-	$(call stamp,$(RESULTS)/6_final.def $(RESULTS)/cts.def $(TECH)/layer_rc.tcl $(FLOW_WIRE_ESTIMATE) $(SDC_FUNC) \
+	$(call stamp,$(RESULTS)/6_final.def $(RESULTS)/cts.def $(RESULTS)/6_final.ranges $(RESULTS)/cts.ranges \
+		$(TECH)/layer_rc.tcl $(FLOW_WIRE_ESTIMATE) $(FLOW_NET_LAYERS) $(SDC_FUNC) \
 		$(wildcard checks/correlation/*) tools/estimate.mk flow/tech/check_layer_rc.py flow/tech/layer_rc.py \
 		flow/tech/rc_structures.py flow/tech/extract.tcl $(LEF) $(FLOW_LIBERTY) $(PLATFORM)/rcx_patterns.rules,$(THREADS))
 
@@ -322,6 +323,8 @@ $(RESULTS)/correlation.check: $(STAMPS)/correlation
 		CORRELATION_WIRE_ESTIMATE=$(FLOW_WIRE_ESTIMATE) CORRELATION_COLUMN="$(CORRELATION_COLUMN)" \
 		CORRELATION_ROUTER="$(ESTIMATE_TIMER)" \
 		CORRELATION_ROUTED_DEF=$(RESULTS)/6_final.def CORRELATION_CTS_DEF=$(RESULTS)/cts.def \
+		CORRELATION_NET_LAYERS=$(FLOW_NET_LAYERS) CORRELATION_ROUTED_RANGES=$(RESULTS)/6_final.ranges \
+		CORRELATION_CTS_RANGES=$(RESULTS)/cts.ranges \
 		CORRELATION_SDC=$(SDC_FUNC) CORRELATION_JOBS=4 CORRELATION_THREADS=$(shell expr $(THREADS) / 4) \
 		FLOW_HOME=$(FLOW_HOME) timeout $(LAYOUT_TIMEOUT) python3 checks/correlation/correlate.py \
 		> $@.log 2>&1 || status=$$?; \
@@ -338,10 +341,12 @@ correlation-cases: $(RESULTS)/6_final.def $(RESULTS)/cts.def
 # the check's figures for another estimate or layout, kept as checks/correlation/RECORD.figures for the
 # tables of doc/correlation.rst; ESTIMATE_MODEL is values for set_wire_rc lines, rules for the router's
 # estimate from the kit's rules (ESTIMATE=$(ESTIMATE_FROM_RULES)); RECORD_LAYOUT names a routed DEF of
-# another build, with cts.def beside it
+# another build, with cts.def beside it, and the layer ranges of both where its flow gave any
 ESTIMATE ?= $(FLOW_WIRE_ESTIMATE)
 ESTIMATE_MODEL ?= values
 RECORD_LAYOUT ?= $(RESULTS)/6_final.def
+RECORD_RANGES ?= $(wildcard $(basename $(RECORD_LAYOUT)).ranges)
+RECORD_CTS_RANGES ?= $(wildcard $(dir $(RECORD_LAYOUT))cts.ranges)
 correlation-record: $(RECORD_LAYOUT) $(dir $(RECORD_LAYOUT))cts.def $(TECH)/tech.json
 	@test -n "$(RECORD)" && test -n "$(RECORD_COLUMN)" || { echo "RECORD and RECORD_COLUMN name the record"; exit 1; }
 	@mkdir -p $(RESULTS)/records
@@ -350,6 +355,8 @@ correlation-record: $(RECORD_LAYOUT) $(dir $(RECORD_LAYOUT))cts.def $(TECH)/tech
 		CORRELATION_PARTS="$(if $(filter rules,$(ESTIMATE_MODEL)),layers wires slack,layers wires slack timers)" \
 		CORRELATION_COLUMN="$(RECORD_COLUMN)" CORRELATION_ROUTER="$(ESTIMATE_TIMER)" \
 		CORRELATION_ROUTED_DEF=$(RECORD_LAYOUT) CORRELATION_CTS_DEF=$(dir $(RECORD_LAYOUT))cts.def \
+		CORRELATION_NET_LAYERS=$(FLOW_NET_LAYERS) CORRELATION_ROUTED_RANGES=$(RECORD_RANGES) \
+		CORRELATION_CTS_RANGES=$(RECORD_CTS_RANGES) \
 		CORRELATION_SDC=$(SDC_FUNC) CORRELATION_JOBS=4 CORRELATION_THREADS=$(shell expr $(THREADS) / 4) \
 		FLOW_HOME=$(FLOW_HOME) timeout $(LAYOUT_TIMEOUT) python3 checks/correlation/correlate.py \
 		> $(RESULTS)/records/$(RECORD).log 2>&1; status=$$?; tail -n 40 $(RESULTS)/records/$(RECORD).log; \

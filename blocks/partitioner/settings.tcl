@@ -30,6 +30,8 @@ set CHANNEL_COUNT 36
 # routing layers
 set SIGNAL_LAYERS M2-M7
 set CLOCK_LAYERS M4-M7
+# the long nets' range (Correlation of estimates with extraction, Layer ranges)
+set LONG_NET_LAYERS M6-M7
 set SUPPLY_PIN_LAYER M9
 
 # taps

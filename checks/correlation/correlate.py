@@ -595,6 +595,22 @@ def correlate(report, inputs):
         cts_def = readable(setting("CORRELATION_CTS_DEF"))
         files.append(cts_def)
         inputs.append(("post-CTS layout", cts_def))
+    # the layer ranges that the flow gave the long nets, one file for each layout, which the router's
+    # sessions give the nets again; a layout of a flow without ranges has none
+    ranges = {}
+    for key, name, part in (("routed", "CORRELATION_ROUTED_RANGES", timed), ("cts", "CORRELATION_CTS_RANGES",
+                                                                            "slack" in parts)):
+        given_ranges = os.environ.get(name, "").strip()
+        if given_ranges and part:
+            ranges[key] = readable(given_ranges)
+    net_layers = readable(setting("CORRELATION_NET_LAYERS")) if ranges else ""
+    for key, value in ranges.items():
+        files.append(value)
+        with open(value) as handle:
+            count = sum(1 for line in handle if line.strip())
+        inputs.append((f"{key} ranges", f"{value}, {count} nets, given again by {net_layers}"))
+        report.notes.append((f"layer ranges of the {'routed' if key == 'routed' else 'post-CTS'} layout",
+                             f"{count} nets"))
     before = {path: fingerprint(path) for path in files}
     named = [("layout", routed)] if timed else []
     named += [("post_cts_layout", cts_def)] if "slack" in parts else []
@@ -630,16 +646,20 @@ def correlate(report, inputs):
 
     def estimated_session(timer="router", suffix=""):
         arcs, slacks = path(f"arcs_estimated{suffix}.tsv"), path(f"slacks_routed_estimated{suffix}.tsv")
-        sessions.run(f"routed_estimated{suffix}", "timing.tcl",
-                     {"TIMING_DEF": placed, "TIMING_SDC": sdc, "TIMING_SPEF": "", "TIMING_LAYER_RC": layer_rc,
-                      "TIMING_WIRE_ESTIMATE": estimate_path, "TIMING_ARCS": arcs, "TIMING_SLACKS": slacks},
-                     [arcs, slacks], timer)
+        variables = {"TIMING_DEF": placed, "TIMING_SDC": sdc, "TIMING_SPEF": "", "TIMING_LAYER_RC": layer_rc,
+                     "TIMING_WIRE_ESTIMATE": estimate_path, "TIMING_ARCS": arcs, "TIMING_SLACKS": slacks,
+                     "TIMING_LAYER_RANGES": "", "TIMING_NET_LAYERS": net_layers}
+        # OpenROAD has no layer ranges; the estimate of values that it times does not read them
+        if timer == "router" and "routed" in ranges:
+            variables["TIMING_LAYER_RANGES"] = ranges["routed"]
+        sessions.run(f"routed_estimated{suffix}", "timing.tcl", variables, [arcs, slacks], timer)
 
     def cts_session():
         sessions.run("cts_estimated", "timing.tcl",
                      {"TIMING_DEF": cts_def, "TIMING_SDC": sdc, "TIMING_SPEF": "", "TIMING_LAYER_RC": layer_rc,
                       "TIMING_WIRE_ESTIMATE": estimate_path, "TIMING_ARCS": "",
-                      "TIMING_SLACKS": path("slacks_cts_estimated.tsv")},
+                      "TIMING_SLACKS": path("slacks_cts_estimated.tsv"),
+                      "TIMING_LAYER_RANGES": ranges.get("cts", ""), "TIMING_NET_LAYERS": net_layers},
                      [path("slacks_cts_estimated.tsv")], "router")
 
     placed = path("routed_without_wires.def")

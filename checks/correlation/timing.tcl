@@ -169,6 +169,13 @@ proc analyse {} {
     } else {
         source [readable [input TIMING_LAYER_RC]]
         source [readable [input TIMING_WIRE_ESTIMATE]]
+        # the layer ranges that the flow gave the long nets, which the layout's DEF does not hold
+        set ranges [optional TIMING_LAYER_RANGES]
+        if {$ranges ne ""} {
+            source [readable [input TIMING_NET_LAYERS]]
+            set count [read_layer_ranges [readable $ranges]]
+            puts "layer ranges: $count nets"
+        }
         estimate_parasitics -placement
     }
 

@@ -16,6 +16,21 @@ insert_buffer -buffer_cell $PORT_BUFFER -net $SCAN_ENABLE -buffer_name ${SCAN_EN
 
 global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
 source [need_file [file join $block_dir stitch.tcl]]
+
+# the nets that can be resistance-dominated keep to a range of layers from here to detailed routing, and
+# the buffers of the repairs hand it on (Correlation of estimates with extraction, Layer ranges)
+source [file join [file dirname [info script]] long_nets.tcl]
+lassign [most_resistive_layer $tech/layer_rc.tcl $SIGNAL_LAYERS] layer resistance
+set long_nets [long_nets $resistance]
+set listing [open $results/long_nets.tsv w]
+puts $listing "net\tdriver\tdrive_kohm\tdistance_um"
+foreach net $long_nets {
+    puts $listing [join $net \t]
+}
+close $listing
+puts "place.tcl: [llength $long_nets] long nets (driver to farthest load times $layer's [format %.1f [expr {$resistance * 1000}]]\
+    ohm/um at least the drive resistance) keep to $LONG_NET_LAYERS"
+give_layer_range [lmap net $long_nets {lindex $net 0}] $LONG_NET_LAYERS
 estimate_parasitics -placement
 
 # the scan enable is under case analysis, so its tree is built only when asked

@@ -20,6 +20,9 @@ proc um {value} {
 set block_dir [setting FLOW_BLOCK_DIR]
 source [need_file [file join $block_dir settings.tcl]]
 
+# layer ranges of nets, which the database keeps and each stage writes out beside its layout
+source [need_file [setting FLOW_NET_LAYERS]]
+
 set platform [setting FLOW_PLATFORM]
 set tech [setting FLOW_TECH]
 set results [setting FLOW_RESULTS]
@@ -59,6 +62,7 @@ proc read_constraints {} {
 proc save_stage {name {netlist 0}} {
     write_db $::results/$name.odb
     write_def $::results/$name.def
+    write_layer_ranges $::results/$name.ranges
     if {$netlist} {
         write_verilog $::results/$name.v
     }
