@@ -336,7 +336,8 @@ $(RESULTS)/correlation.check: $(STAMPS)/correlation
 
 correlation-cases: $(RESULTS)/6_final.def $(RESULTS)/cts.def
 	FLOW_HOME=$(FLOW_HOME) CORRELATION_WIRE_ESTIMATE=$(FLOW_WIRE_ESTIMATE) CORRELATION_ROUTER="$(ESTIMATE_TIMER)" \
-		sh tests/cases/correlation/run.sh $(RESULTS)/correlation_cases
+		CORRELATION_NET_LAYERS=$(FLOW_NET_LAYERS) CORRELATION_ROUTED_RANGES=$(RESULTS)/6_final.ranges \
+		CORRELATION_CTS_RANGES=$(RESULTS)/cts.ranges sh tests/cases/correlation/run.sh $(RESULTS)/correlation_cases
 
 # the check's figures for another estimate or layout, kept as checks/correlation/RECORD.figures for the
 # tables of doc/correlation.rst; ESTIMATE_MODEL is values for set_wire_rc lines, rules for the router's

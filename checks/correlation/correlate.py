@@ -467,15 +467,22 @@ def wire_part(report, estimated, extracted, spef_path, estimate_path, estimate):
     return lines
 
 
-def timers_part(report, router, openroad, router_slacks, openroad_slacks):
+def timers_part(report, router, openroad, router_slacks, openroad_slacks, ranged=frozenset()):
     if set(router) != set(openroad):
         raise Unavailable(f"the two timers list different arcs ({len(set(router) ^ set(openroad))} differ)")
     constants = [key for key, arc in openroad.items() if arc["constant"] == "1"]
     unestimated = sum(router[key]["delay_ps"] == 0 for key in constants)
+    # OpenROAD has no layer ranges, so the arcs of nets that hold one are timed on other layers there
+    on_ranged = [key for key, arc in openroad.items() if arc["net"].replace("\\", "") in ranged]
+    ranged_nets = {openroad[key]["net"].replace("\\", "") for key in on_ranged}
+    if ranged and ranged_nets != set(ranged):
+        raise Unavailable(f"{len(set(ranged) - ranged_nets)} nets with a layer range have no arc, such as "
+                          f"{sorted(set(ranged) - ranged_nets)[0]}")
+    left_out = set(on_ranged)
     ratios = []
     apart = 0
     for key, arc in openroad.items():
-        if arc["constant"] == "1" or arc["delay_ps"] < MIN_WIRE_DELAY_PS:
+        if arc["constant"] == "1" or arc["delay_ps"] < MIN_WIRE_DELAY_PS or key in left_out:
             continue
         ratio = router[key]["delay_ps"] / arc["delay_ps"] - 1
         ratios.append(ratio)
@@ -487,13 +494,15 @@ def timers_part(report, router, openroad, router_slacks, openroad_slacks):
     lines = paragraph(
         "The estimate of the wire-delay part, timed again in OpenROAD with the same layout, constraints, layer "
         "values and wire estimate, against the router's timing of it. This compares the two timers and is not "
-        "judged against a limit.")
+        "judged against a limit. OpenROAD cannot give nets a layer range, so the arcs of the nets that hold one "
+        "are left out.")
     lines += table(["figure", "value"], [
         ["arcs compared, 0.01 ps and more", len(ratios)],
         ["median of router / OpenROAD - 1", percent(median(ratios))],
         ["0.1% and 99.9% quantiles", f"{percent(quantile(ratios, 0.001))} and {percent(quantile(ratios, 0.999))}"],
         [f"arcs more than {100 * TIMER_AGREEMENT:.0f}% apart", apart],
         ["arcs on constant nets, without a router estimate", f"{unestimated} of {len(constants)}"],
+        ["arcs on nets with a layer range, left out", f"{len(on_ranged)} on {len(ranged_nets)} nets"],
         ["endpoints, router and OpenROAD", f"{len(router_slacks)} and {len(openroad_slacks)}"],
         ["worst setup slack over common endpoints (ps)", f"{worst[0]:.2f} and {worst[1]:.2f}"]])
     lines.append("")
@@ -504,6 +513,7 @@ def timers_part(report, router, openroad, router_slacks, openroad_slacks):
     report.figure("timers_arcs_apart", apart)
     report.figure("timers_constant_arcs", len(constants))
     report.figure("timers_constant_arcs_unestimated", unestimated)
+    report.figure("timers_ranged_arcs", len(on_ranged))
     return lines
 
 
@@ -703,9 +713,13 @@ def correlate(report, inputs):
                           spef_path, estimate_path, estimate)
         report.section("Wire delay", lines)
     if "timers" in parts:
+        ranged = set()
+        if "routed" in ranges:
+            with open(ranges["routed"]) as handle:
+                ranged = {line.split("\t")[0].replace("\\", "") for line in handle if line.strip()}
         lines = timers_part(report, read_arcs(path("arcs_estimated.tsv")), read_arcs(path("arcs_estimated_openroad.tsv")),
                             read_slacks(path("slacks_routed_estimated.tsv")),
-                            read_slacks(path("slacks_routed_estimated_openroad.tsv")))
+                            read_slacks(path("slacks_routed_estimated_openroad.tsv")), ranged)
         report.section("Estimate in the router and in OpenROAD", lines)
     if "slack" in parts:
         route_estimated = read_slacks(path("slacks_routed_estimated.tsv"))

@@ -8,6 +8,10 @@ tech=${FLOW_TECH:?}
 routed=${CORRELATION_ROUTED_DEF:-$results/6_final.def}
 cts=${CORRELATION_CTS_DEF:-$results/cts.def}
 estimate=${CORRELATION_WIRE_ESTIMATE:-flow/tech/wire_estimate.tcl}
+# the layer ranges of the long nets, as the flow wrote them beside each layout
+: "${CORRELATION_NET_LAYERS:?}"
+routed_ranges=${CORRELATION_ROUTED_RANGES:-$results/6_final.ranges}
+cts_ranges=${CORRELATION_CTS_RANGES:-$results/cts.ranges}
 inputs=$out/inputs
 mkdir -p "$inputs"
 rm -f "$out"/*.verdict "$out"/*.status
@@ -20,6 +24,7 @@ check() {
     status=0
     env CORRELATION_OUT="$out/$name" CORRELATION_LAYER_RC="$tech/layer_rc.tcl" CORRELATION_ROUTED_DEF="$routed" \
         CORRELATION_CTS_DEF="$cts" CORRELATION_SDC=constraints/func.sdc CORRELATION_WIRE_ESTIMATE="$estimate" \
+        CORRELATION_ROUTED_RANGES="$routed_ranges" CORRELATION_CTS_RANGES="$cts_ranges" \
         CORRELATION_THREADS=1 CORRELATION_JOBS=1 \
         "$@" timeout 3600 python3 checks/correlation/correlate.py > "$out/$name.log" 2>&1 || status=$?
     echo $status > "$out/$name.status"
@@ -95,6 +100,11 @@ awk '$1 == "set_layer_rc" && $3 == "M6" {
         for (i = 1; i < NF; i++) if ($i == "-capacitance") $(i + 1) = sprintf("%.5e", $(i + 1) * 1.2)
     }
     { print }' "$tech/layer_rc.tcl" > "$inputs/layer_rc_m6_capacitance.tcl"
+# the estimate of a net with a layer range takes the range's layer values
+awk '$1 == "set_layer_rc" && ($3 == "M6" || $3 == "M7") {
+        for (i = 1; i < NF; i++) if ($i == "-resistance") $(i + 1) = sprintf("%.5e", $(i + 1) * 2)
+    }
+    { print }' "$tech/layer_rc.tcl" > "$inputs/layer_rc_range_resistance.tcl"
 awk '$1 == "set_wire_rc" && $2 == "-signal" {
         for (i = 3; i < NF; i++) if ($i ~ /^-([hv]_)?resistance$/) $(i + 1) = sprintf("%.5e", $(i + 1) * 2)
     }
@@ -107,7 +117,8 @@ awk '/^\*CAP/ { section = 1; print; next }
     section && $1 ~ /^[0-9]+$/ { $NF = $NF * 2 }
     { print }' "$spef" > "$inputs/slow.spef"
 head -n $(($(wc -l < "$spef") / 2)) "$spef" > "$inputs/truncated.spef"
-for edited in layer_rc_m6_capacitance.tcl wire_estimate_resistance.tcl slow.spef; do
+{ cat "$routed_ranges"; printf 'no_such_net\tM6-M7\n'; } > "$inputs/ranges_unknown_net"
+for edited in layer_rc_m6_capacitance.tcl layer_rc_range_resistance.tcl wire_estimate_resistance.tcl slow.spef; do
     original=$tech/layer_rc.tcl
     [ "$edited" = wire_estimate_resistance.tcl ] && original=$estimate
     [ "$edited" = slow.spef ] && original=$spef
@@ -120,6 +131,8 @@ done
 check layer_capacitance CORRELATION_PARTS=layers CORRELATION_LAYER_RC="$inputs/layer_rc_m6_capacitance.tcl" &
 check wire_resistance CORRELATION_PARTS=wires CORRELATION_SPEF="$spef" \
     CORRELATION_WIRE_ESTIMATE="$inputs/wire_estimate_resistance.tcl" &
+check range_resistance CORRELATION_PARTS=wires CORRELATION_SPEF="$spef" \
+    CORRELATION_LAYER_RC="$inputs/layer_rc_range_resistance.tcl" &
 wait
 check estimate_twice CORRELATION_PARTS=wires CORRELATION_WIRE_ESTIMATE="$inputs/wire_estimate_twice.tcl"
 check estimate_layer CORRELATION_PARTS=wires CORRELATION_WIRE_ESTIMATE="$inputs/wire_estimate_layer.tcl"
@@ -132,16 +145,22 @@ wait
 check unrouted_layout CORRELATION_PARTS=timers CORRELATION_ROUTED_DEF="$cts" &
 check estimate_model CORRELATION_PARTS=wires CORRELATION_ESTIMATE_MODEL=fitted &
 check rules_in_openroad CORRELATION_PARTS=timers CORRELATION_ESTIMATE_MODEL=rules &
+check unknown_ranged_net CORRELATION_PARTS=timers CORRELATION_ROUTED_RANGES="$inputs/ranges_unknown_net" &
 wait
 
 only_m6='^FAIL layers: M6 capacitance off by \+[0-9.]+% at 30 um; M6 capacitance off by \+[0-9.]+% at 150 um$'
 expect layer_capacitance 1 "$only_m6" > "$out/layer_capacitance.verdict"
-# wire delay goes with R at a fixed C, so doubled R doubles 1 + error whatever the good figure is
+# wire delay goes with R at a fixed C, so doubled R doubles 1 + error whatever the good figure is. The
+# values per micron reach the nets without a layer range, where the short arcs lie; the long arcs lie on
+# the nets of the range, whose estimate takes the layer values of M6 and M7
 {
     expect wire_resistance 1 '^FAIL wire delay: ' &&
-        scaled wire_resistance wire_short_median_error_pct 1.8 2.2 &&
-        scaled wire_resistance wire_long_median_error_pct 1.8 2.2
+        scaled wire_resistance wire_short_median_error_pct 1.8 2.2
 } > "$out/wire_resistance.verdict"
+{
+    expect range_resistance 1 '^FAIL wire delay: long arcs' &&
+        scaled range_resistance wire_long_median_error_pct 1.8 2.2
+} > "$out/range_resistance.verdict"
 # doubled capacitance must cost the routed layout far more than the limit against the good run
 {
     expect slow_parasitics 1 '^FAIL slack: ' && {
@@ -169,6 +188,8 @@ expect unrouted_layout 2 '^FAIL check: .*: no routed net$' > "$out/unrouted_layo
 expect estimate_model 2 '^FAIL check: CORRELATION_ESTIMATE_MODEL is fitted, not values or rules$' \
     > "$out/estimate_model.verdict"
 expect rules_in_openroad 2 '^FAIL check: the timers part needs an estimate of values' > "$out/rules_in_openroad.verdict"
+expect unknown_ranged_net 2 '^FAIL check: .*names net no_such_net, which the layout lacks' \
+    > "$out/unknown_ranged_net.verdict"
 
 # the report's tables: a record without a figure stops the writer, which leaves the document as it was
 cp doc/correlation.rst "$inputs/correlation.rst"
