@@ -28,7 +28,9 @@ the Steiner tree of its pins. Every micron of the tree gets one resistance and c
 horizontal and one for vertical wire, and each pin is joined to the tree through the via resistors
 between its own layer and the lowest signal layer.
 Signal nets and the leaf nets of the clock trees take the signal values. Only the clock nets above
-the leaf level take the clock values. Global placement, the repairs of the placement and clock-tree
+the leaf level take the clock values. Since release 1.2 the long nets carry a range of routing layers
+(Layer ranges, below), and on those nets the router's estimate takes the layer values of the range
+instead. Global placement, the repairs of the placement and clock-tree
 stages and their timing reports use this estimate. The repairs of the routing stage use the global
 routes, which take the per-layer values of the technology setup instead.
 
@@ -383,6 +385,212 @@ resistance is 5.0% low and its net capacitance 2.1% high. These resistance and c
 come from the estimate written as SPEF and compared with the extraction outside the committed
 scripts.
 
+Layer ranges
+------------
+
+Every estimate above follows the router from one side: it guesses the layers that the router will
+give a net. Since release 1.2 the flow also moves the other side. The placement stage gives the
+nets that can be resistance-dominated a range of routing layers, which the router keeps to in its
+repairs, in global routing and in detailed routing, and which the nets behind buffers that the
+repairs insert take over (tools/net_layers.tcl). The estimate and the routes of these nets then
+agree on their layers by construction, however the rest of the block is routed.
+
+Does the estimate follow a range?
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the release 1.1 layout with its signal wires taken out, the net of
+``u_map1.u_region_table.u_ram/rd_out[8]`` (two loads, 134 um from the driver to the farther one) was
+timed with the rules estimate under two ranges and without one, outside the committed scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - range of the net
+     - wire delay to either load (ps)
+   * - none (the signal layers, M2 to M7)
+     - 21.4
+   * - M6-M7
+     - 19.5
+   * - M2-M3
+     - 44.7
+   * - extraction of its route on that layout (M4 to M6)
+     - 28.1
+
+The rules estimate takes the layers of the range, so the estimate needs no setting of its own: the
+layouts' ranges are what set it up. The database keeps the ranges but a DEF does not, so every stage
+writes them beside its layout (``NAME.ranges``), and the correlation check gives them to the nets
+again in each session that times an estimate in the router. The router's estimate of values follows a
+range too: on a net with a range it takes the layer values of the range in place of the values per
+micron of flow/tech/wire_estimate.tcl. OpenROAD has no ranges, so the comparison of the two timers
+leaves the arcs of these nets out (1,989 arcs on 521 nets on the trial layout below, where they
+would differ by up to 58%).
+
+Which nets
+~~~~~~~~~~
+
+An arc is long and resistance-dominated when the resistance of its wire (Rw) reaches the drive
+resistance of its driver (Rd), as the check classes it. No route is shorter than the Manhattan
+distance from the driver to its load, and no signal layer of M2 to M7 has more resistance per micron
+than M3, 31.3 ohm/um in the technology setup (from the kit's extraction rules). A net can therefore
+hold a long arc only where its distance to its farthest load times 31.3 ohm/um reaches Rd, and every
+such net gets the range (flow/lib/long_nets.tcl, after global placement and the scan stitching, ahead
+of the placement stage's repairs). For a memory output (Rd 454 ohm at SS) that length is 14.5 um,
+which takes in the "about 20 um" from which the memory outputs were seen to be resistance-dominated;
+for the standard cells that the rule picked (1.2 to 3.6 kohm) it is 38 to 116 um. Nets that a clock
+drives, that case analysis holds constant (the scan enable in functional mode), and nets driven by
+tie cells or by ports (whose buffers drive the nets inside) are left out.
+
+On the layout of the trial below the rule picked 476 nets with 20.8 mm of driver-to-load distance
+(21.3 um at the median): 388 memory outputs (137 from the hash table of ``u_map0``, 165 from the four
+command queues, 51 from the region tables, 18 from the hash table of ``u_map1``, 17 from the copy
+buffers) and 88 nets of standard cells, 75 of them driven by buffers that synthesis put on long
+wires. The repairs of the later stages handed the range to 45 more nets (521 on the routed layout).
+On the release 1.1 layout the same nets had 39% of their wire on M6 and M7 (M2 4%, M3 7%, M4 26%,
+M5 24%, M6 33%, M7 7%).
+
+Which range
+~~~~~~~~~~~
+
+The range is M6-M7 (``LONG_NET_LAYERS`` in the block settings), for three reasons:
+
+- M6 and M7 have the least resistance of the signal layers, 11.9 and 12.5 ohm/um against 18.0 and
+  19.0 on M4 and M5 and 29.7 and 31.3 on M2 and M3, so the long paths from the memories gain most.
+- They are one horizontal and one vertical layer, so the estimate, like the router, has one layer
+  for each direction. A range of two pairs would leave the choice between them open again, and with
+  it the disagreement that the rules estimate showed (9.8% too little path resistance on long arcs).
+- The layer budget has room. M7 keeps 1,080 of its 3,167 tracks for the top's channels, under a
+  blockage, and the memory meshes put M5, M6 and M7 straps over each memory. The macro pins are on
+  M4 and the side pins on M4 and M6; a range lets the way into a pin leave it, so the memory outputs
+  reach M6 by two vias. The copy buses (copy read return and copy write data) run from the south pins
+  on M5 and M7 to the copy buffers in the south band, short and vertical; 17 copy-buffer outputs
+  are in the long set. The global routes of release 1.1 after the clock tree used 15.4% of M5's
+  capacity, 22.4% of M6's and 11.9% of M7's outside the channels, and the ranged nets' 25.0 mm of
+  routed wire on the trial layout is about 4% of M6's track length and 3.5% of M7's outside the
+  channels.
+
+No value was swept or fitted: the resistance of M3 and the drive resistances come from the technology
+setup and the kit's Liberty files, and the range from the layer stack.
+
+What the ranges did
+~~~~~~~~~~~~~~~~~~~
+
+Trial 1 is the flow at commit ``7b3ec0c`` (6_final.def sha256 c7a03ee5f809), against the release 1.1
+layout (1db3da2fb6a6). Both were built with the derived estimate. The figures below come from the
+flow's stage reports and from sessions on the two builds outside the committed scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - trial 1
+   * - wire of the ranged nets on M6 and M7
+     - 39%
+     - 98% (M6 61%, M7 37%)
+   * - routed wire by layer, M2 / M3 / M4 / M5 / M6 / M7 (mm)
+     - 67.3 / 135.8 / 103.3 / 66.5 / 71.4 / 14.9
+     - 65.5 / 135.5 / 100.0 / 60.9 / 76.7 / 20.7
+   * - global routes after the clock tree, usage of M5 / M6 / M7
+     - 15.4% / 22.4% / 11.9%
+     - 15.0% / 22.8% / 13.4%
+   * - global-route overflow at the end of global routing
+     - none
+     - none
+   * - block metal in the M7 channels
+     - none
+     - none (``checks/channels.py``)
+   * - extracted wire delay of the ranged memory outputs, median and worst (ps)
+     - 1.02 and 28.1
+     - 0.85 and 24.4
+   * - worst setup slack of a path from a memory, SS func (ps)
+     - 64.1
+     - 55.1
+   * - worst setup slack at the ECO stage, SS and FF together (ps)
+     - 49.6
+     - 16.0
+
+The ranges took 17% off the wire delay of the memory outputs that hold one, at the median. The
+worst path from a memory lost 9 ps all the same: it starts at ``u_map0.u_hash_table.u_ram``
+through ``rd_out[224]``, whose clock pin the tree reaches 38.6 ps after the capturing register's,
+and its time goes to the adder logic after the memory; the clock trees of the two layouts differ,
+not the wires. The block's worst path moved to the copier's 26-bit issue counter, a logic path with
+no ranged net, which the placement and clock-tree repairs left 16 ps from the clock. On this layout
+the last sizing of the routing stage found nothing to gain, with the ranges and without them (the
+routing stage run again on the same post-CTS layout with the ranges taken off, outside the
+committed scripts: 34.0 ps against 33.7 ps on the global routes, and no cell resized either way);
+on the release 1.1 layout it had resized 582 cells and gained 24 ps.
+
+The fifth estimate and the choice of the flow's estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth estimate is the rules estimate with the layer ranges. ``make correlation-record`` scored it
+and the derived estimate, each given the layout's ranges, on two layouts built with the ranges.
+Trial 1 is the flow at commit ``7b3ec0c``, whose placement and clock-tree stages use the derived
+estimate (6_final.def sha256 c7a03ee5f809). Trial 2 is the same commit with
+``FLOW_WIRE_ESTIMATE=tools/estimate_rules.tcl`` on the make command line, so that those stages use
+the rules estimate (6_final.def sha256 987753f45235). Both are columns of the tables below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout, estimate
+     - short arcs
+     - long arcs
+     - worse class
+     - post-route less post-CTS slack
+   * - trial 1, derived estimate
+     - +3.2%
+     - +5.7%
+     - 5.7%
+     - +5.0 ps
+   * - trial 1, rules estimate
+     - -11.1%
+     - -5.0%
+     - 11.1%
+     - +9.3 ps
+   * - trial 2, derived estimate
+     - +3.9%
+     - +7.1%
+     - 7.1%
+     - +6.1 ps
+   * - trial 2, rules estimate
+     - -9.6%
+     - -4.2%
+     - 9.6%
+     - +2.6 ps
+
+The flow takes, for its placement and clock-tree stages, the estimate whose worse class has the
+smaller error, provided setup and hold are met at sign-off and the slack correlation holds. The
+derived estimate has the smaller worse-class error on both layouts (5.7% and 7.1% against 11.1% and
+9.6%), and on trial 1 sign-off's timing part (``signoff run --only slack,ir,electrical`` on that
+build) met setup at SS by 23.4 ps and hold at FF by 7.9 ps, with the slack correlation at +5.0 ps.
+The flow therefore keeps the derived estimate, and the technology setup keeps
+flow/tech/wire_estimate.tcl. The rules estimate is not adopted.
+
+With the ranges, the long class holds only arcs of nets with a range (174 arcs on trial 1, 170 of
+them from memories): the nets that the rule leaves out are short enough never to reach Rd. On a net
+with a range the router's estimate of values takes the layer values of M6 and M7 (11.9 and 12.5
+ohm/um, within 0.12% of the kit's extraction, see the layer table), which are the layers that the
+route then takes, so the derived values per micron, too high for long wires, no longer reach the
+long arcs. The rules estimate meets the long class as well (-4.2% and -5.0%) but misses the short
+class: on the nets without a range it chooses the layers itself, and it puts less resistance on
+a short path than the router does (5.0% less path resistance on the release 1.0 layout). On trial 1
+it is 17% to 21% low on arcs with Rw/Rd between 0.01 and 1 and 9% high on the smallest arcs, and the
+median of the class falls between the two.
+
+For later blocks
+~~~~~~~~~~~~~~~~
+
+A later block on this kit takes the flow's estimate over unchanged with three files: the values per
+micron of flow/tech/wire_estimate.tcl, the selection of flow/lib/long_nets.tcl (the most resistive
+layer of its signal range and the Liberty drive resistance, nothing of this block), and the range of
+the block settings, applied through tools/net_layers.tcl in its placement stage. The values per
+micron were derived on this block's run 2026-12-21-signoff-2 and now reach only the nets without a
+range, which are capacitance-dominated by construction; a block whose short nets route on other
+layers derives its own with ``make wire-estimate`` and scores them on another routed layout. The
+range needs M6 and M7 free of other long traffic; a block that gives M6 or M7 to its own buses
+chooses its range from its own layer budget as above.
+
 Slack and stage margins
 -----------------------
 
@@ -448,7 +656,8 @@ both estimates. The layer values do not depend on the layout or the wire estimat
 table shows one layout.
 
 The rules columns time the rules estimate on run 2026-12-21-signoff-3 and on the release 1.0
-layout. The columns before them were written by the check as it stood before release 1.1, which
+layout. The four ranges-trial columns time the derived and the rules estimate, each with the
+layout's layer ranges, on the two trial layouts of the section Layer ranges. The columns before them were written by the check as it stood before release 1.1, which
 timed the estimate in OpenROAD, on the routed layout with its wires, and kept the arcs on constant
 nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the present check gives
 +3.94% and +73.86% (the last column, the same layout rebuilt by release 1.1).
@@ -664,7 +873,10 @@ and then rewrites the tables above. The check runs its sessions side by side: th
 the technology setup, the kit's extraction of the routed layout and its timing in OpenROAD, and in
 the router the routed layout without its signal wires and the post-CTS layout, each timed on the
 estimate. A last session times the routed layout's estimate again in OpenROAD for the comparison of
-the two timers, which is reported and not judged.
+the two timers, which is reported and not judged. The sessions in the router give the nets the layer
+ranges that the flow wrote beside each layout (6_final.ranges and cts.ranges), through
+tools/net_layers.tcl; a range that names a net the layout lacks fails the check. OpenROAD has no
+ranges, so the comparison of the timers leaves the arcs of those nets out.
 
 The wire delay of an arc is the late delay of the timer's wire edge from the driver pin to the load
 pin, averaged over rise and fall. An arc is short and capacitance-dominated when the extracted
@@ -702,7 +914,11 @@ given:
      - layer part fails on M6 alone
    * - ``wire_resistance``
      - signal resistances of the wire estimate doubled
-     - wire part fails, and both medians of 1 + error double within 10%
+     - wire part fails, and the short arcs' median of 1 + error doubles within 10% (the long arcs lie
+       on nets with a range, which take the layer values instead)
+   * - ``range_resistance``
+     - M6 and M7 resistance of layer_rc.tcl doubled, for the estimate
+     - wire part fails on the long arcs, whose median of 1 + error doubles within 10%
    * - ``estimate_twice``
      - a second ``set_wire_rc -signal`` line in the wire estimate
      - check fails on the second line
@@ -736,6 +952,9 @@ given:
    * - ``rules_in_openroad``
      - the rules estimate with the comparison of the timers
      - check fails, since OpenROAD cannot read the rules estimate
+   * - ``unknown_ranged_net``
+     - a layer range for a net that the layout lacks
+     - check fails on that net
 
 On the build of run 2026-12-22-release-1.1, every case but the good one failed as expected
 (13 of 14). The good case misses, as it has since the check began, because the wire-delay figure
