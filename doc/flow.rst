@@ -34,8 +34,8 @@ Stages
        ``floorplan.odb``, ``floorplan.def``, ``floorplan.figures``
    * - ``place``
      - ``flow/lib/place.tcl``
-     - Port buffers, timing-driven global placement, the block's scan stitching, electrical repair and
-       legalization; ``placed.*``
+     - Port buffers, timing-driven global placement, the block's scan stitching, the layer range of the long
+       nets (``flow/lib/long_nets.tcl``), electrical repair and legalization; ``placed.*``, ``long_nets.tsv``
    * - ``cts``
      - ``flow/lib/cts.tcl``
      - Clock trees from the clock-tree list with the memories' clock pins joined after, setup repair, hold repair
@@ -58,8 +58,9 @@ Stages
      - ``flow/lib/picture.tcl``
      - ``doc/images/layout.png`` from ``6_final.def``
 
-Each stage from ``floorplan`` on saves ``STAGE.odb`` and ``STAGE.def`` and reports setup and hold at the slow
-corner with the stage's setup margin (``STAGE.setup.rpt``, ``STAGE.hold.rpt``, ``STAGE.limits.rpt``,
+Each stage from ``floorplan`` on saves ``STAGE.odb`` and ``STAGE.def``, writes the layer ranges of its nets
+beside them (``STAGE.ranges``, net and range on each line, since a DEF does not hold them) and reports setup and
+hold at the slow corner with the stage's setup margin (``STAGE.setup.rpt``, ``STAGE.hold.rpt``, ``STAGE.limits.rpt``,
 ``STAGE.figures``). Detailed routing leaves its markers in ``route.drc.rpt``.
 
 Files a block provides
@@ -112,6 +113,10 @@ make exports the inputs of the stages as environment variables, which ``flow/lib
      - Slow and fast Liberty of the cells and memories; the fast corner is loaded from the clock tree on
    * - ``FLOW_SDC``, ``FLOW_NETLIST``
      - The functional constraints and the synthesized netlist
+   * - ``FLOW_WIRE_ESTIMATE``
+     - The wire values before global routing (``flow/tech/wire_estimate.tcl``)
+   * - ``FLOW_NET_LAYERS``
+     - The file that gives nets their layer ranges and writes them out (tools/README.rst)
 
 The settings in ``settings.tcl`` are Tcl variables, by stage:
 
@@ -127,7 +132,9 @@ The settings in ``settings.tcl`` are Tcl variables, by stage:
      - ``UTILIZATION``, ``ASPECT_RATIO``, ``CORE_MARGIN``, ``SITE``, macro halo and spacing, pin share, layers and
        length, ``CHANNEL_COUNT``, ``TAP_DISTANCE``, memory mesh and ``M8_OFFSET``
    * - place
-     - ``PLACE_DENSITY``, ``PLACE_SEED``, ``PORT_BUFFER``, ``HOLD_BUFFERS``, ``SETUP_SLACK_MARGIN``
+     - ``PLACE_DENSITY``, ``PLACE_SEED``, ``PORT_BUFFER``, ``HOLD_BUFFERS``, ``SETUP_SLACK_MARGIN``,
+       ``LONG_NET_LAYERS`` (the range of the long nets, with ``SIGNAL_LAYERS`` for their choice; Correlation
+       of estimates with extraction, Layer ranges)
    * - cts
      - ``CLOCK_ROOT_BUFFER``, ``CLOCK_MAX_SKEW``, ``CLOCK_MAX_SINK_SLEW``, ``CTS_SETUP_MARGIN``,
        ``HOLD_SLACK_MARGIN``
