@@ -304,9 +304,9 @@ CORRELATION_DERIVATION = checks/correlation/2026-12-21-signoff-2.derivation.figu
 CORRELATION_RECORDS = $(addprefix checks/correlation/,2026-12-21-signoff-2.layers.figures \
 	2026-12-21-signoff-2.derived.figures channel-grid-trial.layers.figures channel-grid-trial.derived.figures \
 	2026-12-21-signoff-3.layers.figures 2026-12-21-signoff-3.derived.figures 2026-12-21-signoff-3.rules.figures \
-	2026-12-21-release-1.0.rules.figures 2026-12-22-ranges-trial-1.derived.figures \
+	2026-12-21-release-1.0.rules.figures 2026-12-22-release-1.1.derived.figures 2026-12-22-ranges-trial-1.derived.figures \
 	2026-12-22-ranges-trial-1.rules.figures 2026-12-22-ranges-trial-2.derived.figures \
-	2026-12-22-ranges-trial-2.rules.figures)
+	2026-12-22-ranges-trial-2.rules.figures 2026-12-22-release-1.2.rules.figures)
 CORRELATION_COLUMN ?= final sign-off run
 
 $(STAMPS)/correlation: FORCE $(RESULTS)/6_final.def $(RESULTS)/cts.def $(TECH)/tech.json

@@ -45,11 +45,15 @@ With the same layout, constraints and values, the router and OpenROAD time the e
 The check times it in both on every run and reports the comparison. On the layout of
 run 2026-12-22-release-1.1, 176,272 arcs of 0.01 ps and more were compared. The router's delay is
 that of OpenROAD at the median, and within -0.3% and +0.2% at the 0.1% and 99.9% quantiles; 89 arcs
-differ by more than 1%. The worst setup slack is 41.08 ps in the router and 40.96 ps in OpenROAD. The
+differ by more than 1%. The worst setup slack is 41.08 ps in the router and 40.96 ps in OpenROAD. On
+the layout of run 2026-12-22-release-1.2, whose long nets hold layer ranges that OpenROAD cannot
+give, the 1,989 arcs of those nets are left out; of the other 174,240 arcs 54 differ by more than 1%,
+the 0.1% and 99.9% quantiles are -0.3% and +0.1%, and the worst setup slack is -12.81 ps in both. The
 router leaves a net without an estimate where the mode's case analysis
-holds it at a constant, which neither timer times (12,083 arcs, nearly all on the scan enable tree
-in functional mode); the check leaves these arcs out. The router also counts the CON pins of the
-adder cells as endpoints (205 more than OpenROAD), none of them among the 500 worst.
+holds it at a constant, which neither timer times (12,083 arcs on the release 1.1 layout and 12,016
+on the release 1.2 layout, nearly all on the scan enable tree in functional mode); the check leaves
+these arcs out. The router also counts the CON pins of the adder cells as endpoints (205 more than
+OpenROAD), none of them among the 500 worst.
 
 Derivation
 ----------
@@ -475,7 +479,8 @@ What the ranges did
 ~~~~~~~~~~~~~~~~~~~
 
 Trial 1 is the flow at commit ``7b3ec0c`` (6_final.def sha256 c7a03ee5f809), against the release 1.1
-layout (1db3da2fb6a6). Both were built with the derived estimate. The figures below come from the
+layout (1db3da2fb6a6). Both were built with the derived estimate. Run 2026-12-22-release-1.2 rebuilt
+the layout of trial 1 exactly, so its sign-off figures stand in the last rows. The figures below come from the
 flow's stage reports and from sessions on the two builds outside the committed scripts:
 
 .. list-table::
@@ -508,6 +513,9 @@ flow's stage reports and from sessions on the two builds outside the committed s
    * - worst setup slack at the ECO stage, SS and FF together (ps)
      - 49.6
      - 16.0
+   * - sign-off setup at SS and hold at FF (ps)
+     - +49.8 and +10.4
+     - +23.4 and +7.9
 
 The ranges took 17% off the wire delay of the memory outputs that hold one, at the median. The
 worst path from a memory lost 9 ps all the same: it starts at ``u_map0.u_hash_table.u_ram``
@@ -518,7 +526,9 @@ no ranged net, which the placement and clock-tree repairs left 16 ps from the cl
 the last sizing of the routing stage found nothing to gain, with the ranges and without them (the
 routing stage run again on the same post-CTS layout with the ranges taken off, outside the
 committed scripts: 34.0 ps against 33.7 ps on the global routes, and no cell resized either way);
-on the release 1.1 layout it had resized 582 cells and gained 24 ps.
+on the release 1.1 layout it had resized 582 cells and gained 24 ps. Hold at FF lost 2.5 ps because
+the routed layout of release 1.1 missed hold and got a repair round at the ECO stage's 12 ps margin,
+while this one met the ECO stage's 5 ps target and kept the routing stage's repair.
 
 The fifth estimate and the choice of the flow's estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -657,14 +667,18 @@ table shows one layout.
 
 The rules columns time the rules estimate on run 2026-12-21-signoff-3 and on the release 1.0
 layout. The four ranges-trial columns time the derived and the rules estimate, each with the
-layout's layer ranges, on the two trial layouts of the section Layer ranges. The columns before them were written by the check as it stood before release 1.1, which
-timed the estimate in OpenROAD, on the routed layout with its wires, and kept the arcs on constant
-nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the present check gives
-+3.94% and +73.86% (the last column, the same layout rebuilt by release 1.1).
+layout's layer ranges, on the two trial layouts of the section Layer ranges; the column of run
+2026-12-22-release-1.2 with the rules estimate scores it on the release layout, which is trial 1's.
+The column of run 2026-12-22-release-1.1 is that run's own check, the flow's estimate on the last
+layout without ranges, and the last column is the check of the latest sign-off run. The columns
+before release 1.1 were written by the check as it stood then, which timed the estimate in OpenROAD,
+on the routed layout with its wires, and kept the arcs on constant nets. On the release 1.0 layout
+that version gave +4.14% and +73.86% where the check of release 1.1 gave +3.94% and +73.86% on the
+same layout.
 
 .. generated layers begin
 
-.. list-table:: Layer values against the kit's extraction, error in %, run 2026-12-21-release-1.0, rules estimate (generated by checks/correlation/tables.py)
+.. list-table:: Layer values against the kit's extraction, error in %, run 2026-12-22-release-1.2, rules estimate (generated by checks/correlation/tables.py)
    :header-rows: 1
 
    * - layer
@@ -672,7 +686,7 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - R at 150 um
      - C at 30 um
      - C at 150 um
-     - worst, run 2026-12-22-release-1.1
+     - worst, run 2026-12-22-release-1.2
    * - M2
      - -0.06
      - -0.01
@@ -726,7 +740,13 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - run 2026-12-21-signoff-3, derived estimate (held out)
      - run 2026-12-21-signoff-3, rules estimate
      - run 2026-12-21-release-1.0, rules estimate
-     - run 2026-12-22-release-1.1
+     - run 2026-12-22-release-1.1 (2703500), derived estimate, no ranges
+     - ranges trial 1 (7b3ec0c), derived estimate
+     - ranges trial 1 (7b3ec0c), rules estimate
+     - ranges trial 2 (7b3ec0c, rules estimate in the flow), derived estimate
+     - ranges trial 2 (7b3ec0c, rules estimate in the flow), rules estimate
+     - run 2026-12-22-release-1.2, rules estimate
+     - run 2026-12-22-release-1.2
    * - short arcs, median delay error (%)
      - -17.41
      - +4.93
@@ -737,6 +757,12 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - -7.94
      - -8.73
      - +3.94
+     - +3.18
+     - -11.08
+     - +3.95
+     - -9.58
+     - -11.08
+     - +3.18
    * - short arcs, median wire capacitance error (%)
      - -18.28
      - -0.60
@@ -747,6 +773,12 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - +1.86
      - +2.09
      - -2.04
+     - -2.24
+     - +2.08
+     - -2.00
+     - +2.57
+     - +2.08
+     - -2.24
    * - short arcs, count
      - 171723
      - 171723
@@ -757,6 +789,12 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - 161429
      - 161931
      - 161931
+     - 162068
+     - 162068
+     - 161625
+     - 161625
+     - 162068
+     - 162068
    * - long arcs, median delay error (%)
      - +19.22
      - +60.65
@@ -767,6 +805,12 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - -15.21
      - -13.80
      - +73.86
+     - +5.73
+     - -5.02
+     - +7.11
+     - -4.20
+     - -5.02
+     - +5.73
    * - long arcs, median wire capacitance error (%)
      - -16.58
      - +1.46
@@ -777,6 +821,12 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - +1.89
      - +1.76
      - +16.58
+     - +25.23
+     - +8.40
+     - +29.14
+     - +8.99
+     - +8.40
+     - +25.23
    * - long arcs, count
      - 317
      - 317
@@ -787,6 +837,12 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - 338
      - 364
      - 364
+     - 174
+     - 174
+     - 177
+     - 177
+     - 174
+     - 174
 
 .. generated wires end
 
@@ -804,7 +860,13 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - run 2026-12-21-signoff-3, derived estimate (held out)
      - run 2026-12-21-signoff-3, rules estimate
      - run 2026-12-21-release-1.0, rules estimate
-     - run 2026-12-22-release-1.1
+     - run 2026-12-22-release-1.1 (2703500), derived estimate, no ranges
+     - ranges trial 1 (7b3ec0c), derived estimate
+     - ranges trial 1 (7b3ec0c), rules estimate
+     - ranges trial 2 (7b3ec0c, rules estimate in the flow), derived estimate
+     - ranges trial 2 (7b3ec0c, rules estimate in the flow), rules estimate
+     - run 2026-12-22-release-1.2, rules estimate
+     - run 2026-12-22-release-1.2
    * - after the clock tree, estimated (ps)
      - 104.7
      - 69.4
@@ -815,6 +877,12 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - 60.0
      - 107.3
      - 107.4
+     - 104.6
+     - 104.8
+     - 90.9
+     - 86.5
+     - 104.8
+     - 104.6
    * - after routing, extracted (ps)
      - 80.9
      - 80.9
@@ -825,6 +893,12 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - 90.7
      - 114.3
      - 114.3
+     - 113.9
+     - 113.9
+     - 99.5
+     - 99.5
+     - 113.9
+     - 113.9
    * - after routing, estimated (ps)
      - 97.1
      - 70.0
@@ -835,6 +909,12 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - 63.8
      - 97.1
      - 104.6
+     - 104.4
+     - 104.4
+     - 82.1
+     - 78.1
+     - 104.4
+     - 104.4
    * - median of routed less clock tree (ps)
      - -25.5
      - +7.6
@@ -845,6 +925,12 @@ nets. On the release 1.0 layout that version gave +4.14% and +73.86% where the p
      - +29.7
      - +3.5
      - -0.2
+     - +5.0
+     - +9.3
+     - +6.1
+     - +2.6
+     - +9.3
+     - +5.0
 
 .. generated slack end
 
@@ -861,7 +947,13 @@ The tables above are written by ``checks/correlation/tables.py``, which ``make c
 - run 2026-12-21-signoff-3, derived estimate (held out), from checks/correlation/correlate.py in ``checks/correlation/2026-12-21-signoff-3.derived.figures``. Layout 6_final.def, sha256 890819ace4f3. Post cts layout cts.def, sha256 294ebb9e522a. Wire estimate wire_estimate.tcl, sha256 08cc4943ccba.
 - run 2026-12-21-signoff-3, rules estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-21-signoff-3.rules.figures``. Layout 6_final.def, sha256 890819ace4f3. Post-CTS layout cts.def, sha256 294ebb9e522a. Wire estimate estimate_rules.tcl, sha256 9a35a7362445.
 - run 2026-12-21-release-1.0, rules estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-21-release-1.0.rules.figures``. Layout 6_final.def, sha256 1db3da2fb6a6. Post-CTS layout cts.def, sha256 e8e590041148. Wire estimate estimate_rules.tcl, sha256 9a35a7362445.
-- run 2026-12-22-release-1.1, from checks/correlation/correlate.py in ``build/partitioner/correlation/correlation.figures``. Layout 6_final.def, sha256 1db3da2fb6a6. Post-CTS layout cts.def, sha256 e8e590041148. Wire estimate wire_estimate.tcl, sha256 08cc4943ccba.
+- run 2026-12-22-release-1.1 (2703500), derived estimate, no ranges, from checks/correlation/correlate.py in ``checks/correlation/2026-12-22-release-1.1.derived.figures``. Source build/partitioner/correlation/correlation.figures of run 2026-12-22-release-1.1 (make signoff at commit 2703500), copied with its column named. Layout 6_final.def, sha256 1db3da2fb6a6. Post-CTS layout cts.def, sha256 e8e590041148. Wire estimate wire_estimate.tcl, sha256 08cc4943ccba.
+- ranges trial 1 (7b3ec0c), derived estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-22-ranges-trial-1.derived.figures``. Layer ranges of the routed layout 521 nets. Layer ranges of the post-CTS layout 507 nets. Layout 6_final.def, sha256 c7a03ee5f809. Post-CTS layout cts.def, sha256 c5c482ef66a8. Wire estimate wire_estimate.tcl, sha256 08cc4943ccba.
+- ranges trial 1 (7b3ec0c), rules estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-22-ranges-trial-1.rules.figures``. Layer ranges of the routed layout 521 nets. Layer ranges of the post-CTS layout 507 nets. Layout 6_final.def, sha256 c7a03ee5f809. Post-CTS layout cts.def, sha256 c5c482ef66a8. Wire estimate estimate_rules.tcl, sha256 9a35a7362445.
+- ranges trial 2 (7b3ec0c, rules estimate in the flow), derived estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-22-ranges-trial-2.derived.figures``. Layer ranges of the routed layout 432 nets. Layer ranges of the post-CTS layout 432 nets. Layout 6_final.def, sha256 987753f45235. Post-CTS layout cts.def, sha256 482766e10193. Wire estimate wire_estimate.tcl, sha256 08cc4943ccba.
+- ranges trial 2 (7b3ec0c, rules estimate in the flow), rules estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-22-ranges-trial-2.rules.figures``. Layer ranges of the routed layout 432 nets. Layer ranges of the post-CTS layout 432 nets. Layout 6_final.def, sha256 987753f45235. Post-CTS layout cts.def, sha256 482766e10193. Wire estimate estimate_rules.tcl, sha256 9a35a7362445.
+- run 2026-12-22-release-1.2, rules estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-22-release-1.2.rules.figures``. Layer ranges of the routed layout 521 nets. Layer ranges of the post-CTS layout 507 nets. Layout 6_final.def, sha256 c7a03ee5f809. Post-CTS layout cts.def, sha256 c5c482ef66a8. Wire estimate estimate_rules.tcl, sha256 9a35a7362445.
+- run 2026-12-22-release-1.2, from checks/correlation/correlate.py in ``build/partitioner/correlation/correlation.figures``. Layer ranges of the routed layout 521 nets. Layer ranges of the post-CTS layout 507 nets. Layout 6_final.def, sha256 c7a03ee5f809. Post-CTS layout cts.def, sha256 c5c482ef66a8. Wire estimate wire_estimate.tcl, sha256 08cc4943ccba.
 
 .. generated sources end
 
@@ -956,27 +1048,31 @@ given:
      - a layer range for a net that the layout lacks
      - check fails on that net
 
-On the build of run 2026-12-22-release-1.1, every case but the good one failed as expected
-(13 of 14). The good case misses, as it has since the check began, because the wire-delay figure
-misses on long arcs.
+On the build of run 2026-12-22-release-1.2 all 16 cases gave their expected result (16 of 16). The
+good case passes for the first time, since the wire-delay figure now meets both classes; on release
+1.1 it missed on the long arcs.
 
 Not covered
 -----------
 
-The wire-delay figure misses on long arcs, as above, with every estimate tried. The leaf clock nets
-are timed with the signal values, which overstate their capacitance. The correlation covers setup at
-SS in functional mode only, not hold and not the fast corner. The derived estimate was scored on two
-layouts outside its derivation, and both releases were built with it. The rules estimate was scored
-on two routed layouts, none of which the flow built with it, so its effect on the placement and the
-repairs is not known. The layouts of runs 2026-12-21-signoff-2 and
-2026-12-21-signoff-3 and the channel grid trial were built with the layer-average estimate and are
-timed here with both; the RTL of the first of them lacks the copier change of review row DR-24.
+The leaf clock nets are timed with the signal values, which overstate their capacitance. The
+correlation covers setup at SS in functional mode only, not hold and not the fast corner. The derived
+estimate was derived on run 2026-12-21-signoff-2, before the ranges, and scored on five layouts
+outside its derivation; with the ranges it reaches only the nets without one, and its net capacitance
+on the long arcs, whose estimate takes the range's layer resistance, is 25% high (the wire cap
+column), which the driver's delay carries and the wire-delay figure does not. The long class now
+holds only about 175 arcs, all on nets with a range. The rules estimate was scored on four routed
+layouts and built one of them (trial 2). The figures of what the ranges did to wire length, global
+routes and the paths from the memories come from sessions outside the committed scripts. The layouts
+of runs 2026-12-21-signoff-2 and 2026-12-21-signoff-3 and the channel grid trial were built with the
+layer-average estimate and are timed here with both; the RTL of the first of them lacks the copier
+change of review row DR-24.
 
 Run 2026-12-21-release-1.0 (``make signoff`` at commit ``18fc508``) is the first layout that the flow
-placed, repaired and routed with the derived estimate. Its routing stage left an extracted hold slack
-of -8.2 ps, which the ECO stage repaired; with the layer-average estimate the routed hold had been
-+6.7 to +10.5 ps. Run 2026-12-22-release-1.1 (``make signoff`` at commit ``2703500``) rebuilt the same
-layout (DEF sha256 1db3da2fb6a6). On it the short arcs are within +3.9% at the median and the long
-arcs +73.9% (364 arcs, 326 from memories), and the extracted post-route slack of the 500 worst
-endpoints is 0.2 ps worse than the post-CTS slack at the median. The check fails on the long arcs,
-and the figure stays on the pending list.
+placed, repaired and routed with the derived estimate, and run 2026-12-22-release-1.1 (commit
+``2703500``) rebuilt it; on it the long arcs were +73.9% (364 arcs, 326 from memories). Run
+2026-12-22-release-1.2 (``make signoff`` at commit ``3d6f3f6``) is the first release built with the
+layer ranges, and the layout of trial 1 (DEF sha256 c7a03ee5f809). On it the short arcs are within
++3.2% at the median and the long arcs within +5.7% (174 arcs, 170 from memories), and the extracted
+post-route slack of the 500 worst endpoints is 5.0 ps better than the post-CTS slack at the median.
+The check passes, and the wire-delay row is off the pending list.
