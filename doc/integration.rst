@@ -222,13 +222,31 @@ The models leave out the following, which the top must supply or accept:
 
 ``checks/views/check_views.py`` reads each view back against the design (``make views-check``). It
 times each shift model in a wrapper against the flat block with the model's own constraints. On the
-layout of run 2026-12-22-release-1.1, the times at every scan port agreed within 0.46 ps at SS and
-0.22 ps at FF, against a tolerance of 1.5 ps. The crossing arcs of ``scan_en`` are not compared.
+layout of run 2026-12-22-release-1.2, the times at every scan port agreed within 0.49 ps at SS and
+0.30 ps at FF, against a tolerance of 1.5 ps. The crossing arcs of ``scan_en`` are not compared.
+
+Changes in release 1.2
+----------------------
+
+The outline, the pins (names, edges, layers and places), the supply pins, the M7 channels and the
+blockages of the abstract are those of release 1.1. The block's routing is new: the nets that can be
+resistance-dominated, four in five of them memory outputs, now run on M6 and M7 inside the block
+(doc/correlation.rst, Layer ranges), and the placement, clock trees and repairs changed with them. The
+M7 channels still hold no block metal. Every view is written again from the new layout (6_final.def
+sha256 c7a03ee5f809), so the top takes all of them anew, not only the timing models.
+
+The timing models moved as follows against release 1.1, over the 1,668 arcs of the functional models,
+by the largest value of each table (a comparison outside the committed scripts): by 12.3 ps at the
+median at SS and 6.1 ps at FF. At SS the clock-to-output of ``scan_out[11]``, ``[13]`` and ``[14]``
+grew by 81 to 93 ps, outputs that only the shift models time at the top, and the setup of port 1's
+request inputs and of ``credit_return[11]`` fell by up to 85 ps. The block's own hold at FF is 7.9 ps
+(10.4 ps in release 1.1), on the inputs of the copy read return and of port 1's requests; the top's
+hold into these ports reads the new FF model.
 
 Open targets
 ------------
 
-Release 1.1 (commit ``2703500``) passes the sign-off command. Two targets of the requirements stay
-open. The wire-delay correlation of long arcs misses, which touches the flow's estimates before
-routing and not these views, and the copy rate stays below the requirement's figure. The README gives
-each open item with its figure and cause.
+Release 1.2 (commit ``3d6f3f6``) passes the sign-off command, and the flow figures of the requirements
+hold on the same run. One target of the requirements stays open: the copy rate stays below the
+requirement's figure, which touches the block's function and not these views. The README gives it
+with its figure and cause.

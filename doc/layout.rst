@@ -160,7 +160,8 @@ tables, and three over the hash tables. The stacks between M5 and M8 and the via
 M8 have a cut pitch of 0.078 um and the vias between M8 and M9 one of 0.114 um, since the default
 arrays break the spacing of V6 and the sign-off's wire check. The drop of each grid is in the run
 records 2026-12-21-first-signoff (bands), 2026-12-21-channel-grid (channels) and
-2026-12-22-release-1.1 (the sign-off ``ir`` check on the released grid).
+2026-12-22-release-1.1 and 2026-12-22-release-1.2 (the sign-off ``ir`` check on the released grid,
+16.3 mV on VDD in both).
 
 Scan flops
 ----------
@@ -175,7 +176,9 @@ Placement
 
 Every port that switches gets a buffer, ``scan_en`` one of its own, since it is under case analysis.
 The hold buffers are barred from this stage, whose repairs would otherwise use them as slow data
-buffers; they serve hold repair behind the clock tree. Global placement is timing-driven with a target density of 0.62 and seed 1, and is followed by
+buffers; they serve hold repair behind the clock tree. Global placement is timing-driven with a target density of 0.62 and seed 1. The
+scan chains are then stitched, and the nets that can be resistance-dominated get the routing layers M6
+and M7 for the rest of the flow (Correlation of estimates with extraction, Layer ranges). Then follow
 ``repair_design`` (which also builds the tree of ``scan_en``) and detailed placement. Timing is
 reported at the slow corner in functional mode against a setup margin of 25 ps, which is removed at
 routing: placed.setup.rpt and placed.hold.rpt hold the 20 worst paths of each kind, and

@@ -155,3 +155,33 @@ of their own.
      - 0 / 0
      - 8,191
      - 59,522
+   * - ranges trial 1 (Correlation of estimates with extraction, Layer ranges)
+     - 7b3ec0c
+     - routed; sign-off slack, ir and electrical only (pass); the layout of release 1.2
+     - +23.4
+     - 0
+     - +7.9
+     - 0
+     - 0 / not run
+     - 8,173
+     - 59,056
+   * - ranges trial 2 (Correlation of estimates with extraction, Layer ranges), the rules estimate in the flow
+     - 7b3ec0c
+     - routed (not signed off)
+     - +26.7 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0
+     - 0 / not run
+     - 8,146
+     - 58,837
+   * - `2026-12-22-release-1.2 <2026-12-22-release-1.2.rst>`_
+     - 3d6f3f6
+     - GDS, views and sign-off (pass; --release: pass)
+     - +23.4
+     - 0
+     - +7.9
+     - 0
+     - 0 / 0
+     - 8,173
+     - 59,056

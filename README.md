@@ -12,82 +12,90 @@ with it.
 
 ![routed block](doc/images/layout.png)
 
-The routed block of release 1.1 (run 2026-12-22-release-1.1, commit `2703500`, the same layout as
-release 1.0): hash and region tables against the west and east edges, the copy buffers and channel
-queues in the south band, the clock wires, and the 36 M7 channels kept for the top (shaded).
+The routed block of release 1.2 (run 2026-12-22-release-1.2, commit `3d6f3f6`): hash and region
+tables against the west and east edges, the copy buffers and channel queues in the south band, the
+clock wires, and the 36 M7 channels kept for the top (shaded).
 
-**Status: release 1.1 at commit `2703500`, SIGNOFF PASS.** `make signoff` on a clean checkout of
-`2703500` gave `SIGNOFF PASS partitioner: 28 passed; not applicable: frozen, antenna, rebuilt,
+**Status: release 1.2 at commit `3d6f3f6`, SIGNOFF PASS.** `make signoff` on a clean checkout of
+`3d6f3f6` gave `SIGNOFF PASS partitioner: 28 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults, record`, and `signoff run --release` on the same build gave `SIGNOFF PASS
-partitioner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Every own check
-of the routed block passes except the correlation check, which misses the wire-delay figure on long
-arcs (+73.9% at the median against 10%). That figure and the copy rate (9.59 cycles a line) are the
-two targets of the requirements that stay open, each in signoff/pending with its attempts.
+partitioner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Every own
+check of the routed block passes, the correlation check among them: with the layer ranges of this
+release the wire-delay figure is +3.2% on short and +5.7% on long arcs, so the flow figures hold on
+the same run. One target of the requirements stays open, the copy rate (9.59 cycles a line), in
+signoff/pending with its attempts.
 
 ## Targets and results
 
-Every figure comes from run 2026-12-22-release-1.1 (runs/runs.rst): `make signoff` on a clean
-checkout of commit `2703500`, the sign-off command's whole run (both modes, SS, TT and FF, extracted
-parasitics) and the project's own checks of the same layout. The commits after `2703500` change
-only documents (the README, the integration notes, the correlation report with the tables that the
-run regenerated, the views check's notes), the run records, runs/signoff.csv and the pending list, and
-no RTL, constraint, flow setting or check. The CI target (`.ci/run`, `make ci`) passed on a clean clone
-of `2703500` in 24.1 minutes, beside the release run, and on one of `379bca0` in 21.3 minutes.
+Every figure comes from run 2026-12-22-release-1.2 (runs/runs.rst): `make signoff` on a clean
+checkout of commit `3d6f3f6`, the sign-off command's whole run (both modes, SS, TT and FF, extracted
+parasitics) and the project's own checks of the same layout. The commits after `3d6f3f6` change
+only documents (the README, the flow reference, the tools' notes, the integration notes, the
+correlation report with the tables that the run regenerated), the run records, runs/signoff.csv, the
+correlation records and their list in the Makefile, and no RTL, constraint, flow setting or check.
+The CI target (`.ci/run`, `make ci`) passed on a clean clone of `3d6f3f6` in 21.8 minutes, beside the
+release run.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| core clock, func | 1.0 GHz at SS with 5% OCV | setup slack +49.8 ps, TNS 0 (extracted) | sign-off `slack` |
-| hold | met at FF, 8 ps uncertainty | +10.4 ps at FF, +32.5 ps at SS | sign-off `slack` |
-| scan shift mode | 10 ns, every port 3.0 ns | setup +745 ps, hold +10.4 ps | sign-off `slack` |
+| core clock, func | 1.0 GHz at SS with 5% OCV | setup slack +23.4 ps, TNS 0 (extracted) | sign-off `slack` |
+| hold | met at FF, 8 ps uncertainty | +7.9 ps at FF, +28.3 ps at SS | sign-off `slack` |
+| scan shift mode | 10 ns, every port 3.0 ns | setup +738 ps, hold +7.9 ps | sign-off `slack` |
 | throughput | at least 2.0 requests a cycle (`bench_requests_per_cycle`) | 2.0000 | bench run `test=workload` |
 | port to queue write, uncontended | at most 7 cycles | held on every uncontended request of every run | bench check `latency` |
 | copier under reads of its issue line | at most one lost cycle a line | held | bench check `hot_issue_line` |
-| size | about 50,000 cells, ceiling 100,000 | 50,727 synthesized, 59,522 placed | sign-off `size` |
-| SLVT share | at most 32% of cells | 1.68% | `make cells` |
-| cell lists | no cell outside the production, clock-tree and hold-buffer lists | none outside; 395 clock-tree cells, 2,690 hold buffers | `make cells` |
+| size | about 50,000 cells, ceiling 100,000 | 50,727 synthesized, 59,056 placed | sign-off `size` |
+| SLVT share | at most 32% of cells | 1.74% | `make cells` |
+| cell lists | no cell outside the production, clock-tree and hold-buffer lists | none outside; 395 clock-tree cells, 2,181 hold buffers | `make cells` |
 | outline | frozen at 202.716 x 128.520 um | held | sign-off `goals` |
 | utilization | 52% at the start | 52.0% at the floorplan, 58.3% routed | `make floorplan`, sign-off `placement` |
 | M7 reservation | a third of the M7 tracks, in channels free of block metal | 36 channels, 1,080 usable tracks of 3,167 (at least 1,056), no block shape in a channel | `make channels`, `make check` |
-| static IR drop | 2.5% on each rail, 5 mW a memory | 2.33% on VDD (16.3 mV), 1.91% on VSS (13.4 mV), at 83.5 mW (64.4 mW in the memories) | sign-off `ir`, `power` |
+| static IR drop | 2.5% on each rail, 5 mW a memory | 2.33% on VDD (16.3 mV), 1.91% on VSS (13.4 mV), at 83.6 mW (64.4 mW in the memories) | sign-off `ir`, `power` |
 | DRC, LVS, routing | clean | clean, 0 router markers (DRC on 55 of 273 windows) | sign-off `drc`, `lvs`, `routing` |
 | equivalence | routed netlist equal to the RTL, scan held off | EQUIVALENT | `make equivalence-final`, sign-off `equiv`, `rtl` |
 | gate simulation | every bench run on the synthesized and the routed netlist | 20 of 20 | sign-off `gatesim` |
 | scan chains | 16 chains, 15 on `clk`, one on `ring_clk` | 15 of 705 or 706 flops, one of 178; every bit shifts through | `make scan-shift` |
 | control outputs after reset | none unknown | none unknown (8 outputs) | `make reset-x` |
-| clock tree | (sign-off: slew 60 ps at TT, port registers within 50 ps) | `clk` insertion 174.3 to 195.3 ps at SS, skew 20.4 ps over the registers and 21.0 ps with the memories; slew 31.4 ps | `make figures`, sign-off `clocks` |
+| clock tree | (sign-off: slew 60 ps at TT, port registers within 50 ps) | `clk` insertion 174.8 to 197.2 ps at SS, skew 19.8 ps over the registers and 22.4 ps with the memories | `make figures`, sign-off `clocks` |
 | pre-route layer R and C, M2 to M7 | within 5% of the kit's extraction | within 0.88% | `make correlation` |
-| estimated against extracted wire delay | median within 10%, short and long nets apart | +3.9% short (161,931 arcs), **+73.9% long** (364 arcs) | `make correlation` |
-| post-route against post-CTS slack | median over the 500 worst endpoints no more than 25 ps worse | 0.2 ps worse | `make correlation` |
+| estimated against extracted wire delay | median within 10%, short and long nets apart | +3.2% short (162,068 arcs), +5.7% long (174 arcs) | `make correlation` |
+| post-route against post-CTS slack | median over the 500 worst endpoints no more than 25 ps worse | 5.0 ps better | `make correlation` |
 | copy rate | one line in six cycles at 64 entries (8.3 at 48 by the same relation) | **9.59 cycles a line** at 48 entries (7.26 at 64) | bench run `test=workload` |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants` |
-| views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, pin order | all written and read back, 8 of 8 parts, shift models at SS and FF within 0.46 ps of the flat block at every scan port; 21 bad views fail | `make views-check`, `make views-cases` |
+| views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, pin order | all written and read back, 8 of 8 parts, shift models at SS and FF within 0.49 ps of the flat block at every scan port; 21 bad views fail | `make views-check`, `make views-cases` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `2703500`. It keeps the RTL, constraints and flow of release 1.0 (commit
-`18fc508`), and the flow rebuilt the same layout (6_final.def sha256 1db3da2fb6a6). What changed:
+Release 1.2 is commit `3d6f3f6`. It keeps the RTL, constraints, outline, grid and wire estimate of
+release 1.1 (commit `2703500`). What changed:
 
-- The limits list only the two RAMs under the added memory power and let the register files count
-  at their own Liberty power. Release 1.0 was not signed off only because the limits had listed the
-  register files at 0.0 mW, which the sign-off power check refuses. The fault lay in the limits, not
-  in the command, and the two pending rows `partitioner:power` and `partitioner:ir` are gone.
-- With the command judging the drop, the project's own IR check is retired. On the same layout it
-  read 14.4 mV where the command reads 16.3 mV on VDD, because it took M8 and M9 at the technology
-  setup's 0.338 and 0.356 ohm a square where the command takes 0.401 (runs/2026-12-22-release-1.1.rst).
-- The correlation check times the estimate in the router, as the flow's stages do, and the router's
-  estimate from the kit's extraction rules was scored as a fourth estimate (doc/correlation.rst).
-- The views hold shift-mode timing models at SS and FF, read back against the routed block in shift
-  mode (doc/integration.rst).
+- The long nets get a range of routing layers. After global placement, every net whose driver's
+  distance to its farthest load, times the resistance of M3 (31.3 ohm/um, the most resistive signal
+  layer), reaches the driver's drive resistance, gets M6 and M7, which the router keeps to in its
+  repairs and in global and detailed routing, and which the nets behind new buffers take over: 476
+  nets, 388 of them memory outputs. Their wire lies 98% on M6 and M7, against 39% before, so the
+  estimate before routing and the routes agree on their layers. doc/correlation.rst (Layer ranges)
+  derives the rule and the range and gives what they did.
+- With the ranges the flow's estimate meets both classes of the wire-delay figure (+3.2% and +5.7%),
+  and the pending row is closed. The fifth estimate, the router's estimate from the kit's extraction
+  rules with the ranges, was scored on this layout and on a second trial layout built with it in the
+  flow; its worse class errs more (-11.1% and -9.6% on short arcs) than the derived estimate's (+5.7%
+  and +7.1%), so the flow keeps the derived estimate by the rule of doc/correlation.rst.
+- The correlation check gives every layout's ranges to its estimate, and two new bad cases fail as
+  they should.
+- Setup at SS fell from +49.8 to +23.4 ps and hold at FF from +10.4 to +7.9 ps, both met; the run record
+  gives the causes (runs/2026-12-22-release-1.2.rst). The drop, power, clock trees and views' checks
+  hold within a few tenths.
 
 | item | state |
 |---|---|
 | sign-off run | `SIGNOFF PASS`: 28 checks pass |
 | `signoff run --release` | `SIGNOFF PASS`: 29 checks pass, the record of runs/signoff.csv among them |
-| own checks | all pass but the correlation check, on the long arcs' wire delay |
-| wire-delay correlation | open on long arcs, +73.9% (the best of four estimates, -13.8%, is not adopted) |
+| own checks | all pass |
+| wire-delay correlation | closed: +3.2% short, +5.7% long |
 | copy rate | open, 9.59 cycles a line at 48 entries |
-| signed off | `SIGNOFF PASS` from the sign-off command; the project's correlation check fails on the pending wire-delay item, so two targets of the requirements stay open |
+| signed off | `SIGNOFF PASS` from the sign-off command, with the flow figures holding on the same run; the copy rate stays open |
 
 The sign-off `rtl` check notes that 5 of its 34,642 compare points (`u_tracker.channel_room_q`) rest
 on 20,000 random cycles rather than a proof. The project's own proof of the routed netlist
@@ -113,22 +121,17 @@ A later change of the RTL needs its reason from a report, a review row or a fail
 
 Each item stands in signoff/pending with its figure and cause.
 
-- Wire-delay correlation, long arcs +73.9% at the median with the flow's estimate (short arcs +3.9%).
-  Four estimates were tried: the layer average (-18.5% and +23.5% on run 2026-12-21-signoff-3), one
-  from global routes (+27.4% and +18.6%), the one derived from measured layer use, detour, pin access
-  and extraction that the flow uses (short arcs within 5% on two layouts it never saw), and the
-  router's own estimate from the kit's extraction rules, with nothing fitted (-8.7% and -13.8% on the
-  release layout, -7.9% and -15.2% on run 2026-12-21-signoff-3). The last comes closest on the long
-  arcs but misses them, so it is not adopted. The long class is about 360 arcs, nine in ten of them
-  memory outputs; their resistance per micron is half that of short arcs, an estimate of fixed values
-  carries one value per direction for every net, and the rules estimate puts 9.8% too little
-  resistance on their paths (doc/correlation.rst).
 - Copy rate, 9.59 cycles a line at 48 tracker entries. The requirement reads one copied line per
   six cycles at 64 entries, over a 200-cycle DRAM round trip with half the entries forming the copy
   window, which gives one in 8.3 at 48 by the same relation. A copy entry lives 227.9 cycles: 208.4 on
   the read at the port (the round trip and 8.3 cycles of the bench's memory model), 8.7 on the copy
   read's specified path, and 10.8 on the write side; the one removable cause was removed (DR-24).
   At 64 entries the bench measures 7.26.
+
+The wire-delay correlation, open since the first routed run, is closed by release 1.2. Five estimates
+were tried: the layer average, one from global routes, the derived estimate, the router's estimate
+from the kit's extraction rules, and that estimate with the layer ranges. The flow uses the derived
+estimate with the layer ranges of the long nets (doc/correlation.rst).
 
 Weaknesses that no check fails on: the one surviving mutant inverts a compaction term that only a
 hash row with nine or more pivots reaches, which the specification leaves undefined. The DRC deck
@@ -140,7 +143,14 @@ stage repairs on global-route estimates, which are coarser than extraction (with
 it ended 10 ps below where it started), and the result is held to extraction afterwards. The shift
 models are compared with the flat block only at the scan ports, at one point of each table and on
 each port's worst edge, and there is no shift model at TT. The models' clock-to-output arcs carry no
-derate, so the top's own cell derates apply to them. The drop is 1.2 mV under its limit on VDD.
+derate, so the top's own cell derates apply to them. The drop is 1.2 mV under its limit on VDD, and
+hold at FF 7.9 ps over it. The long class of the wire-delay figure now holds 174 arcs, all on nets
+with a range; the derived estimate meets it because the router estimates those nets on the range's
+layer values, and its net capacitance on them is 25% high. The figures of what the ranges did to
+wire length, global-route usage and the paths from the memories come from sessions outside the
+committed scripts. Setup slack moves by tens of picoseconds between layouts of the same netlist as
+the repairs take another course (+49.8 ps on release 1.1, +23.4 ps here, on paths without a ranged
+net).
 
 ## Building and testing
 
@@ -154,8 +164,7 @@ run on the placed DEF, and the bench's runs in the four-state simulator.
 sign-off (`signoff run signoff/partitioner.toml --record`, which writes runs/signoff.csv) and then
 the project's own checks of the routed block: channels, equivalence-final, scan-shift, reset-x,
 cells, figures, correlation and views-check. Every step runs, and the target fails if any of them
-failed, so it fails today on the correlation check. It takes about 50 minutes on 8 threads and up to
-30 GB.
+failed. It took 55 minutes on 8 threads for release 1.2, in up to 30 GB.
 
 | target | what it does |
 |---|---|
@@ -193,7 +202,7 @@ synthesis, layout, simulation and equivalence tools that tools/ names with their
 | macros/ | behavioural models of the SRAM macros |
 | tb/, model/ | self-checking testbench, reference model and Murphi models |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/lib/ | the stage library: setup, floorplan, scan flop swap, placement, clock tree, routing, ECO, views, stream and picture |
+| flow/lib/ | the stage library: setup, floorplan, scan flop swap, placement with the long nets' layer ranges, clock tree, routing, ECO, views, stream and picture |
 | flow/tech/ | the technology setup that every block inherits, its checks, and the wire estimate |
 | blocks/partitioner/ | the block's own settings, macros, M7 channels, pins, grid, scan chain plan and ECO targets |
 | checks/, tests/cases/ | the project's own checks of the placed and routed block and of the views, and their bad cases |
