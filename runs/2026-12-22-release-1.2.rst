@@ -109,8 +109,8 @@ stage's 5 ps target, so no repair round ran, and sign-off reads 7.9 ps where the
 repair on global-route estimates aimed at 10 ps. Both
 slacks are met at every corner in both modes.
 
-The drop, the power and the clock trees are unchanged within a few tenths, the drop still 1.2 mV under
-its limit at the east region table, which the grid feeds from the same straps. The ranged nets take
+The drop and the power are unchanged within a few tenths, the drop still 1.2 mV under its limit at the
+east region table, which the grid feeds from the same straps, and the clock trees within 2 ps. The ranged nets take
 98% of their wire on M6 and M7 (M6 61%, M7 37%), and the global routes ended without overflow (usage
 after the clock tree M5 15.0%, M6 22.8%, M7 13.4%, against 15.4%, 22.4% and 11.9%).
 

@@ -85,8 +85,8 @@ release 1.1 (commit `2703500`). What changed:
 - The correlation check gives every layout's ranges to its estimate, and two new bad cases fail as
   they should.
 - Setup at SS fell from +49.8 to +23.4 ps and hold at FF from +10.4 to +7.9 ps, both met; the run record
-  gives the causes (runs/2026-12-22-release-1.2.rst). The drop, power, clock trees and views' checks
-  hold within a few tenths.
+  gives the causes (runs/2026-12-22-release-1.2.rst). The drop and power hold within a few tenths, the
+  clock trees within 2 ps, and the views' checks pass, the shift models within 0.49 ps of the block.
 
 | item | state |
 |---|---|
