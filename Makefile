@@ -121,7 +121,7 @@ $(RESULTS)/floorplan.figures: $(RESULTS)/floorplan.def
 place: $(RESULTS)/placed.def
 
 $(STAMPS)/place: FORCE $(RESULTS)/floorplan.def
-	$(call stamp,$(RESULTS)/floorplan.def $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/lib/place.tcl flow/lib/long_nets.tcl $(BLOCK_PLACE) flow/lib/report.tcl \
+	$(call stamp,$(RESULTS)/floorplan.def $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/lib/place.tcl flow/lib/long_nets.tcl flow/lib/spares.tcl $(BLOCK_PLACE) flow/lib/report.tcl \
 		$(TECH_FILES) $(LEF) $(FLOW_LIBERTY),$(THREADS))
 
 $(RESULTS)/placed.def: $(STAMPS)/place

@@ -216,6 +216,77 @@ The clock of every flop is traced back through clock gates and buffers to its po
 any other clock stops the stage. build/partitioner/chains.figures holds the lengths (704 or 705 on
 chains 0 to 14, and 178 on chain 15).
 
+Spare cells
+-----------
+
+A fault found after the masks are made is mended in metal alone, with gates that stand unused in the
+base layers. Right after the chains are stitched, placement puts down groups of spare cells
+(flow/lib/spares.tcl, plan blocks/partitioner/spares.json); they are ``dont_touch``, so that no repair
+sizes, moves or removes them, and the detailed placement that follows gives them their sites. Every
+input of a group is on the net of the group's own ``TIELOx1``, every output is open, and the flop's
+``SI``, ``SE``, ``D`` and ``CLK`` are tied too, so no spare joins a scan chain or a clock tree, and
+none switches. The metal-only ECO stage takes a spare off its tie net when it uses it (Flow
+reference, Metal-only ECO).
+
+Mix. A late fix most likely touches the control: the copier's state, pointers and window, the
+tracker's admission and release, and the queues' credits. ``flow/lib/spare_mix.py`` counts the cell
+families in the fan-in cones of those 639 registers in the synthesized netlist of release 1.2 (commit
+3d6f3f6), back to the previous registers and memories: 14,027 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - share of the cones
+     - spares in a group
+   * - INV
+     - 20.0%
+     - 2 ``INVx1``
+   * - BUF
+     - 1.6%
+     - 1 ``BUFx2``
+   * - NAND2, NOR2
+     - 7.5%, 1.1%
+     - 2 ``NAND2xp5``, 1 ``NOR2xp33``
+   * - AOI21, OAI21
+     - 2.4%, 0.8%
+     - 1 ``AOI21xp5``, 1 ``OAI21xp5``
+   * - AOI22, OAI22 (OAI221, AOI221: 10.5%, 9.3%)
+     - 1.4%, 23.1%
+     - 1 ``AOI22xp5``, 1 ``OAI22xp5``
+   * - MUX2
+     - (none in the production list)
+     - 1 ``AO22x1``
+   * - XOR2, XNOR2
+     - 0.3%, 0.2%
+     - 1 ``XOR2xp5``, 1 ``XNOR2xp5``
+   * - scan flop
+     - 639 registers
+     - 1 ``SDFHx1``
+
+The cones lean on wide AND-OR forms (OAI22, OAI221, AOI221), which a patch of a few gates rarely
+needs whole; any function of two or three inputs maps onto NAND2, NOR2, AOI21, OAI21 and inverters,
+so those make up most of a group, with one AOI22 and one OAI22 for the commonest complex gates. The
+production list has no multiplexer cell: an ``AO22x1`` with an inverter on the select stands in for
+one. XOR2 and XNOR2 are rare in control but a compare or a parity fix cannot do without them. One scan
+flop a group serves a fix that needs a new state bit; it has the flops' own type, so it could join a
+chain by a later ECO, but the plan leaves it out, since a chain change would move the scan patterns
+of a taped-out block. All spares are RVT, the lowest leakage, and none is SLVT.
+
+Share. A group is 15 cells (one tie and 14 spares) of 1.458 um\ :sup:`2`. The share is set on cell
+area, since what a spare costs is room in the rows and leakage, both of which follow area; 68 groups
+give 99.1 um\ :sup:`2`, about 1.2% of the standard-cell area, and 1,020 cells, about 1.7% by count.
+
+Spacing. The groups stand on a grid of 21.6 x 17.28 um (80 sites by 64 rows) centred on the core: 10
+columns by 8 lines, 80 points. A point that falls on a memory grown by 2.7 um (its halo of 2.16 um
+and two sites more) moves to the nearest place 0.1 um outside one grown edge, nearest by Manhattan
+distance; if that is more than 9.64 um away (half a line pitch and a micron) the group is dropped.
+On a full grid every point of the core lies within 10.8 + 8.64 = 19.44 um (Manhattan) of a group;
+cells in the strips between memories, whose points moved, lie further. The plan's reach is 25 um:
+every standard cell lies within 25 um (Manhattan, cell centres) of a spare of each type. A spare 25 um
+from its loads adds about 25 um of wire to the patched net, a few picoseconds at the slow corner,
+which control paths with slack can carry.
+
 Clock trees
 -----------
 

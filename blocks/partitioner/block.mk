@@ -8,7 +8,7 @@ MACROS = fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64
 # the scan chain plan that placement stitches, and the routed database's repair settings
 BLOCK_SETTINGS = $(BLOCK_DIR)/settings.tcl
 BLOCK_FLOORPLAN = $(BLOCK_DIR)/macros.tcl $(BLOCK_DIR)/channels.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/grid.tcl
-BLOCK_PLACE = $(BLOCK_DIR)/stitch.tcl
+BLOCK_PLACE = $(BLOCK_DIR)/stitch.tcl $(BLOCK_DIR)/spares.json
 
 # targets and margins of the repair round on the routed database
 BLOCK_ECO = $(BLOCK_DIR)/eco.tcl

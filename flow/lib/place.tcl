@@ -17,6 +17,10 @@ insert_buffer -buffer_cell $PORT_BUFFER -net $SCAN_ENABLE -buffer_name ${SCAN_EN
 global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
 source [need_file [file join $block_dir stitch.tcl]]
 
+# spare cells after the chains are stitched, so that no spare flop joins a chain (Layout, Spare cells)
+source [file join [file dirname [info script]] spares.tcl]
+place_spares [read_spare_plan [file join $block_dir spares.json]]
+
 # the nets that can be resistance-dominated keep to a range of layers from here to detailed routing, and
 # the buffers of the repairs hand it on (Correlation of estimates with extraction, Layer ranges)
 source [file join [file dirname [info script]] long_nets.tcl]
