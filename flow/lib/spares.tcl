@@ -131,7 +131,7 @@ proc place_spares {plan} {
             lappend members $inst
             foreach iterm [$inst getITerms] {
                 set term [$iterm getMTerm]
-                if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} {
+                if {[$term getSigType] in {SIGNAL CLOCK} && [$term getIoType] eq "INPUT"} {
                     $iterm connect $net
                 }
             }
