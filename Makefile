@@ -187,6 +187,7 @@ check-cases: check
 	sh tests/cases/floorplan/run.sh $(RESULTS)/cases
 
 flow-ci: check check-cases
+	$(MAKE) --no-print-directory spares-cases SPARE_LAYOUT=$(RESULTS)/placed.def
 
 # the M7 channels on the routed layout, by the same check as on the placed one
 channels: $(RESULTS)/channels.check
@@ -384,10 +385,11 @@ equivalence-cases: $(RESULTS)/6_final.def
 
 # the block's views for chip integration, and their own check
 include flow/lib/views.mk
+include checks/spares.mk
 
 # the whole sign-off run on the routed block, then the project's own checks of it; every step runs, and
 # the target fails if any of them failed
-PROJECT_CHECKS = channels equivalence-final scan-shift reset-x cells figures correlation views-check
+PROJECT_CHECKS = channels spares equivalence-final scan-shift reset-x cells figures correlation views-check
 
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	@status=0; \
