@@ -489,6 +489,11 @@ def trace_chains(netlist):
             return f"SI of {netlist.describe(sink[1])}"
         return outputs[sink[1]]
 
+    # a spare flop has its scan input and its clock on tie cells, and stays off the chains (Layout,
+    # Spare cells); a flop with only one of them tied is a break
+    spares = [index for index in flops
+              if netlist.back(netlist.pin(index, "SI"))[0] == "tie" and netlist.back(netlist.pin(index, "CLK"))[0] == "tie"]
+    flops = [index for index in flops if index not in spares]
     for index in flops:
         link(("flop", index), netlist.pin(index, "SI"))
     for position, bit in enumerate(outputs):
@@ -556,7 +561,7 @@ def trace_chains(netlist):
     if loose:
         names = ", ".join(netlist.describe(index) for index in loose[:4])
         faults.append(f"{len(loose)} scan flops on no chain ({names})")
-    return chains, faults, len(flops)
+    return chains, faults, len(flops), len(spares)
 
 
 # harness
@@ -652,8 +657,8 @@ def prepare(arguments):
     return out, library, netlist
 
 
-def report_chains(chains, faults, flops):
-    print(f"scan flops: {flops}")
+def report_chains(chains, faults, flops, spares):
+    print(f"scan flops: {flops}, and {spares} spare flops with scan input and clock tied, off the chains")
     print("chain  length  inverted  domain           first flop / last flop")
     for chain in chains:
         print(f"{chain['chain']:>5}  {chain['length']:>6}  {chain['inverted']:>8}  {chain['domain']:<15}  "
@@ -680,8 +685,8 @@ SHIFT_LINE = re.compile(r"^chain (\d+) length (\d+) inverted (\d) checked (\d+) 
 
 def run_shift(arguments):
     out, library, netlist = prepare(arguments)
-    chains, faults, flops = trace_chains(netlist)
-    report_chains(chains, faults, flops)
+    chains, faults, flops, spares = trace_chains(netlist)
+    report_chains(chains, faults, flops, spares)
     if faults:
         print("FAIL shift: not simulated, since the chains do not trace")
         return 1
@@ -744,8 +749,8 @@ def run_reset(arguments):
 
 def run_trace(arguments):
     _, _, netlist = prepare(arguments)
-    chains, faults, flops = trace_chains(netlist)
-    report_chains(chains, faults, flops)
+    chains, faults, flops, spares = trace_chains(netlist)
+    report_chains(chains, faults, flops, spares)
     return 1 if faults else 0
 
 

@@ -20,7 +20,7 @@ class Edit:
 
     def chain(self, chain):
         if self.chains is None:
-            self.chains, _, _ = gate_check.trace_chains(self.netlist)
+            self.chains, _, _, _ = gate_check.trace_chains(self.netlist)
         return self.chains[chain]["members"]
 
     def statement(self, name):
