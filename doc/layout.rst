@@ -247,7 +247,7 @@ families in the fan-in cones of those 639 registers in the synthesized netlist o
      - 1 ``BUFx2``
    * - NAND2, NOR2
      - 7.5%, 1.1%
-     - 2 ``NAND2xp5``, 1 ``NOR2xp33``
+     - 2 ``NAND2xp5``, 1 ``NOR2xp67``
    * - AOI21, OAI21
      - 2.4%, 0.8%
      - 1 ``AOI21xp5``, 1 ``OAI21xp5``
@@ -268,14 +268,14 @@ The cones lean on wide AND-OR forms (OAI22, OAI221, AOI221), which a patch of a 
 needs whole; any function of two or three inputs maps onto NAND2, NOR2, AOI21, OAI21 and inverters,
 so those make up most of a group, with one AOI22 and one OAI22 for the commonest complex gates. The
 production list has no multiplexer cell: an ``AO22x1`` with an inverter on the select stands in for
-one. XOR2 and XNOR2 are rare in control but a compare or a parity fix cannot do without them. One scan
+one. The NOR2 is the ``xp67`` size, the smallest of the production list. XOR2 and XNOR2 are rare in control but a compare or a parity fix cannot do without them. One scan
 flop a group serves a fix that needs a new state bit; it has the flops' own type, so it could join a
 chain by a later ECO, but the plan leaves it out, since a chain change would move the scan patterns
 of a taped-out block. All spares are RVT, the lowest leakage, and none is SLVT.
 
-Share. A group is 15 cells (one tie and 14 spares) of 1.458 um\ :sup:`2`. The share is set on cell
+Share. A group is 15 cells (one tie and 14 spares) of 1.487 um\ :sup:`2`. The share is set on cell
 area, since what a spare costs is room in the rows and leakage, both of which follow area; 68 groups
-give 99.1 um\ :sup:`2`, about 1.2% of the standard-cell area, and 1,020 cells, about 1.7% by count.
+give 101.1 um\ :sup:`2`, about 1.2% of the standard-cell area, and 1,020 cells, about 1.7% by count.
 
 Spacing. The groups stand on a grid of 21.6 x 17.28 um (80 sites by 64 rows) centred on the core: 10
 columns by 8 lines, 80 points. A point that falls on a memory grown by 2.7 um (its halo of 2.16 um

@@ -74,8 +74,9 @@ switch $part {
                         puts "views-read: unannotated driver $name not found"
                         continue
                     }
+                    # an open output, as on a spare cell, has no net and no load
                     set loads 0
-                    if {[llength $net]} {
+                    if {[llength $net] && $net ne "NULL"} {
                         set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
                         incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
                     }
