@@ -387,6 +387,10 @@ equivalence-cases: $(RESULTS)/6_final.def
 include flow/lib/views.mk
 include checks/spares.mk
 
+# metal-only changes on the spare cells of a routed release (Flow reference, Metal-only ECO)
+include tools/eco.mk
+include flow/eco.mk
+
 # the whole sign-off run on the routed block, then the project's own checks of it; every step runs, and
 # the target fails if any of them failed
 PROJECT_CHECKS = channels spares equivalence-final scan-shift reset-x cells figures correlation views-check
@@ -408,11 +412,12 @@ endif
 picture: doc/images/layout.png
 
 $(STAMPS)/picture: FORCE $(RESULTS)/6_final.def
-	$(call stamp,$(RESULTS)/6_final.def flow/lib/picture.tcl $(LEF),)
+	$(call stamp,$(RESULTS)/6_final.def flow/lib/picture.tcl flow/lib/mark_spares.py $(LEF),)
 
 doc/images/layout.png: $(STAMPS)/picture
 	@mkdir -p $(@D)
 	$(call logged,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE=$@ $(OPENROAD) flow/lib/picture.tcl,$(RESULTS)/picture.log)
+	python3 flow/lib/mark_spares.py $@ $(RESULTS)/6_final.def spare 0.25
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -1,0 +1,557 @@
+set both_corners 1
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+set base [setting ECO_BASE]
+set step [setting ECO_STEP]
+
+# the step's own record, a Tcl dictionary that the next step reads
+proc save_record {name record} {
+    set out [open $::results/$name w]
+    puts $out $record
+    close $out
+}
+
+proc load_record {name} {
+    set source [open [need_file $::results/$name]]
+    set record [read $source]
+    close $source
+    return $record
+}
+
+proc json_string {text} {
+    return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""
+}
+
+proc json_list {items} {
+    return "\[[join [lmap item $items {json_string $item}] {, }]\]"
+}
+
+# JSON as a Tcl dictionary: strings are escaped, so names with brackets come through whole
+proc read_json {path} {
+    exec python3 -c {
+import json, sys
+def word(text):
+    text = str(text)
+    if text and not any(c in text for c in "{}\\\"") and text[-1] != "\\":
+        return "{" + text + "}"
+    return "".join("\\" + c if not c.isalnum() and c not in "._-" else c for c in text) or "{}"
+def tcl(value):
+    if isinstance(value, dict):
+        return "{" + " ".join(word(key) + " " + tcl(item) for key, item in value.items()) + "}"
+    if isinstance(value, list):
+        return "{" + " ".join(tcl(item) for item in value) + "}"
+    if isinstance(value, bool):
+        return "1" if value else "0"
+    return word(value)
+print(tcl(json.load(open(sys.argv[1])))[1:-1])
+} [need_file $path]
+}
+
+proc net_named {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc pin_centre {object} {
+    if {[string match *dbBTerm* $object]} {
+        set box [$object getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+    }
+    return [centre [$object getInst]]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc average {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return $bterm
+        }
+    }
+    return ""
+}
+
+proc signal_terms {inst direction} {
+    lmap iterm [$inst getITerms] {
+        set term [$iterm getMTerm]
+        if {[$term getSigType] ni {SIGNAL CLOCK} || [$term getIoType] ne $direction} continue
+        set iterm
+    }
+}
+
+proc wire_total {block} {
+    set total 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            incr total [$wire getLength]
+        }
+    }
+    expr {$total / double($::dbu)}
+}
+
+# the clock port behind a leaf net, through buffers only: a leaf behind a clock gate or an inverter
+# would change what the spare flop samples
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match *dbBTerm* $driver]} {
+            return [$driver getName]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set inputs [signal_terms $inst INPUT]
+        if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+if {$step eq "patch"} {
+    read_db [need_file $base/6_final.odb]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set plan [read_json [file join $block_dir spares.json]]
+    set prefix [dict get $plan prefix]
+    set reach [dict get $plan reach_um]
+    set patch [read_json [setting ECO_PATCH]]
+    set wire_before [wire_total $block]
+
+    # free spares by type: every input on the group's tie net, the output open
+    set free [dict create]
+    set spare_count 0
+    foreach inst [$block getInsts] {
+        if {![regexp "^(${prefix}_\\d+_\\d+)_\\d+\$" [$inst getName] -> group]} continue
+        incr spare_count
+        set tie [$block findNet ${group}_lo]
+        set open 1
+        # the flop's clock pin is left open at placement, so that the tree builder passes it by
+        foreach iterm [signal_terms $inst INPUT] {
+            set net [$iterm getNet]
+            if {$tie eq "NULL" || ($net ne $tie && !($net eq "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"))} {
+                set open 0
+            }
+        }
+        foreach iterm [signal_terms $inst OUTPUT] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                set open 0
+            }
+        }
+        if {$open} {
+            dict lappend free [[$inst getMaster] getName] [list $inst [centre $inst]]
+        }
+    }
+    if {$spare_count == 0} {
+        error "spare_eco.tcl: $base/6_final.odb holds no spare cells named ${prefix}_*"
+    }
+    puts "spare_eco.tcl: $spare_count spares, free by type: [join [lmap {type list} $free {string cat $type=[llength $list]}] {, }]"
+
+    # the patch's cells, with what they connect to
+    set cells [dict create]
+    foreach kind {gates flops} {
+        if {![dict exists $patch $kind]} continue
+        foreach cell [dict get $patch $kind] {
+            dict set cell kind $kind
+            dict set cells [dict get $cell name] $cell
+        }
+    }
+    if {![dict size $cells]} {
+        error "spare_eco.tcl: the patch has no gates and no flops"
+    }
+    set sinks [expr {[dict exists $patch sinks] ? [dict get $patch sinks] : {}}]
+    set sink_pins [dict create]
+    foreach sink $sinks {
+        set inst [$block findInst [dict get $sink instance]]
+        if {$inst eq "NULL" || [$inst findITerm [dict get $sink pin]] eq "NULL"} {
+            error "spare_eco.tcl: no pin [dict get $sink instance]/[dict get $sink pin] for a sink of the patch"
+        }
+        dict lappend sink_pins [lindex [dict get $sink net] 1] [$inst findITerm [dict get $sink pin]]
+    }
+
+    # existing pins and new nets of each patch cell
+    set anchors [dict create]
+    set new_nets [dict create]
+    dict for {name cell} $cells {
+        set points {}
+        set ends [dict merge [dict get $cell inputs] [dict get $cell output]]
+        dict for {pin end} $ends {
+            lassign $end kind net_name
+            if {$kind eq "existing"} {
+                set net [net_named $block $net_name]
+                if {$net eq "NULL"} {
+                    error "spare_eco.tcl: $name/$pin names net $net_name, which the base database lacks"
+                }
+                set driver [driver_of $net]
+                if {$driver ne ""} {
+                    lappend points [pin_centre $driver]
+                }
+            } else {
+                dict lappend new_nets $net_name $name
+                if {[dict exists $sink_pins $net_name]} {
+                    foreach iterm [dict get $sink_pins $net_name] {
+                        lappend points [pin_centre $iterm]
+                    }
+                }
+            }
+        }
+        dict set anchors $name $points
+    }
+
+    # assignment: cells with the most fixed pins first, then those fed by new nets alone, each at the
+    # centroid of its own pins and of the spares already given to its neighbours on new nets
+    set assigned [dict create]
+    while {[dict size $assigned] < [dict size $cells]} {
+        set best ""
+        dict for {name cell} $cells {
+            if {[dict exists $assigned $name]} continue
+            set points [dict get $anchors $name]
+            dict for {pin end} [dict merge [dict get $cell inputs] [dict get $cell output]] {
+                lassign $end kind net_name
+                if {$kind ne "new"} continue
+                foreach other [dict get $new_nets $net_name] {
+                    if {$other ne $name && [dict exists $assigned $other]} {
+                        lappend points [lindex [dict get $assigned $other] 1]
+                    }
+                }
+            }
+            if {![llength $points]} continue
+            set rank [list [llength $points] $name]
+            if {$best eq "" || [lindex $rank 0] > [lindex $best 0] ||
+                ([lindex $rank 0] == [lindex $best 0] && [string compare [lindex $rank 1] [lindex $best 1]] < 0)} {
+                set best [list [llength $points] $name [average $points]]
+            }
+        }
+        if {$best eq ""} {
+            set left {}
+            foreach name [dict keys $cells] {
+                if {![dict exists $assigned $name]} {
+                    lappend left $name
+                }
+            }
+            error "spare_eco.tcl: [join $left {, }] reach no existing pin through the patch's nets"
+        }
+        lassign $best count name centroid
+        set type [dict get $cells $name cell]
+        set nearest ""
+        set candidates [expr {[dict exists $free $type] ? [dict get $free $type] : {}}]
+        foreach candidate $candidates {
+            set gap [distance $centroid [lindex $candidate 1]]
+            if {$nearest eq "" || $gap < [lindex $nearest 0] ||
+                ($gap == [lindex $nearest 0] && [string compare [[lindex $candidate 0] getName] [[lindex $nearest 1] getName]] < 0)} {
+                set nearest [list $gap {*}$candidate]
+            }
+        }
+        set where [format "(%.2f, %.2f)" {*}$centroid]
+        if {$nearest eq ""} {
+            error "spare_eco.tcl: no free spare $type is left for $name at $where"
+        }
+        if {[lindex $nearest 0] > $reach} {
+            error "spare_eco.tcl: no free spare $type within $reach um of $name at $where; the nearest free one, [[lindex $nearest 1] getName], is [format %.2f [lindex $nearest 0]] um away"
+        }
+        dict set assigned $name [list {*}[lrange $nearest 1 2] [lindex $nearest 0]]
+        dict set free $type [lsearch -all -inline -not -exact $candidates [lrange $nearest 1 2]]
+        puts [format "spare_eco.tcl: %s (%s) -> %s, %.2f um from its pins' centroid %s" $name $type \
+            [[lindex $nearest 1] getName] [lindex $nearest 0] $where]
+    }
+
+    # each spare flop takes the leaf clock net of the nearest register on the patch's clock
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^${prefix}_" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        lappend registers [list $inst [centre $inst] [$clock getNet]]
+    }
+    set leaves [dict create]
+    set ports [dict create]
+    dict for {name cell} $cells {
+        if {[dict get $cell kind] ne "flops"} continue
+        set spare [lindex [dict get $assigned $name] 0]
+        set at [centre $spare]
+        set order [lsort -real -index 0 [lmap register $registers {list [distance $at [lindex $register 1]] {*}$register}]]
+        set leaf ""
+        foreach register $order {
+            set net [lindex $register 3]
+            if {![dict exists $ports $net]} {
+                dict set ports $net [clock_port $net]
+            }
+            if {[dict get $ports $net] eq [dict get $cell clock]} {
+                set leaf $register
+                break
+            }
+        }
+        if {$leaf eq ""} {
+            error "spare_eco.tcl: no register on clock [dict get $cell clock] through buffers alone for $name"
+        }
+        dict set leaves $name [lindex $leaf 3]
+        puts [format "spare_eco.tcl: %s clocked from %s, the leaf of %s (%.2f um)" $name [[lindex $leaf 3] getName] \
+            [[lindex $leaf 1] getName] [lindex $leaf 0]]
+    }
+
+    # rewiring: every net that gains or loses a pin is routed again
+    set touched [dict create]
+    proc new_or_existing {block end} {
+        lassign $end kind name
+        set net [net_named $block $name]
+        if {$kind eq "new" && $net eq "NULL"} {
+            set net [odb::dbNet_create $block $name]
+            $net setSigType SIGNAL
+        }
+        if {$net eq "NULL"} {
+            error "spare_eco.tcl: no net $name"
+        }
+        return $net
+    }
+    proc move_pin {iterm net} {
+        upvar touched touched
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            $old setDoNotTouch 0
+            dict set touched [$old getName] 1
+            $iterm disconnect
+        }
+        $iterm connect $net
+        dict set touched [$net getName] 1
+    }
+    set used {}
+    dict for {name cell} $cells {
+        set spare [lindex [dict get $assigned $name] 0]
+        $spare setDoNotTouch 0
+        dict for {pin end} [dict get $cell inputs] {
+            if {[dict get $cell kind] eq "flops" && $pin in {CLK SE SI}} continue
+            set iterm [$spare findITerm $pin]
+            if {$iterm eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+                error "spare_eco.tcl: $name: [dict get $cell cell] has no input $pin"
+            }
+            move_pin $iterm [new_or_existing $block $end]
+        }
+        dict for {pin end} [dict get $cell output] {
+            set iterm [$spare findITerm $pin]
+            if {$iterm eq "NULL" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+                error "spare_eco.tcl: $name: [dict get $cell cell] has no output $pin"
+            }
+            set net [new_or_existing $block $end]
+            if {[driver_of $net] ne ""} {
+                error "spare_eco.tcl: $name/$pin would drive [$net getName], which has a driver"
+            }
+            move_pin $iterm $net
+        }
+        if {[dict get $cell kind] eq "flops"} {
+            move_pin [$spare findITerm CLK] [dict get $leaves $name]
+        }
+        $spare setDoNotTouch 1
+        lappend used [list $name [dict get $cell cell] [$spare getName] [format %.2f [lindex [dict get $assigned $name] 2]]]
+    }
+    foreach sink $sinks {
+        set iterm [[$block findInst [dict get $sink instance]] findITerm [dict get $sink pin]]
+        move_pin $iterm [new_or_existing $block [dict get $sink net]]
+    }
+
+    # a spare input left on an old net, or an undriven new net, is a patch fault
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {[driver_of $net] eq "" && [llength [$net getITerms]] > 0} {
+            error "spare_eco.tcl: net $name has loads and no driver after the patch"
+        }
+    }
+    set patch_nets [lsort [dict keys $new_nets]]
+    foreach name [dict keys $cells] {
+        foreach iterm [[lindex [dict get $assigned $name] 0] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            if {[$net getSigType] eq "SIGNAL" && ![regexp "^${prefix}_\\d+_\\d+_lo\$" [$net getName]]} {
+                lappend patch_nets [$net getName]
+            }
+        }
+    }
+    set patch_nets [lsort -unique $patch_nets]
+
+    set routed 0
+    foreach name [dict keys $touched] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr routed
+        }
+    }
+    puts "spare_eco.tcl: [llength $used] spares used, [dict size $touched] nets touched, $routed of them had wires"
+
+    write_db $results/patched.odb
+    write_def $results/patched.def
+    set out [open $results/touched.txt w]
+    puts $out [join [lsort [dict keys $touched]] \n]
+    close $out
+    save_record patch.record [dict create change [dict get $patch change] used $used touched [lsort [dict keys $touched]] \
+        patch_nets $patch_nets wire_before $wire_before]
+    exit
+}
+
+if {$step eq "route"} {
+    # a scratch session: every other wired net becomes special, with its shapes as special wires, so that
+    # the router treats it as fixed metal and cannot move it; only the touched nets are routed here, and
+    # their wiring is spliced into the patched DEF afterwards
+    set record [load_record patch.record]
+    read_def [need_file $results/patched.def]
+    read_constraints
+    set block [ord::get_db_block]
+    set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
+
+    set touched [dict create]
+    foreach name [dict get $record touched] {
+        dict set touched $name 1
+    }
+    set held 0
+    set shapes 0
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set special [odb::dbSWire_create $net ROUTED]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+            incr shapes
+        }
+        odb::dbWire_destroy $wire
+        $net setSpecial
+        incr held
+    }
+    puts "spare_eco.tcl: $held nets held as special wiring ($shapes shapes)"
+
+    # layer ranges of the touched nets, as the base layout had them
+    set ranges [dict create]
+    set source [open [need_file $base/6_final.ranges]]
+    foreach line [split [read $source] \n] {
+        lassign [split $line \t] name layers
+        if {$name ne "" && [dict exists $touched $name]} {
+            dict lappend ranges $layers $name
+        }
+    }
+    close $source
+    dict for {layers names} $ranges {
+        give_layer_range $names $layers
+    }
+
+    global_route -congestion_report_file $results/spare_route.congestion.rpt
+    detailed_route -output_drc $results/spare_route.drc.rpt -droute_end_iter $ROUTE_ITERATIONS -bridge_antennas
+    write_def $results/scratch.def
+    exit
+}
+
+if {$step eq "finish"} {
+    set record [load_record patch.record]
+    read_def [need_file $results/spliced.def]
+    read_constraints
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
+    read_layer_ranges [need_file $base/6_final.ranges]
+
+    # a DEF holds no dont_touch: the spares and their tie nets get it again, used or not
+    set prefix [dict get [read_json [file join $block_dir spares.json]] prefix]
+    foreach inst [$block getInsts] {
+        if {[regexp "^${prefix}_\\d+_\\d+_" [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net [$block getNets] {
+        if {[regexp "^${prefix}_\\d+_\\d+_lo\$" [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+    save_stage eco 1
+
+    # timing on extracted parasitics, as the flow's stages report it
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+    write_spef $results/eco.spef
+    read_spef -corner slow $results/eco.spef
+    read_spef -corner fast $results/eco.spef
+    report_stage eco 0
+
+    set through [get_nets [lmap name [dict get $record patch_nets] {string map {[ \\[ ] \\]} $name}]]
+    set slack [dict create]
+    foreach {check corner} {max slow min fast} {
+        set paths [find_timing_paths -through $through -path_delay $check -corner $corner -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            error "spare_eco.tcl: no $check path at the $corner corner through the patch's nets"
+        }
+        dict set slack $check [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+        report_checks -through $through -path_delay $check -corner $corner -format full_clock_expanded \
+            -fields {slew cap input_pins fanout} -digits 1 > $results/eco.patch_$check.rpt
+    }
+
+    set by_type [dict create]
+    foreach entry [dict get $record used] {
+        lassign $entry name type instance gap
+        dict lappend by_type $type $instance
+    }
+    set types [join [lmap {type names} $by_type {string cat [json_string $type] ": " [json_list $names]}] {, }]
+    set instances [join [lmap entry [dict get $record used] {
+        lassign $entry name type instance gap
+        format {{"cell": %s, "type": %s, "instance": %s, "distance_um": %s}} [json_string $name] [json_string $type] [json_string $instance] $gap
+    }] {, }]
+    set wire_after [wire_total $block]
+    set out [open $results/eco.figures.json w]
+    puts $out "{"
+    puts $out "  \"change\": [json_string [dict get $record change]],"
+    puts $out "  \"spares_used\": {\"count\": [llength [dict get $record used]], \"by_type\": {$types}, \"cells\": \[$instances\]},"
+    puts $out "  \"nets_rerouted\": {\"count\": [llength [dict get $record touched]], \"names\": [json_list [dict get $record touched]]},"
+    puts $out "  \"wire_before_um\": [format %.3f [dict get $record wire_before]],"
+    puts $out "  \"wire_after_um\": [format %.3f $wire_after],"
+    puts $out "  \"wire_added_um\": [format %.3f [expr {$wire_after - [dict get $record wire_before]}]],"
+    puts $out "  \"patch_nets\": [json_list [dict get $record patch_nets]],"
+    puts $out "  \"setup_slack_ss_ps\": [dict get $slack max],"
+    puts $out "  \"hold_slack_ff_ps\": [dict get $slack min]"
+    puts $out "}"
+    close $out
+    exit
+}
+
+error "spare_eco.tcl: ECO_STEP is $step, not patch, route or finish"
