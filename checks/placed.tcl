@@ -4,6 +4,28 @@ set checks_dir [file dirname [file normalize [info script]]]
 set failures {}
 set passes {}
 
+proc tie_driven {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc spare_flop {inst} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} { return 0 }
+    return [expr {[tie_driven [$inst findITerm SI]] && [tie_driven [$inst findITerm CLK]]}]
+}
+
+proc spare_clock_pin {name} {
+    if {![regexp {^(.*)/CLK$} $name -> inst_name]} { return 0 }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    return [expr {$inst ne "NULL" && [spare_flop $inst]}]
+}
+
 proc fail {topic message} {
     lappend ::failures "$topic: $message"
     puts "FAIL $topic: $message"
@@ -399,12 +421,16 @@ proc check_design {} {
     }
     judge layers $count "layer faults"
 
-    # scan flops
+    # scan flops; a spare flop (Layout, Spare cells) has its scan input and its clock on tie cells and
+    # stays off the chains, counted apart
     set count 0
     set scan 0
+    set spares 0
     foreach inst $cells {
         set master [[$inst getMaster] getName]
-        if {[regexp {^SDFH} $master]} {
+        if {[spare_flop $inst]} {
+            incr spares
+        } elseif {[regexp {^SDFH} $master]} {
             incr scan
             if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en" || [[$inst findITerm SI] getNet] eq "NULL"} {
                 puts "  [$inst getName]: SE is not on scan_en or SI is open"
@@ -420,7 +446,7 @@ proc check_design {} {
             }
         }
     }
-    puts "  $scan scan flops"
+    puts "  $scan scan flops, $spares spare flops apart"
     if {!$scan} {
         incr count
     }
@@ -475,8 +501,28 @@ proc check_design {} {
 
     tee -variable setup_log -quiet {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
         -no_clock -loops -generated_clocks}
-    set lines [regexp -all -inline -line {^Warning.*$} $setup_log]
+    # the unclocked pins of spare flops, whose clocks are tied, are no warning; any other pin is
+    set lines {}
+    set listed {}
+    set spare_clocks 0
+    foreach line [concat [split $setup_log "\n"] [list "Warning: end"]] {
+        if {[regexp {^Warning} $line]} {
+            if {[info exists warning] && !($listed ne "" && [regexp {unclocked register/latch pins} $warning] &&
+                    [llength [lmap pin $listed { if {[spare_clock_pin $pin]} continue; set pin }]] == 0)} {
+                lappend lines $warning
+            } elseif {[info exists warning]} {
+                incr spare_clocks [llength $listed]
+            }
+            set warning $line
+            set listed {}
+        } elseif {[info exists warning] && [string trim $line] ne ""} {
+            lappend listed [string trim $line]
+        }
+    }
     foreach line $lines { puts "  $line" }
+    if {$spare_clocks} {
+        puts "  note: $spare_clocks clock pins of spare flops are tied and unclocked"
+    }
 
     proc held_open {clock_pin} {
         set gate [clock_gate_of $clock_pin]
