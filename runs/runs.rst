@@ -185,3 +185,13 @@ of their own.
      - 0 / 0
      - 8,173
      - 59,056
+   * - `2026-12-22-release-1.3 <2026-12-22-release-1.3.rst>`_
+     - dc50769
+     - GDS, views and sign-off (pass), with spare cells
+     - +35.7
+     - 0
+     - +6.0
+     - 0
+     - 0 / 0
+     - 8,317
+     - 60,834

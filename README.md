@@ -12,88 +12,84 @@ with it.
 
 ![routed block](doc/images/layout.png)
 
-The routed block of release 1.2 (run 2026-12-22-release-1.2, commit `3d6f3f6`): hash and region
+The routed block of release 1.3 (run 2026-12-22-release-1.3, commit `dc50769`): hash and region
 tables against the west and east edges, the copy buffers and channel queues in the south band, the
-clock wires, and the 36 M7 channels kept for the top (shaded).
+clock wires, the 36 M7 channels kept for the top (shaded), and the 68 groups of spare cells (boxed).
 
-**Status: release 1.2 at commit `3d6f3f6`, SIGNOFF PASS.** `make signoff` on a clean checkout of
-`3d6f3f6` gave `SIGNOFF PASS partitioner: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record`, and `signoff run --release` on the same build gave `SIGNOFF PASS
-partitioner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Every own
-check of the routed block passes, the correlation check among them: with the layer ranges of this
-release the wire-delay figure is +3.2% on short and +5.7% on long arcs, so the flow figures hold on
-the same run. One target of the requirements stays open, the copy rate (9.59 cycles a line), in
-signoff/pending with its attempts.
+**Status: release 1.3 at commit `dc50769`, SIGNOFF PASS.** `make signoff` on a clean checkout of
+`dc50769` gave `SIGNOFF PASS partitioner: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, and every own check of the routed block passed, the new spare check among
+them; `signoff run --release` on the same build gave `SIGNOFF PASS partitioner: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`. The block now carries 68
+groups of spare cells for metal-only changes. Open: the copy rate (9.59 cycles a line, in
+signoff/pending), the rehearsals of the metal-only ECO stage, whose functional patch does not finish
+yet, DRC on every window, and the flow setting behind release 1.2's worst path.
 
 ## Targets and results
 
-Every figure comes from run 2026-12-22-release-1.2 (runs/runs.rst): `make signoff` on a clean
-checkout of commit `3d6f3f6`, the sign-off command's whole run (both modes, SS, TT and FF, extracted
-parasitics) and the project's own checks of the same layout. The commits after `3d6f3f6` change
-only documents (the README, the flow reference, the tools' notes, the integration notes, the
-correlation report with the tables that the run regenerated), the run records, runs/signoff.csv, the
-correlation records and their list in the Makefile, and no RTL, constraint, flow setting or check.
-The CI target (`.ci/run`, `make ci`) passed on a clean clone of `3d6f3f6` in 21.8 minutes, beside the
-release run.
+Every figure comes from run 2026-12-22-release-1.3 (runs/runs.rst): `make signoff` on a clean
+checkout of commit `dc50769`, the sign-off command's whole run (both modes, SS, TT and FF, extracted
+parasitics) and the project's own checks of the same layout. The commits after `dc50769` add the
+metal-only ECO stage and its cases (which the release run does not read), the marking of the spare
+groups on the layout picture, the placed-block check's treatment of spare flops (a check of the
+placed layout that `make signoff` does not run; CI does), and documents, run records,
+runs/signoff.csv and signoff/pending; no RTL, constraint or flow setting.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| core clock, func | 1.0 GHz at SS with 5% OCV | setup slack +23.4 ps, TNS 0 (extracted) | sign-off `slack` |
-| hold | met at FF, 8 ps uncertainty | +7.9 ps at FF, +28.3 ps at SS | sign-off `slack` |
-| scan shift mode | 10 ns, every port 3.0 ns | setup +738 ps, hold +7.9 ps | sign-off `slack` |
+| core clock, func | 1.0 GHz at SS with 5% OCV | setup slack +35.7 ps, TNS 0 (extracted) | sign-off `slack` |
+| hold | met at FF, 8 ps uncertainty | +6.0 ps at FF, +34.5 ps at SS | sign-off `slack` |
+| scan shift mode | 10 ns, every port 3.0 ns | setup +734 ps, hold +6.0 ps | sign-off `slack` |
 | throughput | at least 2.0 requests a cycle (`bench_requests_per_cycle`) | 2.0000 | bench run `test=workload` |
 | port to queue write, uncontended | at most 7 cycles | held on every uncontended request of every run | bench check `latency` |
 | copier under reads of its issue line | at most one lost cycle a line | held | bench check `hot_issue_line` |
-| size | about 50,000 cells, ceiling 100,000 | 50,727 synthesized, 59,056 placed | sign-off `size` |
-| SLVT share | at most 32% of cells | 1.74% | `make cells` |
-| cell lists | no cell outside the production, clock-tree and hold-buffer lists | none outside; 395 clock-tree cells, 2,181 hold buffers | `make cells` |
+| size | about 50,000 cells, ceiling 100,000 | 50,727 synthesized, 60,834 placed (1,020 of them spares) | sign-off `size` |
+| SLVT share | at most 32% of cells | 1.74%, spares counted | `make cells` |
+| cell lists | no cell outside the production, clock-tree and hold-buffer lists | none outside; 810 clock-tree cells, 2,026 hold buffers | `make cells` |
 | outline | frozen at 202.716 x 128.520 um | held | sign-off `goals` |
-| utilization | 52% at the start | 52.0% at the floorplan, 58.3% routed | `make floorplan`, sign-off `placement` |
+| utilization | 52% at the start | 52.0% at the floorplan, 58.8% routed | `make floorplan`, sign-off `placement` |
 | M7 reservation | a third of the M7 tracks, in channels free of block metal | 36 channels, 1,080 usable tracks of 3,167 (at least 1,056), no block shape in a channel | `make channels`, `make check` |
-| static IR drop | 2.5% on each rail, 5 mW a memory | 2.33% on VDD (16.3 mV), 1.91% on VSS (13.4 mV), at 83.6 mW (64.4 mW in the memories) | sign-off `ir`, `power` |
-| DRC, LVS, routing | clean | clean, 0 router markers (DRC on 55 of 273 windows) | sign-off `drc`, `lvs`, `routing` |
+| static IR drop | 2.5% on each rail, 5 mW a memory | 2.33% on VDD (16.3 mV), 1.84% on VSS (12.9 mV), at 83.7 mW (64.4 mW in the memories) | sign-off `ir`, `power` |
+| DRC, LVS, routing | clean | clean, 0 router markers (DRC on 55 of 273 windows; further draws in the run record) |
+| spare cells | a plan's mix, about 1 to 2%, every cell within a stated distance of each type | 68 groups, 1,020 cells (1.68% of the cells), 101.1 um2 (1.22% of the area); every standard cell within 19.3 to 20.5 um of each type, against 25 um; inputs tied, outputs open, off the chains | `make spares` | sign-off `drc`, `lvs`, `routing` |
 | equivalence | routed netlist equal to the RTL, scan held off | EQUIVALENT | `make equivalence-final`, sign-off `equiv`, `rtl` |
 | gate simulation | every bench run on the synthesized and the routed netlist | 20 of 20 | sign-off `gatesim` |
 | scan chains | 16 chains, 15 on `clk`, one on `ring_clk` | 15 of 705 or 706 flops, one of 178; every bit shifts through | `make scan-shift` |
 | control outputs after reset | none unknown | none unknown (8 outputs) | `make reset-x` |
-| clock tree | (sign-off: slew 60 ps at TT, port registers within 50 ps) | `clk` insertion 174.8 to 197.2 ps at SS, skew 19.8 ps over the registers and 22.4 ps with the memories | `make figures`, sign-off `clocks` |
+| clock tree | (sign-off: slew 60 ps at TT, port registers within 50 ps) | `clk` insertion 190.6 to 214.7 ps at SS over the registers, skew 24.2 ps; memories 219.8 to 256.9 ps, 66.3 ps with them | `make figures`, sign-off `clocks` |
 | pre-route layer R and C, M2 to M7 | within 5% of the kit's extraction | within 0.88% | `make correlation` |
-| estimated against extracted wire delay | median within 10%, short and long nets apart | +3.2% short (162,068 arcs), +5.7% long (174 arcs) | `make correlation` |
-| post-route against post-CTS slack | median over the 500 worst endpoints no more than 25 ps worse | 5.0 ps better | `make correlation` |
+| estimated against extracted wire delay | median within 10%, short and long nets apart | +4.0% short (162,402 arcs), +5.8% long (160 arcs) | `make correlation` |
+| post-route against post-CTS slack | median over the 500 worst endpoints no more than 25 ps worse | 22.1 ps better | `make correlation` |
 | copy rate | one line in six cycles at 64 entries (8.3 at 48 by the same relation) | **9.59 cycles a line** at 48 entries (7.26 at 64) | bench run `test=workload` |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants` |
-| views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, pin order | all written and read back, 8 of 8 parts, shift models at SS and FF within 0.49 ps of the flat block at every scan port; 21 bad views fail | `make views-check`, `make views-cases` |
+| views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, pin order | all written and read back, 8 of 8 parts, shift models at SS and FF within 0.53 ps of the flat block at every scan port; 21 bad views fail | `make views-check`, `make views-cases` |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `3d6f3f6`. It keeps the RTL, constraints, outline, grid and wire estimate of
-release 1.1 (commit `2703500`). What changed:
+Release 1.3 is commit `dc50769`. It keeps the RTL, constraints, outline, pins, grid and wire
+estimate of release 1.2 (commit `3d6f3f6`). What changed:
 
-- The long nets get a range of routing layers. After global placement, every net whose driver's
-  distance to its farthest load, times the resistance of M3 (31.3 ohm/um, the most resistive signal
-  layer), reaches the driver's drive resistance, gets M6 and M7, which the router keeps to in its
-  repairs and in global and detailed routing, and which the nets behind new buffers take over: 476
-  nets, 388 of them memory outputs. Their wire lies 98% on M6 and M7, against 39% before, so the
-  estimate before routing and the routes agree on their layers. doc/correlation.rst (Layer ranges)
-  derives the rule and the range and gives what they did.
-- With the ranges the flow's estimate meets both classes of the wire-delay figure (+3.2% and +5.7%),
-  and the pending row is closed. The fifth estimate, the router's estimate from the kit's extraction
-  rules with the ranges, was scored on this layout and on a second trial layout built with it in the
-  flow; its worse class errs more (-11.1% and -9.6% on short arcs) than the derived estimate's (+5.7%
-  and +7.1%), so the flow keeps the derived estimate by the rule of doc/correlation.rst.
-- The correlation check gives every layout's ranges to its estimate, and two new bad cases fail as
-  they should.
-- Setup at SS fell from +49.8 to +23.4 ps and hold at FF from +10.4 to +7.9 ps, both met; the run record
-  gives the causes (runs/2026-12-22-release-1.2.rst). The drop and power hold within a few tenths, the
-  clock trees within 2 ps, and the views' checks pass, the shift models within 0.49 ps of the block.
+- Spare cells. Placement puts down 68 groups on a 21.6 x 17.28 um grid right after the chains are
+  stitched, each a tie-low cell and 14 spares (two inverters, a buffer, two NAND2, NOR2, AOI21, OAI21,
+  AOI22, OAI22, AO22, XOR2, XNOR2 and a scan flop), inputs tied, outputs open, kept from every repair;
+  doc/layout.rst (Spare cells) derives the mix, the share and the spacing. `make spares` checks the
+  routed layout against the plan, and its cases fail as they should. The scan trace and the placed
+  check count the spare flops apart from the chains.
+- A metal-only ECO stage (`make eco ECO_CHANGE=...`, doc/flow.rst, Metal-only ECO), with three
+  rehearsal changes under tests/cases/eco and their sign-off configurations. Its layout half works on a
+  hand patch; its functional patch does not finish yet, so no rehearsal has run (open).
+- The figures: setup at SS +35.7 ps (from +23.4), hold at FF +6.0 ps (from +7.9), power 83.72 mW
+  (from 83.57), drop unchanged on VDD; runs/2026-12-22-release-1.3.rst gives the before-and-after
+  table with causes, the analysis of release 1.2's worst path, and the DRC draws.
 
 | item | state |
 |---|---|
 | sign-off run | `SIGNOFF PASS`: 28 checks pass |
-| `signoff run --release` | `SIGNOFF PASS`: 29 checks pass, the record of runs/signoff.csv among them |
-| own checks | all pass |
-| wire-delay correlation | closed: +3.2% short, +5.7% long |
+| `signoff run --release` | `SIGNOFF PASS`: 29 checks pass, the record of runs/signoff.csv among them (17 of 17) |
+| own checks | all pass, the spare check among them |
+| spare cells | closed: 68 groups, reach 20.5 um against 25 |
+| metal-only ECO rehearsals | open: the functional patch does not finish |
 | copy rate | open, 9.59 cycles a line at 48 entries |
 | signed off | `SIGNOFF PASS` from the sign-off command, with the flow figures holding on the same run; the copy rate stays open |
 
@@ -119,7 +115,20 @@ A later change of the RTL needs its reason from a report, a review row or a fail
 
 ## Open items
 
-Each item stands in signoff/pending with its figure and cause.
+The copy rate stands in signoff/pending with its figure and cause; the others are items of release 1.3's
+scope that are not done.
+
+- The metal-only ECO rehearsals. The stage's functional patch (flow/lib/eco_patch.py) did not finish on
+  the one-gate change: against the routed netlist, and against the release's own synthesis, over
+  140,000 nodes of the changed RTL's synthesis stayed unmatched and the proofs had not ended after
+  30 minutes. None of the three changes has been made on the routed block, proved against its RTL or run
+  through its sign-off configuration. The layout half of the stage works (hand patch: 0 of 61,055
+  untouched nets changed, 71.5 s) and stops as it should when spares run out.
+- DRC on every window: the sign-off deck draws 55 of 273 windows, weighted towards wired ones; the run
+  record lists the extra draws of this release build and the windows no draw reached.
+- Release 1.2's worst path (`issue_q` counter): its cause is a ripple carry from synthesis made slower
+  by the clock-tree stage's recovery of cell flavours down to its margin (run record). On release 1.3 it
+  is no longer the worst path, and that flow setting is unchanged.
 
 - Copy rate, 9.59 cycles a line at 48 tracker entries. The requirement reads one copied line per
   six cycles at 64 entries, over a 200-cycle DRAM round trip with half the entries forming the copy
@@ -162,9 +171,10 @@ run on the placed DEF, and the bench's runs in the four-state simulator.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and its views, runs the whole
 sign-off (`signoff run signoff/partitioner.toml --record`, which writes runs/signoff.csv) and then
-the project's own checks of the routed block: channels, equivalence-final, scan-shift, reset-x,
-cells, figures, correlation and views-check. Every step runs, and the target fails if any of them
-failed. It took 55 minutes on 8 threads for release 1.2, in up to 30 GB.
+the project's own checks of the routed block: channels, spares, equivalence-final, scan-shift,
+reset-x, cells, figures, correlation and views-check. Every step runs, and the target fails if any of
+them failed. It took 24.3 minutes on 8 threads for release 1.3 (55 for release 1.2, on a busier
+machine), in up to 30 GB.
 
 | target | what it does |
 |---|---|
@@ -174,6 +184,8 @@ failed. It took 55 minutes on 8 threads for release 1.2, in up to 30 GB.
 | `make views`, `make views-check`, `make views-cases` | the views for integration, their check, and the bad views that must fail it |
 | `make check`, `make check-cases` | floorplan, channel and scan targets on the placed design, and the bad cases that must fail |
 | `make channels` | the M7 channels on the routed layout |
+| `make spares`, `make spares-cases` | the spare cells of the routed layout against their plan, and the bad layouts that must fail it |
+| `make eco ECO_CHANGE=DIR`, `make eco-proof-jobs`, `make eco-signoff`, `make eco-cases` | the metal-only ECO stage on the routed release (its functional patch needs the PyPI package python-sat and does not finish yet), its proofs, its sign-off configuration, and its failing case |
 | `make equivalence`, `make equivalence-final` | equivalence of the synthesized and of the routed netlist with the RTL |
 | `make scan-shift`, `make reset-x`, `make gate-cases` | scan shift and reset simulations of the routed netlist, and their bad cases |
 | `make cells`, `make figures`, `make layout-cases` | cell lists, utilization and clock figures of the layout, and their bad cases |
@@ -185,7 +197,7 @@ failed. It took 55 minutes on 8 threads for release 1.2, in up to 30 GB.
 | `make signoff` | everything above that judges the routed block, from a clean checkout |
 | `make sim` | every bench run in the four-state simulator |
 | `make model` | the Murphi models (about 15 minutes, outside CI; needs the Debian packages rumur and gcc) |
-| `make picture` | doc/images/layout.png |
+| `make picture` | doc/images/layout.png, with the spare groups boxed |
 
 `make BLOCK=NAME` builds another block from blocks/NAME with the same library (doc/flow.rst).
 
