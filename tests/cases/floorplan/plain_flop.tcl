@@ -1,7 +1,7 @@
 # fails: scan
-# one scan flop put back to the flop without a scan input
+# one scan flop of a chain (not a spare, whose output is open) put back to the flop without a scan input
 foreach inst [$block getInsts] {
-    if {[string match SDFHx1_* [[$inst getMaster] getName]]} break
+    if {[string match SDFHx1_* [[$inst getMaster] getName]] && [[$inst findITerm QN] getNet] ne "NULL"} break
 }
 set name [$inst getName]
 set nets {}
