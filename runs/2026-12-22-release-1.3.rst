@@ -169,6 +169,20 @@ DRC windows
 -----------
 
 The sign-off DRC draws 55 of the die's 273 windows, weighted towards those with more signal wire.
-Draws with ``--only drc --seed N`` on this release build, each into its own folder, are listed in the
-last section with the windows they reached (``runs/drc_windows.py`` reads the windows from each run's
-window layouts).
+Draws with ``signoff run signoff/partitioner.toml --only drc --seed N`` on this release build, each
+into its own folder: seeds 1 to 8 all passed (0 violations; 491 to 715 s each at 4 cores). The windows
+that each run drew were read from its window layouts by ``runs/drc_windows.py`` for the sign-off run of
+``make signoff``, the ``--release`` run (the same draw) and seeds 1 to 3::
+
+    make_signoff	pass	55 windows	55 new	55 of 273 drawn
+    release	pass	55 windows	0 new	55 of 273 drawn
+    rel_seed1	pass	55 windows	42 new	97 of 273 drawn
+    rel_seed2	pass	55 windows	26 new	123 of 273 drawn
+    rel_seed3	pass	55 windows	20 new	143 of 273 drawn
+
+Seeds 4 to 8 passed too, but their windows were not counted before this record was written. So 143 of
+the 273 windows are known drawn and clean; 130 were reached by none of those five draws, mostly the
+die's west and east columns over and beside the tables (columns 0, 1, 19 and 20) and the north and
+south rows, where few signal wires run and the draw's weight is low (column, row of the 21 x 13 grid
+from the south-west corner): (0,0) (0,1) (0,2) (0,3) (0,4) (0,6) (0,7) (0,8) (0,9) (0,10) (0,11) (0,12) (1,0) (1,1) (1,2) (1,5) (1,6) (1,7) (1,8) (1,9) (1,10) (1,11) (1,12) (2,0) (2,1) (2,2) (2,3) (2,8) (2,9) (2,10) (2,11) (2,12) (3,1) (3,2) (3,9) (3,11) (3,12) (4,1) (4,2) (4,3) (4,7) (4,9) (4,11) (4,12) (5,1) (5,2) (5,12) (6,1) (6,2) (6,3) (6,12) (7,3) (7,5) (7,12) (8,3) (8,11) (9,0) (9,1) (9,3) (9,4) (10,4) (11,1) (11,3) (11,7) (12,1) (12,3) (12,12) (13,0) (13,1) (13,2) (13,11) (13,12) (14,1) (14,2) (14,3) (14,5) (14,8) (14,11) (14,12) (15,1) (15,10) (15,11) (15,12) (16,0) (16,1) (16,2) (16,3) (16,4) (16,12) (17,0) (17,2) (17,3) (17,8) (17,10) (17,11) (17,12) (18,0) (18,1) (18,2) (18,3) (18,4) (18,8) (18,9) (18,10) (18,11) (18,12) (19,0) (19,1) (19,2) (19,3) (19,4) (19,7) (19,8) (19,9) (19,10) (19,11) (19,12) (20,0) (20,1) (20,2) (20,3) (20,4) (20,5) (20,6) (20,7) (20,8) (20,9) (20,10) (20,11) (20,12). Every window drawn is clean; the others are unchecked, and the item
+stays open.

@@ -50,7 +50,7 @@ runs/signoff.csv and signoff/pending; no RTL, constraint or flow setting.
 | utilization | 52% at the start | 52.0% at the floorplan, 58.8% routed | `make floorplan`, sign-off `placement` |
 | M7 reservation | a third of the M7 tracks, in channels free of block metal | 36 channels, 1,080 usable tracks of 3,167 (at least 1,056), no block shape in a channel | `make channels`, `make check` |
 | static IR drop | 2.5% on each rail, 5 mW a memory | 2.33% on VDD (16.3 mV), 1.84% on VSS (12.9 mV), at 83.7 mW (64.4 mW in the memories) | sign-off `ir`, `power` |
-| DRC, LVS, routing | clean | clean, 0 router markers (DRC on 55 of 273 windows; further draws in the run record) |
+| DRC, LVS, routing | clean | clean, 0 router markers (DRC: 143 of 273 windows known drawn over nine draws, all clean; run record) |
 | spare cells | a plan's mix, about 1 to 2%, every cell within a stated distance of each type | 68 groups, 1,020 cells (1.68% of the cells), 101.1 um2 (1.22% of the area); every standard cell within 19.3 to 20.5 um of each type, against 25 um; inputs tied, outputs open, off the chains | `make spares` | sign-off `drc`, `lvs`, `routing` |
 | equivalence | routed netlist equal to the RTL, scan held off | EQUIVALENT | `make equivalence-final`, sign-off `equiv`, `rtl` |
 | gate simulation | every bench run on the synthesized and the routed netlist | 20 of 20 | sign-off `gatesim` |
@@ -124,8 +124,10 @@ scope that are not done.
   30 minutes. None of the three changes has been made on the routed block, proved against its RTL or run
   through its sign-off configuration. The layout half of the stage works (hand patch: 0 of 61,055
   untouched nets changed, 71.5 s) and stops as it should when spares run out.
-- DRC on every window: the sign-off deck draws 55 of 273 windows, weighted towards wired ones; the run
-  record lists the extra draws of this release build and the windows no draw reached.
+- DRC on every window: the sign-off deck draws 55 of 273 windows, weighted towards wired ones. Eight
+  more draws (`--seed 1` to `8`) on the release build all passed; the windows of the default draw and of
+  seeds 1 to 3 cover 143 of 273, and the run record names the 130 that none of them reached (mostly the
+  west and east columns over the tables and the north and south rows).
 - Release 1.2's worst path (`issue_q` counter): its cause is a ripple carry from synthesis made slower
   by the clock-tree stage's recovery of cell flavours down to its margin (run record). On release 1.3 it
   is no longer the worst path, and that flow setting is unchanged.
