@@ -1,13 +1,13 @@
 # metal-only ECO on the spare cells, included after tools.mk
 #
-#   make eco ECO_CHANGE=tests/cases/eco/NAME [ECO_BASE=build/partitioner] [ECO_OUT=build/eco/NAME]
+#   make metal-eco ECO_CHANGE=tests/cases/eco/NAME [ECO_BASE=build/partitioner] [ECO_OUT=build/eco/NAME]
 #       synthesis of the changed RTL ($(ECO_OUT)/synth/synth.v) and the patch ($(ECO_OUT)/patch.json),
 #       then the layout half, which writes $(ECO_OUT)/eco.v
-#   make eco-proof ECO_CHANGE=...
-#       $(ECO_OUT)/eco.v proved equal to the changed RTL, and proved not equal to the unchanged RTL
-#
-# Note that the Makefile already has a target eco (the repair round on the routed database), so one
-# of the two needs another name when this file is wired in.
+#   make eco-proof-jobs ECO_CHANGE=...
+#       $(ECO_OUT)/eco_named.v (eco.v with used spare flops under their registers' names) proved equal to
+#       the changed RTL
+#   (the proof that eco.v differs from the unchanged design, and the stage's layout half, are in
+#   flow/eco.mk)
 
 ECO_CHANGE ?=
 ECO_NAME = $(notdir $(patsubst %/,%,$(ECO_CHANGE)))
@@ -26,10 +26,12 @@ ECO_SYNTHESIS = $(subst SYNTH_OUT=$(RESULTS)/synth ,SYNTH_OUT=$(ECO_OUT)/synth ,
 ECO_EQUIVALENCE_ON = $(subst EQUIV_STAGES=$(RESULTS)/synth/stages ,EQUIV_STAGES=$(3) ,$(subst \
 	EQUIV_FILE_LIST=$(RTL_LIST) ,EQUIV_FILE_LIST=$(2) ,$(call EQUIVALENCE_ON,$(1),$(4))))
 
-ECO_PROOF = $(call ECO_EQUIVALENCE_ON,$(ECO_OUT)/eco.v,$(ECO_FILE_LIST),$(ECO_OUT)/synth/stages,$(ECO_OUT)/equivalence)
-ECO_PROOF_BASE = $(call ECO_EQUIVALENCE_ON,$(ECO_OUT)/eco.v,$(RTL_LIST),$(ECO_BASE)/synth/stages,$(ECO_OUT)/equivalence_base)
+ECO_PROOF = $(call ECO_EQUIVALENCE_ON,$(ECO_OUT)/eco_named.v,$(ECO_FILE_LIST),$(ECO_OUT)/synth/stages,$(ECO_OUT)/equivalence)
 
-ECO_PATCH = python3 flow/lib/eco_patch.py --name $(ECO_NAME) --base $(ECO_BASE)/6_final.v \
+# the patch cone is mapped by synthesis onto the spare types, which are RVT
+ECO_MAP_LIBERTY = $(foreach lib,$(CELL_LIBERTY),$(if $(findstring _RVT_SS_,$(lib)),$(if $(findstring _SEQ_,$(lib)),,$(lib))))
+ECO_PATCH = MAP_LIBERTY="$(strip $(ECO_MAP_LIBERTY))" \
+	python3 flow/lib/eco_patch.py --map-command "sh tools/map_patch.sh" --name $(ECO_NAME) --base $(ECO_BASE)/6_final.v \
 	--new $(ECO_OUT)/synth/synth.v --plan $(ECO_PLAN) --macros "$(MACROS)" --out $(ECO_OUT)/patch.json \
 	$(addprefix --liberty ,$(CELL_LIBERTY) $(MACRO_LIBERTY))
 
@@ -55,25 +57,16 @@ $(ECO_OUT)/synth/synth.v: $(ECO_FILE_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.
 		SYNTH_OUT=$(ECO_OUT)/synth ,$(ECO_SYNTHESIS))),,$(error RUN_SYNTHESIS no longer takes the ECO's list and folder))
 	$(call logged,$(ECO_SYNTHESIS),$(ECO_OUT)/synth.log)
 
-$(ECO_OUT)/patch.json: $(ECO_OUT)/synth/synth.v $(ECO_BASE)/6_final.v $(ECO_PLAN) flow/lib/eco_patch.py
+$(ECO_OUT)/patch.json: $(ECO_OUT)/synth/synth.v $(ECO_BASE)/6_final.v $(ECO_PLAN) flow/lib/eco_patch.py tools/map_patch.sh
 	$(call logged,$(ECO_PATCH),$(ECO_OUT)/patch.log)
 	@cat $(ECO_OUT)/patch.log
 
-# the proof against the changed RTL must end equivalent, the one against the unchanged RTL must end
-# with a proven difference (exit 1); no answer fails both
-$(ECO_OUT)/equivalence/report.json: $(ECO_OUT)/eco.v $(ECO_OUT)/synth/synth.v $(EQUIVALENCE_FILES)
+# the proof against the changed RTL must end equivalent (exit 0)
+$(ECO_OUT)/equivalence/report.json: $(ECO_OUT)/eco_named.v $(ECO_OUT)/synth/synth.v $(EQUIVALENCE_FILES)
 	$(if $(and $(findstring EQUIV_FILE_LIST=$(ECO_FILE_LIST) ,$(ECO_PROOF)),$(findstring \
 		EQUIV_STAGES=$(ECO_OUT)/synth/stages ,$(ECO_PROOF))),,$(error EQUIVALENCE_ON no longer takes the ECO's list and stages))
 	$(call logged,$(ECO_PROOF),$(ECO_OUT)/equivalence.log)
 
-$(ECO_OUT)/equivalence_base/differs: $(ECO_OUT)/eco.v $(EQUIVALENCE_FILES)
-	@mkdir -p $(@D)
-	@echo "log: $(ECO_OUT)/equivalence_base.log"
-	@status=0; $(ECO_PROOF_BASE) > $(ECO_OUT)/equivalence_base.log 2>&1 || status=$$?; \
-	if [ $$status -ne 1 ]; then tail -30 $(ECO_OUT)/equivalence_base.log; \
-		echo "the ECO netlist against the unchanged RTL: exit $$status, not a proven difference"; exit 1; fi
-	@cp $(ECO_OUT)/equivalence_base/result.txt $@
-
-eco-proof-jobs: $(ECO_OUT)/equivalence/report.json $(ECO_OUT)/equivalence_base/differs
+eco-proof-jobs: $(ECO_OUT)/equivalence/report.json
 
 .PHONY: eco-check-change eco-proof-jobs
