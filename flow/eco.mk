@@ -1,6 +1,6 @@
-# metal-only change on the spare cells of a routed release: make eco ECO_CHANGE=tests/cases/eco/NAME
+# metal-only change on the spare cells of a routed release: make metal-eco ECO_CHANGE=tests/cases/eco/NAME
 # [ECO_BASE=build/partitioner] [ECO_OUT=build/eco/NAME], then make eco-signoff with the same ECO_CHANGE.
-# The targets exist only with ECO_CHANGE set, since without it eco is the repair round of the flow.
+# The targets exist only with ECO_CHANGE set; eco (without metal-) is the repair round of the flow.
 ECO_CHANGE ?=
 ECO_NAME = $(notdir $(patsubst %/,%,$(ECO_CHANGE)))
 ECO_BASE ?= $(RESULTS)
@@ -13,9 +13,9 @@ ECO_LAYOUT = env FLOW_RESULTS=$(ECO_OUT) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_OU
 
 ifneq ($(strip $(ECO_CHANGE)),)
 
-.PHONY: eco eco-signoff eco-cases
+.PHONY: metal-eco eco-differs eco-signoff eco-cases
 
-eco: $(ECO_OUT)/eco.report $(ECO_OUT)/design.json
+metal-eco: $(ECO_OUT)/eco.report $(ECO_OUT)/design.json
 
 # assignment and rewiring, routing of the touched nets in a session of their own, the splice, then the
 # saved stage with its extraction, the stream and the report
@@ -38,17 +38,35 @@ $(ECO_OUT)/eco.report: $(ECO_OUT)/patch.json $(ECO_BASE)/6_final.odb $(ECO_BASE)
 $(ECO_OUT)/design.json: design.json $(filter-out %.rst,$(wildcard $(ECO_CHANGE)/*)) flow/lib/spare_eco.py
 	python3 flow/lib/spare_eco.py design --design design.json --change $(ECO_CHANGE) --out $@
 
+# the ECO netlist against the release's synthesis, register by register: a proven difference, with a
+# witness, at the changed registers (the release's synthesis is proved equal to the unchanged RTL)
+ECO_DIFFERS = python3 flow/lib/eco_differs.py --plan $(ECO_PLAN) --macros "$(MACROS)" \
+	$(addprefix --liberty ,$(CELL_LIBERTY) $(MACRO_LIBERTY))
+
+$(ECO_OUT)/differs.txt: $(ECO_OUT)/eco.report $(ECO_BASE)/synth/synth.v flow/lib/eco_differs.py flow/lib/eco_patch.py
+	$(call logged,$(ECO_DIFFERS) --netlist $(ECO_OUT)/eco.v --reference $(ECO_BASE)/synth/synth.v --out $@,$(ECO_OUT)/differs.log)
+
+eco-differs: $(ECO_OUT)/differs.txt
+
+# the ECO netlist with each used spare flop under the name of its register in the changed RTL's synthesis,
+# for the proof against the changed RTL (the proof pairs registers by name)
+$(ECO_OUT)/eco_named.v: $(ECO_OUT)/eco.report $(ECO_OUT)/patch.json $(ECO_OUT)/synth/synth.v flow/lib/spare_eco.py
+	python3 flow/lib/spare_eco.py named --netlist $(ECO_OUT)/eco.v --report $(ECO_OUT)/eco.report \
+		--patch $(ECO_OUT)/patch.json --synth $(ECO_OUT)/synth/synth.v --out $@
+
 # the spare flop that the patch used is the one clock-tree change that the frozen check lets pass
 ECO_SPARE_FLOP = $(shell python3 -c 'import json, sys; print(" ".join(cell["instance"] for cell in \
 	json.load(open(sys.argv[1]))["spares_used"]["cells"] if cell["type"].startswith("SDF")))' $(ECO_OUT)/eco.report 2>/dev/null)
 
+ECO_SIGNOFF_CORES ?= 4
 eco-signoff: $(ECO_OUT)/eco.report $(ECO_OUT)/design.json
-	signoff run signoff/eco_$(ECO_NAME).toml -D base=$(ECO_BASE) -D eco=$(ECO_OUT) \
+	signoff run signoff/eco_$(ECO_NAME).toml -D base=$(ECO_BASE) -D eco=$(ECO_OUT) -j $(ECO_SIGNOFF_CORES) \
 		$(if $(ECO_SPARE_FLOP),-D spare_flop=$(ECO_SPARE_FLOP)) \
 		--only frozen,equiv,rtl,timing,drc,lvs,routing --out $(BUILD)/signoff/eco_$(ECO_NAME)
 
 # bad cases, each of which must fail: a patch that asks for more spares of one type near one place than
-# the grid holds, and the comparison of the base with the scratch layout, whose held nets are special
+# the grid holds, the comparison of the base with the scratch layout, whose held nets are special, and the
+# proof of a difference on the release's own netlist, which has none
 ECO_CASES = $(BUILD)/eco/cases
 
 eco-cases: $(ECO_OUT)/eco.report
@@ -62,6 +80,26 @@ eco-cases: $(ECO_OUT)/eco.report
 		--base $(ECO_BASE)/6_final.def --eco $(ECO_OUT)/scratch.def --out $(ECO_CASES)/held_special.report \
 		> $(ECO_CASES)/held_special.log 2>&1; then echo "held_special: passed, should fail"; exit 1; fi
 	@head -1 $(ECO_CASES)/held_special.log
-	@echo "eco-cases: 2 of 2 bad cases failed as they should"
+	@if $(ECO_DIFFERS) --netlist $(ECO_BASE)/6_final.v --reference $(ECO_BASE)/synth/synth.v \
+		--out $(ECO_CASES)/differs_none.txt > $(ECO_CASES)/differs_none.log 2>&1; then \
+		echo "differs_none: the release netlist differs from its synthesis, should not"; exit 1; fi
+	@grep -q "verdict: no difference found" $(ECO_CASES)/differs_none.txt || \
+		{ tail -5 $(ECO_CASES)/differs_none.log; echo "differs_none: failed for another reason"; exit 1; }
+	@echo "differs_none: the proof of a difference fails on the unchanged release netlist"
+	@echo "eco-cases: 3 of 3 bad cases failed as they should"
 
 endif
+
+# the three rehearsals on the routed release, each made, proved and signed off in its own folders, and
+# the stage's bad cases: make eco-rehearsals [ECO_BASE=build/partitioner]
+ECO_REHEARSALS = one_gate control flop
+
+.PHONY: eco-rehearsals
+eco-rehearsals:
+	@for name in $(ECO_REHEARSALS); do \
+		$(MAKE) --no-print-directory metal-eco eco-differs eco-proof-jobs eco-signoff \
+			ECO_CHANGE=tests/cases/eco/$$name $(if $(filter command line,$(origin ECO_BASE)),ECO_BASE=$(ECO_BASE)) \
+			|| exit 1; \
+	done
+	$(MAKE) --no-print-directory eco-cases ECO_CHANGE=tests/cases/eco/one_gate \
+		$(if $(filter command line,$(origin ECO_BASE)),ECO_BASE=$(ECO_BASE))

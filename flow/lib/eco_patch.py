@@ -1,9 +1,30 @@
+"""The functional patch of a metal-only ECO: what the routed netlist must change to equal the changed RTL's
+synthesis, made of the spare plan's cell types.
+
+1. Both netlists on one hashed AND graph (buffers, sizes and inverter pairs vanish; registers by name, with
+   scan_en held at 0), reduced by simulation with 2,048 biased random words and by proofs on small windows,
+   so that a node of the new netlist equal to a routed node becomes that node.
+2. Compare points (register next states, outputs, memory and clock-gate inputs) that simulation or a proof
+   tells apart are the changed points.
+3. Internal points: greedily, a node of the new netlist (those that read a new register first, then those
+   below the most changed points) whose function replaces a routed net's at some or all of its loads, where
+   that leaves the fewest points apart in simulation; a change is so made where it enters the logic.
+4. The cones of the internal points, of the points still apart and of new registers, cut at nets that the
+   routed netlist already has (and that no moved load changes), mapped onto the spare types by the map
+   command (synthesis, for area) or here cut by cut; XOR2 beyond the few spares near one place become XNOR2
+   with an inverter, and the other way round.
+5. The patched netlist rebuilt and proved equal to the new netlist at every compare point; points that the
+   internal points alone leave apart are then patched at their own pins. patch.json lists gates, flops,
+   moved pins and internal points for the layout half (spare_eco.tcl)."""
 import argparse
 import collections
 import gzip
+import heapq
 import itertools
 import json
+import math
 import os
+import random
 import re
 import sys
 import time
@@ -262,8 +283,10 @@ VERILOG_TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d*'[bBdDhH][0-9a-fA-FxX
 
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, read_aliases=False):
         self.path = path
+        self.read_aliases = read_aliases
+        self.aliases = {}
         self.inputs = []
         self.outputs = []
         self.ranges = {}
@@ -302,6 +325,12 @@ class Netlist:
                 self.skip_to(";")
             elif kind == "key" and value in ("input", "output", "inout", "wire"):
                 self.declaration(value)
+            elif kind == "key" and value == "assign" and self.read_aliases:
+                _, left = self.next()
+                self.expect("=")
+                _, right = self.next()
+                self.expect(";")
+                self.aliases[left] = right
             elif kind == "key" and value == "assign":
                 raise PatchError(f"{path}: assign statements are not read")
             elif kind == "key" and value == "endmodule":
@@ -757,6 +786,167 @@ def sat_literal(literal):
     return -variable if literal & 1 else variable
 
 
+
+# functional reduction: the netlists on one graph are hashed again with every node that simulation and a
+# proof show equal to an earlier node replaced by it
+
+def biased_word(source, width, blocks=(1, 1, 1, 2, -2, 4, -4, 1)):
+    """random bits in blocks that are each one with probability 1/2, 1/4, 3/4, 1/16 or 15/16, so that
+    wide AND and OR terms are seen true and false too"""
+    size = width // len(blocks)
+    word = 0
+    for index, depth in enumerate(blocks):
+        part = source.getrandbits(size)
+        for _ in range(abs(depth) - 1):
+            part = part & source.getrandbits(size) if depth > 0 else part | source.getrandbits(size)
+        word |= part << (index * size)
+    return word
+
+
+class Reduced:
+    """the graph reduced to classes of equal nodes: literal(x) gives the reduced literal of a literal of
+    the shared graph, signature(x) its simulated values"""
+
+    def __init__(self, graph, first_new, preferred, width=2048, seed=1, budget=2000, tries=3, keep=8, window=3000):
+        self.graph = graph
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.reduced = Graph()
+        self.prover = Prover(self.reduced, budget)
+        self.budget = budget
+        self.window = window
+        self.tries = tries
+        self.keep = keep
+        self.preferred = preferred
+        self.calls = self.merged = self.refused = self.undecided = 0
+        self.random_source = random.Random(seed)
+        self.signatures = [0]
+        self.mapped = [0]
+        self.classes = {0: [0]}
+        self.new_classes = {}
+        self.extend(first_new)
+
+    def extend(self, first_new=None):
+        """reduces the nodes that the graph gained since the last call; those from first_new on (all of
+        them by default) are merged into earlier classes where a proof allows"""
+        graph, reduced, mask, width = self.graph, self.reduced, self.mask, self.width
+        signature, mapped, classes = self.signatures, self.mapped, self.classes
+        tries, keep, preferred = self.tries, self.keep, self.preferred
+        begin, count = len(mapped), len(graph)
+        if first_new is None:
+            first_new = begin
+        signature.extend([0] * (count - begin))
+        mapped.extend([0] * (count - begin))
+        fanin0, fanin1 = graph.fanin0, graph.fanin1
+        started = time.time()
+        for node in range(begin, count):
+            if node % 50000 == 0 and node >= first_new:
+                log(f"  reduction at node {node} of {count}: {self.calls} proof calls, {self.merged} merged, "
+                    f"{self.refused} refused ({time.time() - started:.1f} s)")
+            a, b = fanin0[node], fanin1[node]
+            if a < 0:
+                value = biased_word(self.random_source, width)
+                literal = reduced.leaf(graph.leaf_name[node])
+            else:
+                value = (signature[a >> 1] ^ (mask if a & 1 else 0)) & (signature[b >> 1] ^ (mask if b & 1 else 0))
+                literal = reduced.conj(mapped[a >> 1] ^ (a & 1), mapped[b >> 1] ^ (b & 1))
+            signature[node] = value
+            phase = value & 1
+            key = value ^ mask if phase else value
+            normal = literal ^ phase
+            members = classes.get(key)
+            if members is None:
+                classes[key] = [normal]
+            elif normal not in members:
+                if node >= first_new:
+                    # the earlier nodes of the class, then the new nodes that joined none of them
+                    others = self.new_classes.setdefault(key, [])
+                    for candidate in members[:tries] + [item for item in others[:2] if item != normal]:
+                        self.calls += 1
+                        answer = self.local_differ(normal, candidate)
+                        if answer is False:
+                            self.merged += 1
+                            normal = candidate
+                            literal = candidate ^ phase
+                            break
+                        if answer is None:
+                            self.undecided += 1
+                        else:
+                            self.refused += 1
+                    else:
+                        if len(others) < keep:
+                            others.append(normal)
+                elif node in preferred:
+                    members.insert(0, normal)
+                    del members[keep:]
+                elif len(members) < keep:
+                    members.append(normal)
+            mapped[node] = literal
+
+    def local_differ(self, first, second):
+        """a proof on the two cones down to a frontier of free inputs: False (equal for any value of the
+        frontier, so equal), True (a witness, which the frontier may have made up), None (no answer)"""
+        graph = self.reduced
+        nodes, stack = set(), collections.deque([first >> 1, second >> 1])
+        frontier = set()
+        while stack:
+            node = stack.popleft()
+            if node in nodes or node in frontier:
+                continue
+            if graph.is_leaf(node) or node == 0:
+                nodes.add(node)
+                continue
+            if len(nodes) >= self.window:
+                frontier.add(node)
+                continue
+            nodes.add(node)
+            stack.append(graph.fanin0[node] >> 1)
+            stack.append(graph.fanin1[node] >> 1)
+        # variables numbered within the window, so that the solver holds these cones alone
+        number = {0: 1}
+        for node in nodes:
+            number.setdefault(node, len(number) + 1)
+        for node in frontier:
+            number.setdefault(node, len(number) + 1)
+
+        def variable(literal):
+            value = number[literal >> 1]
+            return -value if literal & 1 else value
+        solver = Solver(name="m22")
+        solver.add_clause([-1])
+        for node in nodes:
+            if node == 0 or graph.is_leaf(node):
+                continue
+            out, x, y = number[node], variable(graph.fanin0[node]), variable(graph.fanin1[node])
+            solver.add_clause([-out, x])
+            solver.add_clause([-out, y])
+            solver.add_clause([out, -x, -y])
+        try:
+            for a, b in ((first, second ^ 1), (first ^ 1, second)):
+                solver.conf_budget(self.budget)
+                answer = solver.solve_limited(assumptions=[variable(a), variable(b)])
+                if answer is None:
+                    return None
+                if answer:
+                    return True
+            return False
+        finally:
+            solver.delete()
+
+    def literal(self, literal):
+        return self.mapped[literal >> 1] ^ (literal & 1)
+
+    def signature(self, literal):
+        return self.signatures[literal >> 1] ^ (self.mask if literal & 1 else 0)
+
+    def differ(self, first, second, budget=None):
+        """on two literals of the shared graph: True (a witness), False (proved equal), None (no answer)"""
+        first, second = self.literal(first), self.literal(second)
+        if first == second:
+            return False
+        return self.prover.differ(first, second, budget)
+
+
 # mapping onto the spare gate types
 
 class Library:
@@ -832,10 +1022,20 @@ def cut_table(graph, root, leaves):
     return table(root)
 
 
+def type_costs(plan, library):
+    """the cost of a spare type: one where a group holds two of it, one and a half where it holds one, so
+    that a patch leans on the types that the grid has most of near any one place"""
+    counts = collections.Counter()
+    for entry in plan["mix"]:
+        counts[entry["cell"]] += entry.get("count", 1)
+    return {name: 1.0 if counts[name] >= 2 else 1.5 for name, *_ in library.gates}
+
+
 class Mapper:
     """cut-based cover of the patch cone; a cost is the count of spare gates"""
 
-    def __init__(self, graph, library, terminals, limit=4, keep=12):
+    def __init__(self, graph, library, terminals, limit=4, keep=12, costs=None):
+        self.costs = costs or {}
         self.graph = graph
         self.library = library
         self.terminals = terminals
@@ -884,8 +1084,9 @@ class Mapper:
                 self.solve(current, wanted)
             for wanted in (0, 1):
                 other = self.best[(current, wanted ^ 1)]
-                if other[0] + 1 < self.best[(current, wanted)][0] and self.library.inverter:
-                    self.best[(current, wanted)] = (other[0] + 1, ("invert",))
+                invert = self.costs.get(self.library.inverter[0], 1) if self.library.inverter else None
+                if self.library.inverter and other[0] + invert < self.best[(current, wanted)][0]:
+                    self.best[(current, wanted)] = (other[0] + invert, ("invert",))
         return self.best[key][0]
 
     def topological(self, node):
@@ -926,7 +1127,7 @@ class Mapper:
             full = (1 << (1 << len(cut))) - 1
             wanted = table ^ full if phase else table
             for name, inputs, output, order, flips in self.library.matches.get((len(cut), wanted), []):
-                total = 1
+                total = self.costs.get(name, 1)
                 for i in range(len(cut)):
                     total += self.best.get((cut[order[i]], flips >> i & 1), (infinite,))[0]
                 if total < best[0]:
@@ -942,6 +1143,7 @@ class Patch:
         self.gates = []
         self.flops = []
         self.sinks = []
+        self.internal = []
         self.reused = []
         self.serial = 0
 
@@ -954,7 +1156,6 @@ def main():
     parser = argparse.ArgumentParser(description="functional patch of a metal-only ECO on spare cells")
     parser.add_argument("--name", required=True)
     parser.add_argument("--base", required=True, help="routed netlist of the release")
-    parser.add_argument("--reference", help="the release's own synthesis (default: synth/synth.v beside --base)")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--plan", required=True, help="spare plan (JSON)")
     parser.add_argument("--liberty", action="append", required=True)
@@ -962,7 +1163,11 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--constant", action="append", default=["scan_en=0"])
     parser.add_argument("--skip-port", action="append", default=["scan_out"])
-    parser.add_argument("--budget", type=int, default=200000)
+    parser.add_argument("--budget", type=int, default=200000, help="conflicts for the proof of a compare point")
+    parser.add_argument("--node-budget", type=int, default=2000, help="conflicts for the proof of one node pair")
+    parser.add_argument("--window", type=int, default=300, help="nodes of the two cones in the proof of one node pair")
+    parser.add_argument("--map-command", help="maps a patch cone onto the spare types: COMMAND IN.v OUT.v TYPE...; "
+                        "without it the patch is mapped here, cut by cut")
     arguments = parser.parse_args()
     try:
         run(arguments)
@@ -982,12 +1187,9 @@ def run(arguments):
     prefix = plan["prefix"]
     spare_pattern = re.compile(rf"^{re.escape(prefix)}_\d+_\d+_")
     mix = [entry["cell"] for entry in plan["mix"]]
-    reference_path = arguments.reference or os.path.join(os.path.dirname(arguments.base), "synth", "synth.v")
-
     base_netlist = Netlist(arguments.base)
-    reference_netlist = Netlist(reference_path)
     new_netlist = Netlist(arguments.new)
-    netlists = (base_netlist, reference_netlist, new_netlist)
+    netlists = (base_netlist, new_netlist)
     # fillers and taps have no pins and no Liberty view
     wanted = {cell for netlist in netlists for cell, pins in netlist.instances.values() if pins}
     wanted.update(mix)
@@ -1007,67 +1209,133 @@ def run(arguments):
         constants[port] = int(value)
     skip_ports = set(arguments.skip_port)
 
-    # structural match: both syntheses on one hashed graph, so that a node of the new netlist with the
-    # function and matched inputs of a reference node is that node
+    # the routed netlist and the new synthesis on one hashed graph (buffers and sizes vanish in it), then
+    # reduced: a node of the new netlist that simulation and a proof show equal to a routed node is that node
     graph = Graph()
-    reference = Design(reference_netlist, cells, graph, "synthesis", constants, skip_ports)
-    reference_points = reference.points()
-    reference_size = len(graph)
+    base = Design(base_netlist, cells, graph, "base", constants, skip_ports, spare_pattern)
+    base_points = base.points()
+    for net in list(base.driver):
+        base.net(net)
+    first_new = len(graph)
     new = Design(new_netlist, cells, graph, "synthesis", constants, skip_ports)
     new_points = new.points()
-    log(f"graph: {reference_size} nodes of the reference, {len(graph) - reference_size} more of the new netlist "
+    log(f"graph: {first_new} nodes of the routed netlist, {len(graph) - first_new} more of the new netlist "
         f"({time.time() - start:.1f} s)")
+    preferred = {literal >> 1 for literal in base.literal.values()}
+    reduced = Reduced(graph, first_new, preferred, budget=arguments.node_budget, window=arguments.window)
+    log(f"reduction: {reduced.calls} proof calls, {reduced.merged} nodes merged, {reduced.refused} refused, "
+        f"{reduced.undecided} undecided, {len(reduced.reduced)} nodes left ({time.time() - start:.1f} s)")
 
-    other_new = sorted(key for key in new_points if not key.startswith("reg:") and key not in reference_points)
+    other_new = sorted(key for key in new_points if not key.startswith("reg:") and key not in base_points)
     if other_new:
-        raise PatchError(f"the new netlist has points that the reference lacks, such as {other_new[0]}")
-    new_registers = sorted(key for key in new_points if key.startswith("reg:") and key not in reference_points)
-    gone = sorted(key for key in reference_points if key.startswith("reg:") and key not in new_points)
+        raise PatchError(f"the new netlist has points that the routed netlist lacks, such as {other_new[0]}")
+    new_registers = sorted(key for key in new_points if key.startswith("reg:") and key not in base_points)
+    gone = sorted(key for key in base_points if key.startswith("reg:") and key not in new_points)
 
-    # points that do not match are proved on their two cones
-    prover = Prover(graph, arguments.budget)
-    shared = sorted(set(reference_points) & set(new_points))
+    # a point is changed when simulation tells the two apart, or a proof does
+    shared = sorted(set(base_points) & set(new_points))
     matched, changed, unchanged, undecided = 0, [], [], []
     for key in shared:
-        old, fresh = reference_points[key], new_points[key]
-        if old == fresh:
+        old, fresh = base_points[key], new_points[key]
+        if reduced.literal(old) == reduced.literal(fresh):
             matched += 1
-            continue
-        answer = prover.differ(old, fresh)
-        if answer is None:
-            undecided.append(key)
-        elif answer:
+        elif reduced.signature(old) != reduced.signature(fresh):
             changed.append(key)
         else:
-            unchanged.append(key)
-    log(f"compare points: {len(shared)} shared, {matched} matched structurally, {len(unchanged) + len(changed)} "
-        f"proved ({len(unchanged)} unchanged, {len(changed)} changed, {len(undecided)} undecided), "
-        f"{len(new_registers)} new registers, {len(gone)} registers gone; {prover.calls} proof calls "
-        f"({time.time() - start:.1f} s)")
+            answer = reduced.differ(old, fresh, arguments.budget)
+            if answer is None:
+                undecided.append(key)
+            elif answer:
+                changed.append(key)
+            else:
+                unchanged.append(key)
+    log(f"compare points: {len(shared)} shared, {matched} matched on the reduced graph, {len(unchanged)} proved "
+        f"unchanged, {len(changed)} changed, {len(undecided)} undecided, {len(new_registers)} new registers, "
+        f"{len(gone)} registers gone ({time.time() - start:.1f} s)")
     if undecided:
         raise PatchError(f"{len(undecided)} points undecided within the proof budget, such as {undecided[0]}")
 
-    base = Design(base_netlist, cells, graph, "base", constants, skip_ports, spare_pattern)
     for key in changed + new_registers:
         kind, name = key.split(":", 1)
-        if kind == "reg" and key in reference_points and name not in base.registers:
+        if kind == "reg" and key in base_points and name not in base.registers:
             raise PatchError(f"the changed register {name} is not in the routed netlist")
-        if kind == "reg" and key in new_registers and name in base.registers:
-            raise PatchError(f"the new register {name} is already in the routed netlist")
 
-    patch = Patch(arguments.name)
-    build_patch(patch, graph, prover, base, reference, new, cells, plan, mix, changed, new_registers, new_points)
+    clock_nets = set()
+    for instance, nets in base.pin_nets.items():
+        for pin in base.cell_of(instance).clock_pins:
+            if pin in nets:
+                clock_nets.add(nets[pin])
+    substitutions, apart = rectify(graph, reduced, base, base_points, new_points, changed, first_new, clock_nets)
+    log(f"internal points: {len(substitutions)}; by simulation, {len(apart)} compare points stay apart "
+        f"({time.time() - start:.1f} s)")
 
-    result = {
-        "change": arguments.name,
-        "changed": [key.split(":", 1)[1] for key in changed],
-        "new_registers": [key.split(":", 1)[1] for key in new_registers],
-        "gone_registers": [key.split(":", 1)[1] for key in gone],
-        "gates": patch.gates,
-        "flops": patch.flops,
-        "sinks": patch.sinks,
-    }
-    check_existing(result, base)
+    # the spares of one type that a patch can count on near one place: the groups that the plan's grid puts
+    # within its reach of a point, at the least, times the type's count in a group
+    groups_near = max(1, int(math.pi * plan["reach_um"] ** 2 / (plan["pitch_um"][0] * plan["pitch_um"][1])) - 1)
+    capacity = collections.Counter()
+    for entry in plan["mix"]:
+        capacity[entry["cell"]] += groups_near * entry.get("count", 1)
+
+    def make_patch(points_to_patch):
+        # a type used more than the grid holds near one place costs more in the next mapping
+        costs, avoid, best = None, set(), None
+        for attempt in range(4 if arguments.map_command else 8):
+            patch = Patch(arguments.name)
+            try:
+                build_patch(patch, graph, reduced, base, new, cells, plan, mix, points_to_patch, new_registers,
+                            new_points, substitutions, clock_nets, costs, arguments.map_command, avoid)
+            except PatchError as error:
+                if best is None:
+                    raise
+                log(f"mapping {attempt + 1}: {error}")
+                break
+            rebalance(patch, cells, mix, max(1, groups_near // 2))
+            usage = collections.Counter(gate["cell"] for gate in patch.gates)
+            over = sorted(name for name, count in usage.items() if count > capacity[name])
+            overflow = sum(usage[name] - capacity[name] for name in over)
+            if best is None or (overflow, len(patch.gates)) < best[0]:
+                best = ((overflow, len(patch.gates)), patch)
+            if not over:
+                break
+            log(f"mapping {attempt + 1}: {len(patch.gates)} gates, more than the grid holds near one place of "
+                f"{', '.join(f'{name} ({usage[name]} of {capacity[name]})' for name in over)}")
+            if costs is None:
+                costs = type_costs(plan, Library(cells, [name for name in mix if name != plan["tie"]
+                                                         and cells[name].kind == "logic"]))
+            for name in over:
+                costs[name] += 1.0
+            if arguments.map_command:
+                avoid |= set(over)
+        patch = best[1]
+        log(f"mapping taken: {len(patch.gates)} gates, {best[0][0]} over the estimate of the spares near one place")
+        result = {
+            "change": arguments.name,
+            "changed": [key.split(":", 1)[1] for key in changed],
+            "new_registers": [key.split(":", 1)[1] for key in new_registers],
+            "gone_registers": [key.split(":", 1)[1] for key in gone],
+            "gates": patch.gates,
+            "flops": patch.flops,
+            "sinks": patch.sinks,
+            "internal_points": patch.internal,
+            "patched_points": [key.split(":", 1)[1] for key in points_to_patch],
+        }
+        check_existing(result, base)
+        compared, proved, differ = verify_patched(base_netlist, result, cells, graph, reduced, constants,
+                                                  skip_ports, spare_pattern, new_points, arguments.budget)
+        return patch, result, compared, proved, differ
+
+    # the internal points alone first; the points that the patched netlist still gets wrong are then
+    # patched at their own pins
+    patch, result, compared, proved, differ = make_patch([])
+    if differ:
+        log(f"with the internal points alone {len(differ)} compare points differ (the estimate was {len(apart)}); "
+            f"they are patched at their own pins ({time.time() - start:.1f} s)")
+        patch, result, compared, proved, differ = make_patch(differ)
+    if differ:
+        raise PatchError(f"the patched netlist differs from the new netlist at {differ[0]} "
+                         f"and {len(differ) - 1} more points")
+    log(f"the patched netlist: {compared} compare points equal to the new netlist's ({proved} by proof) "
+        f"({time.time() - start:.1f} s)")
     with open(arguments.out, "w") as target:
         json.dump(result, target, indent=1)
         target.write("\n")
@@ -1113,7 +1381,554 @@ def first_buffer(design, instance, pin):
         instance, pin = driver, cell.inputs[0]
 
 
-def build_patch(patch, graph, prover, base, reference, new, cells, plan, mix, changed, new_registers, new_points):
+class Substitution:
+    """an internal point: the loads of the routed nets of node base move to the patch's node new (its
+    complement where phase is 1); moves lists each load pin with the phase that it takes"""
+
+    def __init__(self, new, base, phase, moves, starts):
+        self.new, self.base, self.phase, self.moves, self.starts = new, base, phase, moves, starts
+        self.fanout = set()
+
+
+SCAN_PINS = {"SI", "SE"}
+
+
+def net_roots(base, clock_nets):
+    """node -> the nets of the routed netlist that carry its function or complement from a port, a
+    logic cell or a register, not through a buffer from another such net"""
+    roots = collections.defaultdict(list)
+    for net, literal in base.literal.items():
+        source = base.driver.get(net)
+        if source is None or net in clock_nets or net.startswith("1'b"):
+            continue
+        instance = source[0]
+        if instance != "port":
+            if instance in base.spares:
+                continue
+            cell = base.cell_of(instance)
+            if cell.kind not in ("logic", "flop"):
+                continue
+            if buffer_like(cell):
+                before = base.pin_nets[instance].get(cell.inputs[0])
+                if before is not None and base.literal.get(before, -2) == literal:
+                    continue
+        roots[literal >> 1].append((net, literal & 1))
+    return roots
+
+
+def inverter_like(cell):
+    outputs = cell.outputs
+    if cell.kind != "logic" or len(outputs) != 1 or len(cell.inputs) != 1:
+        return False
+    return parse_function(cell, outputs[0]) == ("not", ("pin", cell.inputs[0]))
+
+
+def functional_loads(base, net, flip=0, depth=0):
+    """(the load pins that read the net's function, each with 1 where it reads it through an inverter,
+    and whether a pin stays), through buffers and inverters: one whose loads all move is moved as one;
+    scan pins of registers and spare inputs stay. None where a load is an output port."""
+    moves, kept = [], False
+    for instance, pin in base.loads.get(net, ()):
+        if instance == "port":
+            return None
+        if instance in base.spares:
+            kept = True
+            continue
+        cell = base.cell_of(instance)
+        if cell.kind == "flop" and pin in SCAN_PINS:
+            kept = True
+            continue
+        through = 0 if buffer_like(cell) else 1 if inverter_like(cell) else None
+        if through is not None and depth < 8:
+            below = functional_loads(base, base.pin_nets[instance][cell.outputs[0]], flip ^ through, depth + 1)
+            if below is None:
+                return None
+            inner, inner_kept = below
+            if not inner_kept:
+                moves.append((instance, pin, flip))
+            else:
+                moves.extend(inner)
+                kept = True
+            continue
+        moves.append((instance, pin, flip))
+    return moves, kept
+
+
+def leaf_loads(base, net, flip=0, depth=0):
+    """the pins past buffers and inverters that read the net's function, each with 1 where it reads it
+    inverted; scan pins and spare inputs left out; None where a load is an output port"""
+    found = []
+    for instance, pin in base.loads.get(net, ()):
+        if instance == "port":
+            return None
+        if instance in base.spares:
+            continue
+        cell = base.cell_of(instance)
+        if cell.kind == "flop" and pin in SCAN_PINS:
+            continue
+        through = 0 if buffer_like(cell) else 1 if inverter_like(cell) else None
+        if through is not None and depth < 8:
+            below = leaf_loads(base, base.pin_nets[instance][cell.outputs[0]], flip ^ through, depth + 1)
+            if below is None:
+                return None
+            found.extend(below)
+            continue
+        found.append((instance, pin, flip))
+    return found
+
+
+class SignatureOps:
+    def __init__(self, mask):
+        self.mask = mask
+
+    def const(self, bit):
+        return self.mask if bit else 0
+
+    def inv(self, a):
+        return a ^ self.mask
+
+
+setattr(SignatureOps, "and", lambda self, a, b: a & b)
+setattr(SignatureOps, "or", lambda self, a, b: a | b)
+setattr(SignatureOps, "xor", lambda self, a, b: a ^ b)
+
+
+def rectify(graph, reduced, base, base_points, new_points, changed, first_new, clock_nets,
+            new_limit=40, base_limit=3, rounds=4):
+    """internal points: greedily, the pair of a node of the new netlist and a routed node whose nets'
+    loads move to it, that leaves the fewest compare points apart in simulation, while that is fewer
+    than before; each point so mended needs no patch of its own. The routed nodes tried for a new node
+    are those equal to its inputs and theirs (logic put in front of a net) and those nearest in
+    simulation."""
+    if not changed:
+        return [], changed
+    started = time.time()
+    debug = bool(os.environ.get("ECO_PATCH_DEBUG"))
+    mask = reduced.mask
+    signature = reduced.signatures
+    fanin0, fanin1 = graph.fanin0, graph.fanin1
+    fanouts = collections.defaultdict(list)
+    for node in range(1, first_new):
+        if fanin0[node] >= 0:
+            fanouts[fanin0[node] >> 1].append(node)
+            fanouts[fanin1[node] >> 1].append(node)
+    keys_at = collections.defaultdict(list)
+    for key, literal in base_points.items():
+        if key in new_points:
+            keys_at[literal >> 1].append(key)
+    wanted = {key: reduced.signature(new_points[key]) for keys in keys_at.values() for key in keys}
+    changed_by_proof = {key for key in changed if reduced.signature(base_points[key]) == wanted.get(key)}
+    apart = {key for key in wanted if reduced.signature(base_points[key]) != wanted[key]} | set(changed)
+    initial = set(apart)
+
+    def value(values, literal):
+        found = values.get(literal >> 1)
+        if found is None:
+            found = signature[literal >> 1]
+        return found ^ mask if literal & 1 else found
+
+    def propagate(overrides):
+        """simulated values of the routed nodes that change with the overrides"""
+        values = dict(overrides)
+        heap, queued = [], set(overrides)
+        for node in overrides:
+            for out in fanouts.get(node, ()):
+                if out not in queued:
+                    queued.add(out)
+                    heapq.heappush(heap, out)
+        while heap:
+            node = heapq.heappop(heap)
+            result = value(values, fanin0[node]) & value(values, fanin1[node])
+            if result == signature[node]:
+                continue
+            values[node] = result
+            for out in fanouts.get(node, ()):
+                if out not in queued:
+                    queued.add(out)
+                    heapq.heappush(heap, out)
+        return values
+
+    def apart_with(overrides, point_values):
+        values = propagate(overrides)
+        now = set(initial)
+        for node in values:
+            for key in keys_at.get(node, ()):
+                if value(values, base_points[key]) == wanted[key] and key not in changed_by_proof:
+                    now.discard(key)
+                else:
+                    now.add(key)
+        for key, got in point_values.items():
+            if key not in wanted:
+                continue
+            if got == wanted[key] and key not in changed_by_proof:
+                now.discard(key)
+            else:
+                now.add(key)
+        return now
+
+    ops = SignatureOps(mask)
+    sequential = {}
+    for key in base_points:
+        kind, name = key.split(":", 1)
+        if kind == "reg" and name in base.registers:
+            sequential[(base.registers[name], "D")] = key
+        elif kind in ("macro", "seq"):
+            sequential[tuple(name.split("/", 1))] = key
+
+    def net_value(net, values):
+        return value(values, base.literal[net]) if net in base.literal else value(values, base.net(net))
+
+    def load_effects(loads, new_value, values):
+        """(node overrides, point values) when the loads read new_value (its complement where the flip is
+        1) in place of their net"""
+        by_instance = collections.defaultdict(dict)
+        for instance, pin, flip in loads:
+            by_instance[instance][pin] = new_value ^ (mask if flip else 0)
+        nodes, points = {}, {}
+        for instance, pins in by_instance.items():
+            cell = base.cell_of(instance)
+            if cell.kind == "logic":
+                nets = base.pin_nets[instance]
+                output = nets.get(cell.outputs[0])
+                if output is None or output not in base.literal:
+                    return None
+                got = evaluate(parse_function(cell, cell.outputs[0]),
+                               lambda name: pins[name] if name in pins else net_value(nets.get(name, "1'b0"), values), ops)
+                literal = base.literal[output]
+                nodes[literal >> 1] = got ^ (mask if literal & 1 else 0)
+            else:
+                for pin, got in pins.items():
+                    key = sequential.get((instance, pin))
+                    if key is None:
+                        return None
+                    points[key] = got
+        return nodes, points
+
+    roots = net_roots(base, clock_nets)
+    loads_of = {}
+
+    def moves_of(node):
+        if node not in loads_of:
+            found = []
+            for net, root_phase in roots.get(node, ()):
+                result = functional_loads(base, net)
+                if result is None:
+                    found = None
+                    break
+                found.extend((instance, pin, flip ^ root_phase) for instance, pin, flip in result[0])
+            loads_of[node] = found or None
+        return loads_of[node]
+
+    base_nodes = {reduced.mapped[node] >> 1 for node in range(1, first_new)}
+    # the routed node of each reduced node, for the inputs of new nodes
+    routed_of = {}
+    for node in range(1, first_new):
+        routed_of.setdefault(reduced.mapped[node] >> 1, node)
+    # new-only nodes that feed, within a few levels, a node equal to a routed one belong to a cone that
+    # synthesis built another way, not to the change
+    new_fanouts = collections.defaultdict(list)
+    for node in range(first_new, len(graph)):
+        if fanin0[node] >= 0:
+            new_fanouts[fanin0[node] >> 1].append(node)
+            new_fanouts[fanin1[node] >> 1].append(node)
+
+    def restructured(node, levels=4):
+        level = [node]
+        for _ in range(levels):
+            above = []
+            for item in level:
+                for out in new_fanouts.get(item, ()):
+                    if reduced.mapped[out] >> 1 in base_nodes:
+                        return True
+                    above.append(out)
+            level = above
+        return False
+
+    new_leaves = [2 * node for node in range(first_new, len(graph)) if fanin0[node] < 0]
+    sizes = {}
+
+    def cone_size(node):
+        """nodes of the new netlist that the patch of node would have to build: its cone down to nodes
+        equal to routed ones"""
+        if node not in sizes:
+            seen, stack = set(), [node]
+            while stack:
+                item = stack.pop()
+                if item in seen or item == 0 or graph.is_leaf(item) or reduced.mapped[item] >> 1 in base_nodes:
+                    continue
+                seen.add(item)
+                stack.append(fanin0[item] >> 1)
+                stack.append(fanin1[item] >> 1)
+            sizes[node] = len(seen)
+        return sizes[node]
+    substitutions, overrides, point_overrides = [], {}, {}
+    for _ in range(rounds):
+        if not apart:
+            break
+        # nodes of the new netlist that no routed node equals, below the points still apart, those below
+        # the most points first: a node that a restructured cone adds reaches few of them
+        reach = collections.Counter()
+        for key in sorted(apart):
+            stack, seen = [new_points[key] >> 1], set()
+            while stack:
+                node = stack.pop()
+                if node in seen or graph.is_leaf(node) or node == 0 or reduced.mapped[node] >> 1 in base_nodes:
+                    continue
+                seen.add(node)
+                reach[node] += 1
+                stack.append(fanin0[node] >> 1)
+                stack.append(fanin1[node] >> 1)
+        # first the nodes that read a register or port that the routed netlist lacks, nearest first
+        sources, level, seen = [], [leaf >> 1 for leaf in new_leaves], set()
+        while level and len(sources) < new_limit // 4:
+            above = []
+            for item in level:
+                for out in new_fanouts.get(item, ()):
+                    if out in reach and out not in seen:
+                        seen.add(out)
+                        sources.append(out)
+                        above.append(out)
+            level = above
+        candidates = sources[:new_limit // 4] + sorted(
+            (node for node in reach if node not in seen and not restructured(node)),
+            key=lambda node: (-reach[node], node))[:new_limit]
+        if debug:
+            for node in candidates:
+                names = [graph.leaf_name.get(fanin >> 1, fanin) for fanin in (fanin0[node], fanin1[node])]
+                log(f"  candidate {node} (reach {reach[node]}): inputs {names}")
+        # routed nodes with nets of their own below the points still apart
+        cone, stack = set(), [base_points[key] >> 1 for key in sorted(apart)]
+        while stack:
+            node = stack.pop()
+            if node in cone or node == 0:
+                continue
+            cone.add(node)
+            if fanin0[node] >= 0:
+                stack.append(fanin0[node] >> 1)
+                stack.append(fanin1[node] >> 1)
+        targets = sorted(node for node in cone if node in roots and node not in overrides)
+        best = None
+        for node in candidates:
+            mine = signature[node]
+            tried = {}
+            # the routed nodes equal to the node's inputs, two levels down
+            level, near = [node], []
+            for _ in range(2):
+                below = []
+                for item in level:
+                    for fanin in (fanin0[item], fanin1[item]):
+                        if fanin < 0:
+                            continue
+                        routed = routed_of.get(reduced.mapped[fanin >> 1] >> 1)
+                        if routed is not None:
+                            near.append(routed)
+                        elif not graph.is_leaf(fanin >> 1):
+                            below.append(fanin >> 1)
+                level = below
+            for target in near:
+                if target in roots and target not in overrides:
+                    for phase in (0, 1):
+                        tried[(target, phase)] = (signature[target] ^ mine ^ (mask if phase else 0)).bit_count()
+            ranked = sorted(((signature[target] ^ mine ^ (mask if phase else 0)).bit_count(), target, phase)
+                            for target in targets for phase in (0, 1))
+            for distance, target, phase in [item for item in ranked if item[0]][:base_limit]:
+                tried[(target, phase)] = distance
+            for (target, phase), distance in sorted(tried.items(), key=lambda item: (item[1], item[0])):
+                if not distance or moves_of(target) is None:
+                    continue
+                replacement = mine ^ (mask if phase else 0)
+                # all loads as one, then the loads of one cell alone, then all but one cell's
+                leaves = []
+                for net, root_phase in roots.get(target, ()):
+                    found = leaf_loads(base, net)
+                    if found is None:
+                        leaves = None
+                        break
+                    leaves.extend((instance, pin, flip ^ root_phase) for instance, pin, flip in found)
+                subsets = [("all", None)]
+                if leaves:
+                    cells_read = sorted({instance for instance, _, _ in leaves})
+                    if len(cells_read) > 1:
+                        for instance in cells_read[:8]:
+                            subsets.append(("only", [load for load in leaves if load[0] == instance]))
+                            subsets.append(("but", [load for load in leaves if load[0] != instance]))
+                for kind, chosen in subsets:
+                    trial = dict(overrides)
+                    points = dict(point_overrides)
+                    if chosen is None:
+                        trial[target] = replacement
+                        moves, starts = moves_of(target), {target}
+                    else:
+                        effects = load_effects(chosen, replacement, {})
+                        if effects is None:
+                            continue
+                        trial.update(effects[0])
+                        points.update(effects[1])
+                        moves, starts = chosen, set(effects[0])
+                    now = apart_with(trial, points)
+                    score = (len(now), cone_size(node) + len(moves), distance, node, target, phase)
+                    if debug:
+                        log(f"    {node} (reach {reach[node]}) -> {target}/{phase} {kind}: {len(now)} apart, "
+                            f"{len(moves)} loads, distance {distance}")
+                    if best is None or score < best[0]:
+                        best = (score, trial, now, points, moves, starts)
+        if best is None or best[0][0] >= len(apart):
+            break
+        (left, _, _, node, target, phase), overrides, apart, point_overrides, moves, starts = best
+        loads = len(moves)
+        substitutions.append(Substitution(node, target, phase, moves, starts))
+        log(f"internal point {len(substitutions)}: {loads} loads of the routed nets of a node move to a node of "
+            f"the new netlist; {left} compare points stay apart ({time.time() - started:.1f} s)")
+    # the routed nodes that read a substituted node, whose nets the patch may no longer use
+    for item in substitutions:
+        stack = [out for start in item.starts for out in fanouts.get(start, ())]
+        stack += [start for start in item.starts if start != item.base]
+        while stack:
+            node = stack.pop()
+            if node in item.fanout:
+                continue
+            item.fanout.add(node)
+            stack.extend(fanouts.get(node, ()))
+    return substitutions, sorted(apart)
+
+
+def keys_at_keys(keys_at):
+    return [key for keys in keys_at.values() for key in keys]
+
+
+def map_externally(command, patch, graph, reduced, cone_nodes, terminals, targets, available, register_nets, made,
+                   cells, library, avoid):
+    """the patch cone written as a module of AND gates between the routed nets that it reads and its roots,
+    mapped by synthesis onto the plan's spare types (command IN.v OUT.v TYPES), and read back as patch
+    gates; returns the net of each root"""
+    import subprocess
+    import tempfile
+    folder = tempfile.mkdtemp(prefix="eco_patch_")
+    inputs, body, wires = {}, [], {}
+
+    def name_of(literal):
+        node, phase = literal >> 1, literal & 1
+        if node == 0:
+            return "1'b1" if phase else "1'b0"
+        if node in wires:
+            return ("~" if phase else "") + wires[node]
+        raise PatchError(f"the patch cone reads node {node} before it is made")
+
+    order = sorted(cone_nodes)
+    for node in order:
+        if node == 0:
+            continue
+        if node in terminals:
+            if node in register_nets:
+                port = f"r{len(inputs)}"
+                inputs[port] = register_nets[node]
+                wires[node] = f"(~{port})"
+                continue
+            positive = reduced.literal(2 * node)
+            port = f"i{len(inputs)}"
+            if positive in available:
+                inputs[port] = available[positive]
+                wires[node] = port
+            else:
+                inputs[port] = available[positive ^ 1]
+                wires[node] = f"(~{port})"
+            continue
+        wire = f"w{node}"
+        body.append(f"  assign {wire} = {name_of(graph.fanin0[node])} & {name_of(graph.fanin1[node])};")
+        wires[node] = wire
+    outputs = {}
+    lines = [f"module patch ({', '.join(list(inputs) + [f'o{index}' for index in range(len(targets))])});"]
+    lines += [f"  input {port};" for port in inputs]
+    lines += [f"  output o{index};" for index in range(len(targets))]
+    lines += [f"  wire w{node};" for node in order if node in wires and wires[node] == f"w{node}"]
+    lines += body
+    for index, (key, literal) in enumerate(targets):
+        lines.append(f"  assign o{index} = {name_of(literal)};")
+    lines.append("endmodule")
+    source = os.path.join(folder, "patch_cone.v")
+    mapped = os.path.join(folder, "patch_mapped.v")
+    with open(source, "w") as target:
+        target.write("\n".join(lines) + "\n")
+    types = [name for name, *_ in library.gates if name not in avoid]
+    run = subprocess.run(command.split() + [source, mapped] + types, capture_output=True, text=True)
+    if run.returncode != 0:
+        raise PatchError(f"the mapping of the patch cone failed: {(run.stdout + run.stderr)[-600:]}")
+    netlist = Netlist(mapped, read_aliases=True)
+    # port and wire names of the mapped module become the routed nets, the roots' nets and new nets
+    names = {}
+    for bit in (0, 1):
+        if bit in available:
+            names[f"1'b{bit}"] = available[bit]
+    for port, net in inputs.items():
+        names[port] = net
+    for instance, (cell_name, pins) in sorted(netlist.instances.items()):
+        cell = cells.get(cell_name)
+        if cell is None or cell_name not in types:
+            raise PatchError(f"the mapped patch holds {cell_name}, which is no spare type of the plan")
+        for pin, nets in pins.items():
+            if cell.direction.get(pin) == "output" and nets[0] not in names:
+                names[nets[0]] = patch.new_net()
+    for index, (key, literal) in enumerate(targets):
+        port = f"o{index}"
+        if port in names:
+            outputs[key] = names[port]
+        elif port in netlist.aliases:
+            source_name = netlist.aliases[port]
+            if source_name in ("1'b0", "1'b1"):
+                raise PatchError(f"the mapped patch ties {key} to a constant")
+            outputs[key] = names[source_name]
+        else:
+            raise PatchError(f"the mapped patch does not drive {key}")
+    for instance, (cell_name, pins) in sorted(netlist.instances.items()):
+        cell = cells[cell_name]
+        gate = {"name": f"p{len(patch.gates)}", "cell": cell_name, "inputs": {}, "output": {}}
+        for pin, nets in pins.items():
+            net = netlist.aliases.get(nets[0], nets[0])
+            if net not in names:
+                raise PatchError(f"the mapped patch's net {net} has no driver")
+            side = "output" if cell.direction.get(pin) == "output" else "inputs"
+            gate[side][pin] = names[net]
+        patch.gates.append(gate)
+    return outputs
+
+
+def rebalance(patch, cells, mix, local):
+    """an XOR2 beyond the few of its spares that lie near one place (local) becomes an XNOR2 with an inverter
+    on one input, and the other way round, while the other type has room"""
+    kinds, inverter = {}, None
+    for name in mix:
+        cell = cells[name]
+        if cell.kind != "logic" or len(cell.outputs) != 1 or len(cell.inputs) not in (1, 2):
+            continue
+        width = len(cell.inputs)
+        table = evaluate(parse_function(cell, cell.outputs[0]),
+                         lambda pin: variable_table(cell.inputs.index(pin), width), TruthOps(width))
+        if width == 1 and table == 0b01:
+            inverter = inverter or name
+        elif width == 2 and table == 0b0110:
+            kinds.setdefault("xor", name)
+        elif width == 2 and table == 0b1001:
+            kinds.setdefault("xnor", name)
+    if len(kinds) < 2 or inverter is None:
+        return
+    usage = collections.Counter(gate["cell"] for gate in patch.gates)
+    for one, other in ((kinds["xor"], kinds["xnor"]), (kinds["xnor"], kinds["xor"])):
+        for gate in [gate for gate in patch.gates if gate["cell"] == one][local:]:
+            if usage[other] >= local:
+                break
+            a, b = (gate["inputs"][pin] for pin in cells[one].inputs)
+            inverted = patch.new_net()
+            patch.gates.append({"name": f"p{len(patch.gates)}", "cell": inverter,
+                                "inputs": {cells[inverter].inputs[0]: b},
+                                "output": {cells[inverter].outputs[0]: inverted}})
+            gate["cell"] = other
+            gate["inputs"] = dict(zip(cells[other].inputs, [a, inverted]))
+            usage[one] -= 1
+            usage[other] += 1
+
+
+def build_patch(patch, graph, reduced, base, new, cells, plan, mix, changed, new_registers, new_points, substitutions,
+                clock_nets, costs=None, map_command=None, avoid=()):
     library_names = [name for name in mix if name != plan["tie"] and cells[name].kind == "logic"]
     flop_types = [name for name in mix if cells[name].kind == "flop"]
     library = Library(cells, library_names)
@@ -1135,16 +1950,19 @@ def build_patch(patch, graph, prover, base, reference, new, cells, plan, mix, ch
         changing_nets.update(chain)
         moved[key] = (sink_instance, sink_pin)
 
-    # reference nets whose names the routed netlist kept; clock nets and spare outputs are left out
-    clock_nets = set()
-    for instance, nets in base.pin_nets.items():
-        for pin in base.cell_of(instance).clock_pins:
-            if pin in nets:
-                clock_nets.add(nets[pin])
+    # nets of the routed netlist, by their literal on the reduced graph; clock nets and spare outputs are
+    # left out, and of equal nets the one that a port or a logic cell drives is taken before a buffer's
+    # nets that read a substituted net change with it, and are left out too
+    later = set()
+    for item in substitutions:
+        later |= item.fanout
     available = {}
-    for net, literal in reference.literal.items():
+    for net, base_literal in base.literal.items():
+        literal = reduced.literal(base_literal)
         source = base.driver.get(net)
         if source is None or net in changing_nets or net in clock_nets or net.startswith("1'b"):
+            continue
+        if base_literal >> 1 in later:
             continue
         if source[0] != "port" and source[0] in base.spares:
             continue
@@ -1154,10 +1972,10 @@ def build_patch(patch, graph, prover, base, reference, new, cells, plan, mix, ch
     # tie cells of the routed netlist give the constants
     for net, (instance, pin) in base.driver.items():
         if instance != "port" and instance not in base.spares and not base.cell_of(instance).inputs:
-            literal = base.net(net)
+            literal = reduced.literal(base.net(net))
             if literal in (0, 1) and literal not in available:
                 available[literal] = ((0, net), net)
-    available = {literal: net for literal, (_, net) in available.items()}
+    available = {literal: {"existing": net} for literal, (_, net) in available.items()}
 
     # new registers come from spare flops; their output is the complement of the register
     register_nets = {}
@@ -1173,8 +1991,8 @@ def build_patch(patch, graph, prover, base, reference, new, cells, plan, mix, ch
             return terminals[node]
         cost = None
         invert = 1 if library.inverter else float("inf")
-        if 2 * node in available or 2 * node + 1 in available:
-            cost = [0 if 2 * node + phase in available else invert for phase in (0, 1)]
+        if reduced.literal(2 * node) in available or reduced.literal(2 * node + 1) in available:
+            cost = [0 if reduced.literal(2 * node + phase) in available else invert for phase in (0, 1)]
         if node in register_nets:
             cost = [1 if library.inverter else float("inf"), 0]
         if cost is not None:
@@ -1183,6 +2001,9 @@ def build_patch(patch, graph, prover, base, reference, new, cells, plan, mix, ch
 
     # the cone of each root, cut where the routed netlist has a net of the node or its complement
     roots = [(key, new_points[key]) for key in changed + new_registers]
+    for index, item in enumerate(substitutions):
+        for flip in sorted({flip for _, _, flip in item.moves}):
+            roots.append((f"internal:{index}:{flip}", 2 * item.new + (item.phase ^ flip)))
     cone_nodes = set()
     stack = [literal >> 1 for _, literal in roots]
     while stack:
@@ -1199,13 +2020,18 @@ def build_patch(patch, graph, prover, base, reference, new, cells, plan, mix, ch
     log(f"patch cone: {len(cone_nodes)} nodes, {len(terminals)} of them cut at routed nets")
 
     targets = roots
-    mapper = Mapper(graph, library, terminals)
-    made = {}
+    mapper = Mapper(graph, library, terminals, costs=costs or type_costs(plan, library))
+    made, made_reduced = {}, {}
 
     def realise(node, phase):
         if node == 0:
             return constant_net(phase)
         if (node, phase) in made:
+            return made[(node, phase)]
+        # a node equal to one already made (the new netlist may hold a function twice) is that net
+        same = reduced.literal(2 * node + phase) if node < len(reduced.mapped) else None
+        if same is not None and same in made_reduced:
+            made[(node, phase)] = made_reduced[same]
             return made[(node, phase)]
         cost = mapper.cost(node, phase)
         if cost == float("inf"):
@@ -1218,10 +2044,11 @@ def build_patch(patch, graph, prover, base, reference, new, cells, plan, mix, ch
                 else:
                     net = add_gate(library.inverter, [realise(node, 1)])
             else:
-                if 2 * node + phase in available:
-                    net = {"existing": available[2 * node + phase]}
+                literal = reduced.literal(2 * node + phase)
+                if literal in available:
+                    net = available[literal]
                 else:
-                    net = add_gate(library.inverter, [{"existing": available[2 * node + phase ^ 1]}])
+                    net = add_gate(library.inverter, [available[literal ^ 1]])
         elif choice[0] == "invert":
             net = add_gate(library.inverter, [realise(node, phase ^ 1)])
         else:
@@ -1229,6 +2056,8 @@ def build_patch(patch, graph, prover, base, reference, new, cells, plan, mix, ch
             nets = [realise(cut[order[i]], flips >> i & 1) for i in range(len(cut))]
             net = add_gate((name, inputs, output), nets)
         made[(node, phase)] = net
+        if same is not None:
+            made_reduced[same] = net
         return net
 
     def add_gate(gate, nets):
@@ -1243,12 +2072,16 @@ def build_patch(patch, graph, prover, base, reference, new, cells, plan, mix, ch
     def constant_net(phase):
         wanted = 1 if phase else 0
         if wanted in available:
-            return {"existing": available[wanted]}
+            return available[wanted]
         raise PatchError(f"the patch needs a constant {wanted} and the base has no tie net for it")
 
     outputs = {}
+    if map_command:
+        outputs = map_externally(map_command, patch, graph, reduced, cone_nodes, terminals, targets, available,
+                                 register_nets, made, cells, library, avoid)
     for key, literal in targets:
-        outputs[key] = realise(literal >> 1, literal & 1)
+        if key not in outputs:
+            outputs[key] = realise(literal >> 1, literal & 1)
 
     for key in changed:
         instance, pin = moved[key]
@@ -1266,8 +2099,20 @@ def build_patch(patch, graph, prover, base, reference, new, cells, plan, mix, ch
                             "inputs": {"D": outputs[key]},
                             "output": {flop_cell.outputs[0]: register_nets[graph.leaf_of[key] >> 1]}})
 
-    patch.reused = sorted({net["existing"] for net in made.values() if "existing" in net})
-    verify(patch, graph, prover, cells, base, targets, new_registers, register_nets, library)
+    # the loads of each internal point move to the patch
+    for index, item in enumerate(substitutions):
+        for instance, pin, flip in item.moves:
+            patch.sinks.append({"instance": instance, "pin": pin, "net": outputs[f"internal:{index}:{flip}"]})
+        patch.internal.append({"loads": len(item.moves),
+                               "nets": sorted({base.pin_nets[instance][pin] for instance, pin, _ in item.moves})})
+
+    pins = collections.Counter((sink["instance"], sink["pin"]) for sink in patch.sinks if "instance" in sink)
+    twice = [pin for pin, count in pins.items() if count > 1]
+    if twice:
+        raise PatchError(f"the patch moves {twice[0][0]}/{twice[0][1]} twice")
+    patch.reused = sorted({end["existing"] for gate in patch.gates + patch.flops for end in gate["inputs"].values()
+                           if "existing" in end} | {sink["net"]["existing"] for sink in patch.sinks
+                                                    if "existing" in sink["net"]})
 
 
 def clock_root(new, base, net):
@@ -1287,34 +2132,62 @@ def clock_root(new, base, net):
     return source[1]
 
 
-def verify(patch, graph, prover, cells, base, targets, new_registers, register_nets, library):
-    """the mapped patch rebuilt on the graph and proved equal to each target"""
-    value = {}
-    for node, net in register_nets.items():
-        value[net["new"]] = 2 * node + 1
+class PatchedNetlist:
+    """the routed netlist with the patch made on it: new instances for the patch's gates and flops (a
+    flop under its register's name), and the moved pins on their new nets"""
 
-    def net_literal(net):
-        if "existing" in net:
-            return base.net(net["existing"])
-        return value[net["new"]]
-    for gate in patch.gates:
-        cell = cells[gate["cell"]]
-        (pin, out), = gate["output"].items()
-        literal = evaluate(parse_function(cell, pin), lambda name: net_literal(gate["inputs"][name]), graph)
-        value[out["new"]] = literal
-    index = 0
-    for key, literal in targets:
-        if key in new_registers:
-            flop = patch.flops[new_registers.index(key)]
-            got = net_literal(flop["inputs"]["D"])
-        else:
-            got = net_literal(patch.sinks[index]["net"])
-            index += 1
-        answer = prover.differ(got, literal)
+    def __init__(self, base_netlist, result):
+        self.path = base_netlist.path + " with the patch"
+        self.inputs = base_netlist.inputs
+        self.outputs = base_netlist.outputs
+        self.instances = dict(base_netlist.instances)
+
+        def name_of(end):
+            return end.get("existing") or end["new"]
+        for sink in result["sinks"]:
+            if "port" in sink:
+                raise PatchError("a patch that drives an output port is not checked yet")
+            cell, pins = self.instances[sink["instance"]]
+            pins = dict(pins)
+            pins[sink["pin"]] = [name_of(sink["net"])]
+            self.instances[sink["instance"]] = (cell, pins)
+        for gate in result["gates"]:
+            pins = {pin: [name_of(end)] for ends in (gate["inputs"], gate["output"]) for pin, end in ends.items()}
+            self.instances["eco_patch." + gate["name"]] = (gate["cell"], pins)
+        for flop in result["flops"]:
+            pins = {pin: [name_of(end)] for ends in (flop["inputs"], flop["output"]) for pin, end in ends.items()}
+            self.instances[flop["register"]] = (flop["cell"], pins)
+
+
+def verify_patched(base_netlist, result, cells, graph, reduced, constants, skip_ports, spare_pattern, new_points,
+                   budget):
+    """the compare points of the patched routed netlist against the new netlist's: (how many, how many
+    needed a proof, those that differ)"""
+    patched = Design(PatchedNetlist(base_netlist, result), cells, graph, "patched", constants, skip_ports,
+                     spare_pattern)
+    points = patched.points()
+    reduced.extend()
+    missing = sorted(set(new_points) - set(points))
+    extra = sorted(set(points) - set(new_points))
+    if missing or extra:
+        raise PatchError(f"the patched netlist's compare points differ from the new netlist's: "
+                         f"{(missing + extra)[0]} and {len(missing) + len(extra) - 1} more")
+    proved, differ = 0, []
+    for key, literal in sorted(points.items()):
+        first, second = literal, new_points[key]
+        if reduced.literal(first) == reduced.literal(second):
+            continue
+        if reduced.signature(first) != reduced.signature(second):
+            differ.append(key)
+            continue
+        answer = reduced.differ(first, second, budget)
         if answer is None:
-            raise PatchError(f"the mapped patch of {key} could not be proved within the budget")
+            raise PatchError(f"the patched netlist at {key} could not be proved within the budget")
         if answer:
-            raise PatchError(f"the mapped patch of {key} differs from the new netlist")
+            differ.append(key)
+        else:
+            proved += 1
+    return len(points), proved, differ
 
 
 def check_existing(result, base):

@@ -2,6 +2,7 @@ import argparse
 import glob
 import json
 import os
+import re
 import sys
 import time
 
@@ -120,6 +121,32 @@ def design(args):
     print(f"spare_eco.py: {args.out}: {len(change)} of {len(files)} files from {args.change}")
 
 
+def named(args):
+    """a copy of the ECO netlist in which each spare flop that the patch used carries the name that its
+    register has in the changed RTL's synthesis; the proof tools pair registers by name, and only the
+    instance names differ from eco.v"""
+    report = json.load(open(args.report))
+    patch = json.load(open(args.patch))
+    instance_of = {cell["cell"]: cell["instance"] for cell in report["spares_used"]["cells"]}
+    synthesis = open(args.synth).read()
+    text = open(args.netlist).read()
+    renamed = 0
+    for flop in patch.get("flops", []):
+        spare = instance_of.get(flop["name"])
+        if spare is None:
+            sys.exit(f"spare_eco.py: the report names no spare for the patch flop {flop['name']}")
+        found = sorted(set(re.findall(r"\\(" + re.escape(flop["register"]) + r"\$\S*) ", synthesis)))
+        if len(found) != 1:
+            sys.exit(f"spare_eco.py: {len(found)} instances of register {flop['register']} in {args.synth}")
+        text, count = re.subn(r"(?<=\s)" + re.escape(spare) + r"(?=\s)", "\\\\" + found[0].replace("\\", "\\\\") + " ", text)
+        if count != 1:
+            sys.exit(f"spare_eco.py: {count} instances named {spare} in {args.netlist}")
+        renamed += 1
+    with open(args.out, "w") as out:
+        out.write(text)
+    print(f"spare_eco.py: {args.out}: {renamed} spare flops named as their registers")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -138,8 +165,14 @@ def main():
     command.add_argument("--design", required=True)
     command.add_argument("--change", required=True)
     command.add_argument("--out", required=True)
+    command = commands.add_parser("named", help="the ECO netlist with used spare flops named as their registers")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--report", required=True)
+    command.add_argument("--patch", required=True)
+    command.add_argument("--synth", required=True)
+    command.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"splice": splice, "report": report, "design": design}[args.command](args)
+    {"splice": splice, "report": report, "design": design, "named": named}[args.command](args)
 
 
 main()
