@@ -91,15 +91,17 @@ eco-cases: $(ECO_OUT)/eco.report
 endif
 
 # the three rehearsals on the routed release, each made, proved and signed off in its own folders, and
-# the stage's bad cases: make eco-rehearsals [ECO_BASE=build/partitioner]
-ECO_REHEARSALS = one_gate control flop
+# the stage's bad cases: make eco-rehearsals [ECO_BASE=build/partitioner]; a rehearsal that fails does not
+# stop the others, and the target fails at the end
+ECO_REHEARSALS = one_gate flop control
 
 .PHONY: eco-rehearsals
 eco-rehearsals:
-	@for name in $(ECO_REHEARSALS); do \
+	@failed=""; for name in $(ECO_REHEARSALS); do \
 		$(MAKE) --no-print-directory metal-eco eco-differs eco-proof-jobs eco-signoff \
 			ECO_CHANGE=tests/cases/eco/$$name $(if $(filter command line,$(origin ECO_BASE)),ECO_BASE=$(ECO_BASE)) \
-			|| exit 1; \
-	done
+			|| failed="$$failed $$name"; \
+	done; \
 	$(MAKE) --no-print-directory eco-cases ECO_CHANGE=tests/cases/eco/one_gate \
-		$(if $(filter command line,$(origin ECO_BASE)),ECO_BASE=$(ECO_BASE))
+		$(if $(filter command line,$(origin ECO_BASE)),ECO_BASE=$(ECO_BASE)) || failed="$$failed cases"; \
+	if [ -n "$$failed" ]; then echo "eco-rehearsals: failed:$$failed"; exit 1; fi
