@@ -64,9 +64,15 @@ eco-signoff: $(ECO_OUT)/eco.report $(ECO_OUT)/design.json
 		$(if $(ECO_SPARE_FLOP),-D spare_flop=$(ECO_SPARE_FLOP)) \
 		--only frozen,equiv,rtl,timing,drc,lvs,routing --out $(BUILD)/signoff/eco_$(ECO_NAME)
 
+# the stage's proof of a given patch against the change's synthesis
+ECO_PATCH_CHECK = python3 flow/lib/eco_patch.py --name $(ECO_NAME) --base $(ECO_BASE)/6_final.v \
+	--new $(ECO_OUT)/synth/synth.v --plan $(ECO_PLAN) --macros "$(MACROS)" --out $(ECO_CASES)/checked.json \
+	$(addprefix --liberty ,$(CELL_LIBERTY) $(MACRO_LIBERTY))
+
 # bad cases, each of which must fail: a patch that asks for more spares of one type near one place than
-# the grid holds, the comparison of the base with the scratch layout, whose held nets are special, and the
-# proof of a difference on the release's own netlist, which has none
+# the grid holds, the comparison of the base with the scratch layout, whose held nets are special, the
+# proof of a difference on the release's own netlist, which has none, and the proof of a wrong patch (with
+# the stage's own patch passing it)
 ECO_CASES = $(BUILD)/eco/cases
 
 eco-cases: $(ECO_OUT)/eco.report
@@ -86,7 +92,14 @@ eco-cases: $(ECO_OUT)/eco.report
 	@grep -q "verdict: no difference found" $(ECO_CASES)/differs_none.txt || \
 		{ tail -5 $(ECO_CASES)/differs_none.log; echo "differs_none: failed for another reason"; exit 1; }
 	@echo "differs_none: the proof of a difference fails on the unchanged release netlist"
-	@echo "eco-cases: 3 of 3 bad cases failed as they should"
+	@$(ECO_PATCH_CHECK) --check $(ECO_OUT)/patch.json > $(ECO_CASES)/own_patch.log 2>&1 || \
+		{ tail -5 $(ECO_CASES)/own_patch.log; echo "own_patch: the stage's own patch fails its proof"; exit 1; }
+	@if $(ECO_PATCH_CHECK) --check tests/cases/eco/wrong_patch/patch.json > $(ECO_CASES)/wrong_patch.log 2>&1; then \
+		echo "wrong_patch: proved, should fail"; exit 1; fi
+	@grep -q "compare points apart from the new netlist" $(ECO_CASES)/wrong_patch.log || \
+		{ tail -5 $(ECO_CASES)/wrong_patch.log; echo "wrong_patch: failed for another reason"; exit 1; }
+	@echo "wrong_patch: the patch proof fails on a patch with one gate of the wrong type; the stage's own patch passes it"
+	@echo "eco-cases: 4 of 4 bad cases failed as they should"
 
 endif
 

@@ -1166,6 +1166,7 @@ def main():
     parser.add_argument("--budget", type=int, default=200000, help="conflicts for the proof of a compare point")
     parser.add_argument("--node-budget", type=int, default=2000, help="conflicts for the proof of one node pair")
     parser.add_argument("--window", type=int, default=300, help="nodes of the two cones in the proof of one node pair")
+    parser.add_argument("--check", help="prove a given patch (JSON) instead of making one; --out is not written")
     parser.add_argument("--map-command", help="maps a patch cone onto the spare types: COMMAND IN.v OUT.v TYPE...; "
                         "without it the patch is mapped here, cut by cut")
     arguments = parser.parse_args()
@@ -1259,6 +1260,19 @@ def run(arguments):
         kind, name = key.split(":", 1)
         if kind == "reg" and key in base_points and name not in base.registers:
             raise PatchError(f"the changed register {name} is not in the routed netlist")
+
+    if arguments.check:
+        # a given patch, proved as the stage proves its own
+        with open(arguments.check) as source:
+            given = json.load(source)
+        check_existing(given, base)
+        compared, proved, differ = verify_patched(base_netlist, given, cells, graph, reduced, constants, skip_ports,
+                                                  spare_pattern, new_points, arguments.budget)
+        if differ:
+            raise PatchError(f"the patch {arguments.check} leaves {len(differ)} compare points apart from the "
+                             f"new netlist, such as {differ[0]}")
+        log(f"the patch {arguments.check}: {compared} compare points equal to the new netlist's")
+        return
 
     clock_nets = set()
     for instance, nets in base.pin_nets.items():
