@@ -3,8 +3,12 @@
 drc folder: a window's file holds every shape that touches the window grown by 0.6 um, so the window is
 the square of the die's 10 um grid that all but a few of its shapes touch.
 
-usage: drc_windows.py DEF RUN_FOLDER... (each a --out folder of `signoff run --only drc --seed N`)"""
+usage: drc_windows.py [--list FILE] DEF RUN_FOLDER... (each a --out folder of `signoff run --only drc --seed N`);
+--list writes each folder's windows to FILE
+Each folder's windows are kept in its drawn_windows.txt (a generated file of this script)."""
+import collections
 import math
+import multiprocessing
 import re
 import sys
 from pathlib import Path
@@ -36,33 +40,66 @@ def window_of(path, grid):
     boxes = [shape.dbbox() for index in layout.layer_indexes() for shape in top.shapes(index).each()]
     if not boxes:
         raise SystemExit(f"drc_windows.py: {path} holds no shapes")
-    count = {square: sum(box.touches(zone) for box in boxes)
-             for square, zone in ((square, box.enlarged(MARGIN_UM)) for square, box in grid.items())}
-    best = max(count, key=count.get)
+    # the squares whose zone (the square grown by the margin) each shape touches, found on the grid's edges
+    columns = sorted({(square[0], zone.left, zone.right) for square, zone in grid.items()})
+    lines = sorted({(square[1], zone.bottom, zone.top) for square, zone in grid.items()})
+    count = collections.Counter()
+    for box in boxes:
+        across = [i for i, left, right in columns if left - MARGIN_UM <= box.right and right + MARGIN_UM >= box.left]
+        up = [j for j, bottom, top_ in lines if bottom - MARGIN_UM <= box.top and top_ + MARGIN_UM >= box.bottom]
+        count.update((i, j) for i in across for j in up)
+    best = max(sorted(count), key=count.get)
     if count[best] < 0.9 * len(boxes):
         raise SystemExit(f"drc_windows.py: {path}: no square touches 90% of its {len(boxes)} shapes")
     return best
 
 
-def main():
-    if len(sys.argv) < 3:
-        raise SystemExit(__doc__)
-    grid = squares(die(sys.argv[1]))
-    drawn = set()
-    for folder in map(Path, sys.argv[2:]):
-        report = folder / "report.json"
-        files = sorted((folder / "drc").glob("window*.gds"), key=lambda p: int(p.stem[6:]))
-        if not report.is_file() or not files:
-            raise SystemExit(f"drc_windows.py: {folder} has no report or no window layouts")
-        verdict = re.search(r'"drc": \{\s*"status": "(\w+)"', report.read_text())
-        if not verdict:
-            raise SystemExit(f"drc_windows.py: {report} has no drc status")
+def drawn_by(folder, grid):
+    """(the verdict, the windows) of one run folder; the windows are kept in the folder's
+    drawn_windows.txt, which is read again while it is newer than the run's report"""
+    report = folder / "report.json"
+    files = sorted((folder / "drc").glob("window*.gds"), key=lambda p: int(p.stem[6:]))
+    if not report.is_file() or not files:
+        raise SystemExit(f"drc_windows.py: {folder} has no report or no window layouts")
+    verdict = re.search(r'"drc": \{\s*"status": "(\w+)"', report.read_text())
+    if not verdict:
+        raise SystemExit(f"drc_windows.py: {report} has no drc status")
+    kept = folder / "drawn_windows.txt"
+    if kept.is_file() and kept.stat().st_mtime > report.stat().st_mtime:
+        windows = {tuple(int(v) for v in line.split(",")) for line in kept.read_text().split()}
+        if len(windows) != len(files):
+            raise SystemExit(f"drc_windows.py: {kept} holds {len(windows)} windows for {len(files)} layouts")
+    else:
         windows = {window_of(path, grid) for path in files}
+        kept.write_text("".join(f"{i},{j}\n" for i, j in sorted(windows)))
+    return verdict.group(1), windows
+
+
+def main():
+    arguments = sys.argv[1:]
+    listing = None
+    if len(arguments) > 1 and arguments[0] == "--list":
+        listing, arguments = Path(arguments[1]), arguments[2:]
+    if len(arguments) < 2:
+        raise SystemExit(__doc__)
+    grid = squares(die(arguments[0]))
+    folders = [Path(name) for name in arguments[1:]]
+    with multiprocessing.Pool(min(4, len(folders))) as pool:
+        results = pool.starmap(drawn_by, [(folder, grid) for folder in folders])
+    drawn = set()
+    for folder, (verdict, windows) in zip(folders, results):
         new = windows - drawn
         drawn |= windows
-        print(f"{folder.name}\t{verdict.group(1)}\t{len(windows)} windows\t{len(new)} new\t{len(drawn)} of {len(grid)} drawn")
+        print(f"{folder.name}\t{verdict}\t{len(windows)} windows\t{len(new)} new\t{len(drawn)} of {len(grid)} drawn")
     missing = sorted(set(grid) - drawn)
     print("never drawn:", " ".join(f"({i},{j})" for i, j in missing) if missing else "none")
+    if listing:
+        lines = ["# written by runs/drc_windows.py: the windows (column, row from the south-west corner, 10 um "
+                 "squares) that each sign-off DRC run drew, read from its window layouts"]
+        for folder, (verdict, windows) in zip(folders, results):
+            lines.append(f"{folder.name} {verdict}: " + " ".join(f"({i},{j})" for i, j in sorted(windows)))
+        lines.append("never drawn: " + (" ".join(f"({i},{j})" for i, j in missing) if missing else "none"))
+        listing.write_text("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,22 @@
+#!/bin/bash
+# Sign-off DRC draws on the current build, one folder a seed:
+#   runs/drc_seeds.sh OUT FIRST LAST [PARALLEL] [CORES]
+# runs `signoff run signoff/partitioner.toml --only drc --seed N --out OUT/seedN -j CORES` for N from FIRST
+# to LAST, PARALLEL at a time (default 2 at 4 cores), skips a seed whose folder already holds a report,
+# and prints each seed's verdict line. runs/drc_windows.py then lists the windows that the folders drew.
+set -uo pipefail
+if [ $# -lt 3 ]; then sed -n 2,6p "$0"; exit 2; fi
+out=$1 first=$2 last=$3 parallel=${4:-2} cores=${5:-4}
+mkdir -p "$out"
+run_seed() {
+  local seed=$1 folder="$out/seed$1"
+  if [ -f "$folder/report.json" ]; then echo "seed $seed: kept $folder"; return 0; fi
+  local start=$SECONDS
+  signoff run signoff/partitioner.toml --only drc --seed "$seed" -j "$cores" --out "$folder.tmp" > "$out/seed$seed.log" 2>&1
+  local status=$?
+  rm -rf "$folder" && mv "$folder.tmp" "$folder"
+  echo "seed $seed: exit $status, $((SECONDS - start)) s, $(grep -m1 -E '^(PASS|FAIL|ERROR) +drc' "$out/seed$seed.log" || echo 'no drc line')"
+}
+export -f run_seed
+export out cores
+seq "$first" "$last" | xargs -P "$parallel" -I{} bash -c 'run_seed {}'
