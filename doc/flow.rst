@@ -149,51 +149,62 @@ Metal-only ECO
 
 A fault found after the masks are made is mended on the spare cells that placement puts down (Layout, Spare
 cells), in metal alone. The stage works on a release's routed database and keeps every cell, filler and
-untouched wire where it is:
+untouched wire where it is. A later ECO is run as the rehearsals are:
 
 .. code-block:: sh
 
-   make eco ECO_CHANGE=tests/cases/eco/NAME [ECO_BASE=build/partitioner] [ECO_OUT=build/eco/NAME]
-   make eco-proof-jobs ECO_CHANGE=...     # the changed netlist against the changed and the unchanged RTL
-   make eco-signoff ECO_CHANGE=...        # signoff/eco_NAME.toml: frozen, equiv, rtl, timing, drc, lvs, routing
-   make eco-cases ECO_CHANGE=...          # a patch that cannot be mapped must stop the stage
+   # the changed RTL files, under their own names, in a folder of their own (never in rtl/)
+   make metal-eco ECO_CHANGE=DIR [ECO_BASE=build/partitioner] [ECO_OUT=build/eco/NAME]
+   make eco-differs ECO_CHANGE=DIR      # the ECO netlist differs from the release's synthesis (a witness)
+   make eco-proof-jobs ECO_CHANGE=DIR   # the ECO netlist proved equal to the changed RTL
+   make eco-signoff ECO_CHANGE=DIR      # signoff/eco_NAME.toml: frozen, equiv, rtl, timing, drc, lvs, routing
+   make eco-cases ECO_CHANGE=DIR        # the stage's bad cases, each of which must fail
+   make eco-rehearsals                  # all of the above for the three cases of tests/cases/eco
 
-It takes a change folder (changed copies of RTL files under their own names) and runs:
+It takes a change folder (changed copies of RTL files under their own names) and the release's build
+(``6_final.odb``, ``6_final.def``, ``6_final.v`` and its synthesis), needs the PyPI package python-sat, and
+runs:
 
 #. synthesis of the RTL list with the changed files in place, with the release's settings
    (``ECO_OUT/synth/synth.v``; the rules stand in ``tools/eco.mk``);
-#. the functional patch (``flow/lib/eco_patch.py``): the changed registers, outputs and memory pins,
-   decided by proof over the shared leaves (register outputs by name, ports, memory outputs), the fan-in
-   cones of the changed points cut at nets that the routed netlist already has, mapped onto the plan's
-   spare types alone, written as ``ECO_OUT/patch.json``; a new register goes on the plan's scan flop;
+#. the functional patch (``flow/lib/eco_patch.py``, about a minute; its docstring gives the method). The
+   routed netlist and the new synthesis go on one hashed AND graph, with registers by name and scan_en at
+   0, and are reduced by simulation and windowed proofs, so that a new node equal to a routed one is that
+   node. Changed compare points are those that simulation or a proof tells apart. The change is then made
+   where it enters the logic: greedily, a new node takes the place of a routed net at some or all of its
+   loads where that leaves the fewest points apart. The cones of these internal points, of the points
+   still apart and of new registers are cut at routed nets that no moved load changes, and mapped by
+   synthesis onto the plan's spare types alone, for area (``tools/map_patch.sh``); XOR2 gates beyond the
+   two that the grid holds near one place become XNOR2 with an inverter. The patched netlist is rebuilt
+   and proved equal to the new synthesis at every compare point before ``ECO_OUT/patch.json`` is written;
+   a new register goes on the plan's scan flop;
 #. the layout (``flow/lib/spare_eco.tcl`` in three sessions, ``flow/lib/spare_eco.py`` between them):
    each patch gate goes to the free spare of its type nearest the centroid of the pins it joins, and the
-   stage stops with an error naming the gate when no free spare of that type lies within the plan's reach;
-   the spares' inputs leave their tie nets for the patch nets, a used flop's clock joins the nearest
-   register's leaf net, and each sink pin moves to its patch net (at the first buffer of a buffer or
-   hold-buffer chain, so that the hold padding stays). The touched nets lose their wires; in a scratch
-   session every other net is held as special wiring, the touched nets alone are routed, and their wiring
-   is spliced into the patched DEF;
+   stage stops with an error naming the gate when no free spare of that type lies within the plan's reach
+   (25 um); the spares' inputs leave their tie nets for the patch nets, a used flop's clock joins the
+   nearest register's leaf net, and each moved load pin goes to its patch net. The touched nets lose their
+   wires; in a scratch session every other net is held as special wiring, the touched nets alone are
+   routed, and their wiring is spliced into the patched DEF;
 #. extraction as in the flow, the stage saved as ``eco.odb``, ``eco.def``, ``eco.v``, ``eco.spef`` and
    ``eco.gds``, and ``eco.report``: spares used, nets rerouted, wire added, the worst setup slack at SS and
    hold slack at FF through the patch nets, the run time, and a comparison of the DEF with the base that
    fails if any untouched net, cell or supply net changed.
 
-The sign-off configuration of a rehearsal (``signoff/eco_NAME.toml``) starts ``[frozen]`` from the
-release's ``6_final.def`` and keeps the base layers, the placement, the pins, their order, the outline and
-the clock tree; a used spare flop, which becomes a sink of the tree, is listed under ``except`` with its
-reason. Its ``files.synth`` is the changed RTL's synthesis and its design file lists the changed RTL.
+What it checks. ``eco-differs`` (``flow/lib/eco_differs.py``) compares ``eco.v`` with the release's synthesis,
+which the release's proof showed equal to the unchanged RTL, register by register, and passes only with a
+point that differs and an input assignment that shows it (its bad case, the release's own netlist, must
+find none). ``eco-proof-jobs`` proves ``eco_named.v`` equal to the changed RTL; that copy of ``eco.v`` gives
+each used spare flop the name of its register in the changed RTL's synthesis, since the proof pairs
+registers by name and found no relation for a spare's name. The sign-off configuration of a rehearsal
+(``signoff/eco_NAME.toml``) starts ``[frozen]`` from the release's ``6_final.def`` and keeps the base layers,
+the placement, the pins, their order, the outline and the clock tree; a used spare flop, which becomes a
+sink of the tree, is listed under ``except`` with its reason. Its ``files.synth`` is the changed RTL's
+synthesis and its design file lists the changed RTL. A later ECO copies one of these configurations.
 
-State in release 1.3. The layout half has run on an earlier candidate layout of this release (before
-the spare flops' clocks were tied and the spare NOR2 changed size) with a hand-written patch (a NAND2, an inverter and a flop): three spares within 7.1 um of their pins, 9 nets rerouted,
-26.1 um of wire added, 0 of 61,055 untouched nets and 0 of 341,523 components changed, 0 router markers,
-setup +167.5 ps at SS and hold +39.6 ps at FF through the patch, 71.5 s, the same DEF and SPEF twice; its
-bad case (eight XOR2 gates at one place) stops with "no free spare XOR2xp5_ASAP7_75t_R within 25.0 um".
-The functional patch does not finish yet: on the one-gate rehearsal both the cone-by-cone proof against
-the routed netlist and the structural match against the release's own synthesis left over 140,000 nodes
-of the changed RTL's synthesis unmatched, and the proofs had not ended after 30 minutes. The three
-rehearsals (tests/cases/eco), their sign-off runs and their proofs have therefore not run; the README
-lists them as open.
+State after release 1.3: the one-gate and flop rehearsals are made, proved and signed off on the release's
+routed database (run 2026-12-23-eco-rehearsals); the control rehearsal's patch is mapped (24 gates) but
+the layout stops, as designed, with no free spare XOR2 within 25 um of its compare's inputs, where only two XOR2
+spares lie within reach.
 
 Technology setup
 ----------------

@@ -195,3 +195,24 @@ of their own.
      - 0 / 0
      - 8,317
      - 60,834
+   * - `2026-12-23-eco-rehearsals <2026-12-23-eco-rehearsals.rst>`_
+     - 7381304
+     - metal-only ECO on the release 1.3 layout: one_gate and flop signed off (14 of 14 checks each),
+       control stopped (no XOR2 spare within reach)
+     - +35.0 (one_gate), +35.7 (flop)
+     - 0
+     - +5.9, +6.0
+     - 0
+     - 0 / 0
+     - 8,317
+     - 60,834
+   * - `2026-12-23-drc-draws <2026-12-23-drc-draws.rst>`_
+     - dff5917
+     - sign-off DRC draws on the release 1.3 layout, default and seeds 1 to 40 (all pass)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 / 0
+     - 8,317
+     - 60,834

@@ -27,7 +27,7 @@ A case is run on the routed block by the ECO stage:
 
 .. code-block:: sh
 
-   make eco ECO_CHANGE=tests/cases/eco/NAME
+   make metal-eco ECO_CHANGE=tests/cases/eco/NAME
 
 The stage synthesizes the RTL list with the case's file in place of the file of the same name in ``rtl/``,
 derives a patch of the changed registers' logic from that netlist, and makes it on the routed database
@@ -68,11 +68,19 @@ the changed registers, from the synthesized netlists).
 Synthesis restructures a cone as a whole, so its cell counts are an upper bound on what a hand patch
 needs. The shared logic that a change also touches (the room select of the ``flop`` case) is not counted.
 
-State in release 1.3
---------------------
+State after release 1.3
+-----------------------
 
-The three changes synthesize with the release's settings, but the stage's functional patch does not
-finish on them yet (Flow reference, Metal-only ECO), so none of the three has been made on the routed
-block, proved or signed off. The case ``spares_exhausted`` holds a hand-written patch of eight XOR2 gates
-at one place; ``make eco-cases ECO_CHANGE=tests/cases/eco/spares_exhausted`` must see the stage stop
-with no free spare of that type within the plan's reach.
+``make eco-rehearsals`` runs the three cases on the release's routed database, each with its patch, its
+proofs and its sign-off configuration, and then the bad cases (run 2026-12-23-eco-rehearsals):
+
+- ``one_gate``: made (four spares), proved and signed off;
+- ``flop``: made (three spares and the spare flop), proved and signed off;
+- ``control``: the patch is found and proved (24 gates of the spare types), but the layout stops, as the
+  stage is meant to, with no free spare XOR2 within the plan's 25 um of the compare's inputs, where only
+  two XOR2 spares lie within reach. This rehearsal stays open.
+
+Bad cases (``make eco-cases``): ``spares_exhausted`` holds a hand-written patch of eight XOR2 gates at one
+place, and the stage must stop with no free spare of that type within the plan's reach; the comparison of
+the base with the scratch layout, whose held nets are special, must fail; and the proof of a difference
+must find none on the release's own netlist.

@@ -20,10 +20,14 @@ clock wires, the 36 M7 channels kept for the top (shaded), and the 68 groups of 
 `dc50769` gave `SIGNOFF PASS partitioner: 28 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults, record`, and every own check of the routed block passed, the new spare check among
 them; `signoff run --release` on the same build gave `SIGNOFF PASS partitioner: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`. The block now carries 68
-groups of spare cells for metal-only changes. Open: the copy rate (9.59 cycles a line, in
-signoff/pending), the rehearsals of the metal-only ECO stage, whose functional patch does not finish
-yet, DRC on every window, and the flow setting behind release 1.2's worst path.
+applicable: frozen, antenna, rebuilt, levels, faults`. The block carries 68 groups of spare cells for
+metal-only changes. Since the release, the metal-only ECO stage works on its routed database: two of its
+three rehearsals (one gate; a spare flop) are made, proved against their changed RTL and pass every
+sign-off check of their configuration (run 2026-12-23-eco-rehearsals, commit `7381304`), and the
+sign-off DRC has drawn 217 of the die's 273 windows over 41 draws of the release build, all clean
+(run 2026-12-23-drc-draws). Open: the copy rate (9.59 cycles a line, in signoff/pending), the control
+rehearsal (its patch is found, but too few XOR spares lie within reach of its compare), the 56
+windows that no draw reached, and the flow setting behind release 1.2's worst path.
 
 ## Targets and results
 
@@ -32,8 +36,12 @@ checkout of commit `dc50769`, the sign-off command's whole run (both modes, SS, 
 parasitics) and the project's own checks of the same layout. The commits after `dc50769` add the
 metal-only ECO stage and its cases (which the release run does not read), the marking of the spare
 groups on the layout picture, the placed-block check's treatment of spare flops (a check of the
-placed layout that `make signoff` does not run; CI does), and documents, run records,
-runs/signoff.csv and signoff/pending; no RTL, constraint or flow setting.
+placed layout that `make signoff` does not run; CI does), the ECO stage's functional patch and proofs
+(which the release run does not read either), the script of the DRC draws, and documents, run records,
+runs/signoff.csv and signoff/pending; no RTL, constraint or flow setting. The metal-only ECO row comes
+from run 2026-12-23-eco-rehearsals and the DRC draws from run 2026-12-23-drc-draws, both on the build of
+`make signoff` at commit `dff5917` on this machine (`SIGNOFF PASS`), whose DEF is the release's, byte
+for byte (sha256 0671f15a085b).
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -50,8 +58,9 @@ runs/signoff.csv and signoff/pending; no RTL, constraint or flow setting.
 | utilization | 52% at the start | 52.0% at the floorplan, 58.8% routed | `make floorplan`, sign-off `placement` |
 | M7 reservation | a third of the M7 tracks, in channels free of block metal | 36 channels, 1,080 usable tracks of 3,167 (at least 1,056), no block shape in a channel | `make channels`, `make check` |
 | static IR drop | 2.5% on each rail, 5 mW a memory | 2.33% on VDD (16.3 mV), 1.84% on VSS (12.9 mV), at 83.7 mW (64.4 mW in the memories) | sign-off `ir`, `power` |
-| DRC, LVS, routing | clean | clean, 0 router markers (DRC: 143 of 273 windows known drawn over nine draws, all clean; run record) |
-| spare cells | a plan's mix, about 1 to 2%, every cell within a stated distance of each type | 68 groups, 1,020 cells (1.68% of the cells), 101.1 um2 (1.22% of the area); every standard cell within 19.3 to 20.5 um of each type, against 25 um; inputs tied, outputs open, off the chains | `make spares` | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | clean, 0 router markers (DRC: 217 of 273 windows drawn over 41 draws, all clean; run 2026-12-23-drc-draws) |
+| spare cells | a plan's mix, about 1 to 2%, every cell within a stated distance of each type | 68 groups, 1,020 cells (1.68% of the cells), 101.1 um2 (1.22% of the area); every standard cell within 19.3 to 20.5 um of each type, against 25 um; inputs tied, outputs open, off the chains | `make spares` |
+| metal-only ECO | a scripted stage, rehearsed on three changes with frozen base layers, equivalence, timing, DRC and LVS | one gate: 4 spares, 12 nets, 134 um of wire; spare flop: 4 spares, 10 nets, 140 um; both EQUIVALENT to their changed RTL and 14 of 14 sign-off checks passing; control (8-bit compare): patch of 24 gates found and proved, layout stopped, no XOR2 spare within 25 um (open) | `make eco-rehearsals` (run 2026-12-23-eco-rehearsals) |
 | equivalence | routed netlist equal to the RTL, scan held off | EQUIVALENT | `make equivalence-final`, sign-off `equiv`, `rtl` |
 | gate simulation | every bench run on the synthesized and the routed netlist | 20 of 20 | sign-off `gatesim` |
 | scan chains | 16 chains, 15 on `clk`, one on `ring_clk` | 15 of 705 or 706 flops, one of 178; every bit shifts through | `make scan-shift` |
@@ -76,9 +85,10 @@ estimate of release 1.2 (commit `3d6f3f6`). What changed:
   doc/layout.rst (Spare cells) derives the mix, the share and the spacing. `make spares` checks the
   routed layout against the plan, and its cases fail as they should. The scan trace and the placed
   check count the spare flops apart from the chains.
-- A metal-only ECO stage (`make eco ECO_CHANGE=...`, doc/flow.rst, Metal-only ECO), with three
-  rehearsal changes under tests/cases/eco and their sign-off configurations. Its layout half works on a
-  hand patch; its functional patch does not finish yet, so no rehearsal has run (open).
+- A metal-only ECO stage (`make metal-eco ECO_CHANGE=...`, doc/flow.rst, Metal-only ECO), with three
+  rehearsal changes under tests/cases/eco and their sign-off configurations. At the release its
+  functional patch did not finish; since then it does (commits `626bc6f`, `7381304`), and two of the
+  three rehearsals pass (run 2026-12-23-eco-rehearsals).
 - The figures: setup at SS +35.7 ps (from +23.4), hold at FF +6.0 ps (from +7.9), power 83.72 mW
   (from 83.57), drop unchanged on VDD; runs/2026-12-22-release-1.3.rst gives the before-and-after
   table with causes, the analysis of release 1.2's worst path, and the DRC draws.
@@ -118,16 +128,15 @@ A later change of the RTL needs its reason from a report, a review row or a fail
 The copy rate stands in signoff/pending with its figure and cause; the others are items of release 1.3's
 scope that are not done.
 
-- The metal-only ECO rehearsals. The stage's functional patch (flow/lib/eco_patch.py) did not finish on
-  the one-gate change: against the routed netlist, and against the release's own synthesis, over
-  140,000 nodes of the changed RTL's synthesis stayed unmatched and the proofs had not ended after
-  30 minutes. None of the three changes has been made on the routed block, proved against its RTL or run
-  through its sign-off configuration. The layout half of the stage works (hand patch: 0 of 61,055
-  untouched nets changed, 71.5 s) and stops as it should when spares run out.
-- DRC on every window: the sign-off deck draws 55 of 273 windows, weighted towards wired ones. Eight
-  more draws (`--seed 1` to `8`) on the release build all passed; the windows of the default draw and of
-  seeds 1 to 3 cover 143 of 273, and the run record names the 130 that none of them reached (mostly the
-  west and east columns over the tables and the north and south rows).
+- The control rehearsal of the metal-only ECO stage. Its patch (24 gates of the spare types, with two
+  internal points) is found and proved equal to the changed RTL's synthesis, but the layout stops, as it
+  should, with no free spare XOR2 within 25 um of the 8-bit compare's inputs: only two XOR2 spares
+  lie within reach there. A denser share of XOR-capable spares is a change of the base layers,
+  for a later release. The one-gate and flop rehearsals pass (run 2026-12-23-eco-rehearsals).
+- DRC on every window: 56 of the die's 273 windows were reached by none of 41 draws on the
+  release build (the default draw and `--seed 1` to `40`, all clean); the run record names them. The
+  draw favours windows with more signal wire, and these hold the least: most lie in the west and east
+  columns over the tables, the rest in the north and south rows.
 - Release 1.2's worst path (`issue_q` counter): its cause is a ripple carry from synthesis made slower
   by the clock-tree stage's recovery of cell flavours down to its margin (run record). On release 1.3 it
   is no longer the worst path, and that flow setting is unchanged.
@@ -161,7 +170,11 @@ layer values, and its net capacitance on them is 25% high. The figures of what t
 wire length, global-route usage and the paths from the memories come from sessions outside the
 committed scripts. Setup slack moves by tens of picoseconds between layouts of the same netlist as
 the repairs take another course (+49.8 ps on release 1.1, +23.4 ps here, on paths without a ranged
-net).
+net). The metal-only ECO stage's proof against the changed RTL reads a copy of the ECO netlist in which a
+used spare flop is renamed to its register (the proof found no relation for the spare's own name), and
+its proof of a difference from the unchanged design pairs registers by name and shows one simulated
+witness, not a trace from reset. Its estimate of the spares near one place (four groups) is coarser than
+the layout's assignment, which is what decides: the control rehearsal met two XOR2 spares within reach.
 
 ## Building and testing
 
@@ -187,7 +200,7 @@ machine), in up to 30 GB.
 | `make check`, `make check-cases` | floorplan, channel and scan targets on the placed design, and the bad cases that must fail |
 | `make channels` | the M7 channels on the routed layout |
 | `make spares`, `make spares-cases` | the spare cells of the routed layout against their plan, and the bad layouts that must fail it |
-| `make eco ECO_CHANGE=DIR`, `make eco-proof-jobs`, `make eco-signoff`, `make eco-cases` | the metal-only ECO stage on the routed release (its functional patch needs the PyPI package python-sat and does not finish yet), its proofs, its sign-off configuration, and its failing case |
+| `make metal-eco ECO_CHANGE=DIR`, `make eco-differs`, `make eco-proof-jobs`, `make eco-signoff`, `make eco-cases`, `make eco-rehearsals` | the metal-only ECO stage on the routed release (needs the PyPI package python-sat), its proof of a difference from the release, its proof against the changed RTL, its sign-off configuration, its bad cases, and the three rehearsals in turn |
 | `make equivalence`, `make equivalence-final` | equivalence of the synthesized and of the routed netlist with the RTL |
 | `make scan-shift`, `make reset-x`, `make gate-cases` | scan shift and reset simulations of the routed netlist, and their bad cases |
 | `make cells`, `make figures`, `make layout-cases` | cell lists, utilization and clock figures of the layout, and their bad cases |
