@@ -7,6 +7,9 @@ RUN_SYNTHESIS = SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_FILE_LIST=$(RTL_
 
 RUN_LAYOUT = timeout $(LAYOUT_TIMEOUT) laypnr -exit
 
+# the options of the setup repair before detailed routing (clock-tree and routing stages)
+export FLOW_SETUP_REPAIR = tools/setup_repair.tcl
+
 # the equivalence job's own files, whose content reruns it
 EQUIVALENCE_FILES = tools/equivalence.sh tools/eqcheck.yaml tools/drop_ports.py
 
