@@ -48,7 +48,7 @@ export FLOW_NETLIST = $(RESULTS)/synth/synth.v
 export FLOW_WIRE_ESTIMATE = flow/tech/wire_estimate.tcl
 
 TECH_FILES = $(TECH)/dont_use.tcl $(TECH)/layer_rc.tcl $(TECH)/m7_reservation.tcl
-LAYOUT_SCRIPTS = flow/lib/setup.tcl $(BLOCK_SETTINGS) $(FLOW_WIRE_ESTIMATE) $(FLOW_NET_LAYERS)
+LAYOUT_SCRIPTS = flow/lib/setup.tcl $(BLOCK_SETTINGS) $(FLOW_WIRE_ESTIMATE) $(FLOW_NET_LAYERS) $(FLOW_SETUP_REPAIR)
 OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 # the two modes' checks may run side by side within the eight threads
 CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)

@@ -148,7 +148,8 @@ repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 # setup repair with the scan enable held low: no mode times a path into a scan enable pin, and left free
 # those paths, hundreds of picoseconds short of a cycle, drew the repair away from the real worst paths
 set_case_analysis 0 [get_ports $SCAN_ENABLE]
-repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
+source [need_file [setting FLOW_SETUP_REPAIR]]
+repair_timing -setup -setup_margin $CTS_SETUP_MARGIN {*}$SETUP_REPAIR_OPTIONS
 unset_case_analysis [get_ports $SCAN_ENABLE]
 detailed_placement
 

@@ -30,7 +30,8 @@ close $hold_list
 set_dont_use [get_lib_cells {*/BUF* */INV* */HB*}]
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 set_case_analysis 0 [get_ports $SCAN_ENABLE]
-repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
+source [need_file [setting FLOW_SETUP_REPAIR]]
+repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN {*}$SETUP_REPAIR_OPTIONS
 unset_case_analysis [get_ports $SCAN_ENABLE]
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 
