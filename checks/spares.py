@@ -458,6 +458,20 @@ def main():
             print(f"  reach {cell}: {figure:.2f} um over {len(names)} spares, farthest cell {where}")
             if figure > plan["reach_um"]:
                 reach_faults.append(f"{cell}: {figure:.2f} um from {where}")
+
+        # a figure, judged by nothing: how many groups (their members' mean centre) lie within the reach
+        # of each cell, since a fix of many gates draws on every group in reach
+        members = {}
+        for name in present:
+            members.setdefault(name.rsplit("_", 1)[0], []).append(name)
+        group_centres = numpy.array([centres(names).mean(axis=0) for names in members.values()])
+        in_reach = numpy.zeros(len(cells), dtype=int)
+        for start in range(0, len(group_centres), 64):
+            block = group_centres[start:start + 64]
+            in_reach += ((numpy.abs(cell_centres[:, None, 0] - block[None, :, 0])
+                          + numpy.abs(cell_centres[:, None, 1] - block[None, :, 1])) <= plan["reach_um"]).sum(axis=1)
+        shares = ", ".join(f"{at_least} or more for {numpy.mean(in_reach >= at_least):.1%}" for at_least in (2, 3, 4, 5))
+        print(f"  groups within {plan['reach_um']} um of a cell: {shares}; fewest {int(in_reach.min())}")
     except (Unreadable, OSError, KeyError, ValueError, TypeError, IndexError, UnicodeDecodeError) as error:
         print(f"FAIL check: {error}")
         print("SPARES FAIL: the check could not run")

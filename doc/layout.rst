@@ -229,63 +229,100 @@ none switches. The metal-only ECO stage takes a spare off its tie net when it us
 reference, Metal-only ECO).
 
 Mix. A late fix most likely touches the control: the copier's state, pointers and window, the
-tracker's admission and release, and the queues' credits. ``flow/lib/spare_mix.py`` counts the cell
-families in the fan-in cones of those 639 registers in the synthesized netlist of release 1.2 (commit
-3d6f3f6), back to the previous registers and memories: 14,027 gates.
+tracker's admission and release, and the queues' credits. ``make spare-mix`` (flow/lib/spare_mix.py,
+with the register list ``SPARE_MIX_REGISTERS`` of the block's make file) takes the fan-in cones of those
+487 registers in the synthesized netlist, back to the previous registers and memories (11,978 gates),
+counts their cell families, and then writes the cones as logic and has synthesis map them onto the
+spare types for area, as the ECO stage maps a patch: 16,074 gates of the spare types. A patch is made of
+spares, so the second count is the one that sets the mix.
 
 .. list-table::
    :header-rows: 1
 
-   * - family
-     - share of the cones
+   * - spare type
+     - share of the mapped cones
+     - family in the synthesized cones
      - spares in a group
-   * - INV
-     - 20.0%
-     - 2 ``INVx1``
-   * - BUF
-     - 1.6%
-     - 1 ``BUFx2``
-   * - NAND2, NOR2
-     - 7.5%, 1.1%
-     - 2 ``NAND2xp5``, 1 ``NOR2xp67``
-   * - AOI21, OAI21
-     - 2.4%, 0.8%
-     - 1 ``AOI21xp5``, 1 ``OAI21xp5``
-   * - AOI22, OAI22 (OAI221, AOI221: 10.5%, 9.3%)
-     - 1.4%, 23.1%
-     - 1 ``AOI22xp5``, 1 ``OAI22xp5``
-   * - MUX2
-     - (none in the production list)
-     - 1 ``AO22x1``
-   * - XOR2, XNOR2
-     - 0.3%, 0.2%
-     - 1 ``XOR2xp5``, 1 ``XNOR2xp5``
-   * - scan flop
-     - 639 registers
-     - 1 ``SDFHx1``
+   * - ``OAI22xp5``
+     - 28.4%
+     - OAI22 19.7%, OAI221 11.5%, AOI221 10.5%
+     - 3
+   * - ``NAND2xp5``
+     - 24.9%
+     - 7.5%
+     - 3
+   * - ``INVx1``
+     - 15.1%
+     - 21.3%
+     - 2
+   * - ``NOR2xp67``
+     - 10.9%
+     - 1.1%
+     - 2
+   * - ``AOI21xp5``
+     - 9.6%
+     - 2.7%
+     - 2
+   * - ``OAI21xp5``
+     - 7.0%
+     - 1.0%
+     - 1
+   * - ``AOI22xp5``
+     - 2.4%
+     - 1.3%
+     - 1
+   * - ``XNOR2xp5``, ``XOR2xp5``
+     - 1.0%, 0.3%
+     - 0.1%, 0.1%
+     - 1, 1
+   * - ``AO22x1`` (multiplexer)
+     - 0.5%
+     - (no MUX2 in the production list)
+     - 1
+   * - ``BUFx2``
+     - 0.0%
+     - 1.9%
+     - 1
+   * - ``SDFHx1``
+     - (487 registers)
+     -
+     - 1
 
-The cones lean on wide AND-OR forms (OAI22, OAI221, AOI221), which a patch of a few gates rarely
-needs whole; any function of two or three inputs maps onto NAND2, NOR2, AOI21, OAI21 and inverters,
-so those make up most of a group, with one AOI22 and one OAI22 for the commonest complex gates. The
-production list has no multiplexer cell: an ``AO22x1`` with an inverter on the select stands in for
-one. The NOR2 is the ``xp67`` size, the smallest of the production list. XOR2 and XNOR2 are rare in control but a compare or a parity fix cannot do without them. One scan
-flop a group serves a fix that needs a new state bit; it has the flops' own type, so it could join a
-chain by a later ECO, but the plan leaves it out, since a chain change would move the scan patterns
-of a taped-out block. All spares are RVT, the lowest leakage, and none is SLVT.
+The mapped cones lean on OAI22, the form of a register's next-state select, and on NAND2, inverters,
+NOR2 and AOI21, from which any function of two or three inputs is made; a group holds them in about
+those proportions (18 gates: OAI22 and NAND2 3 each, NOR2, AOI21 and INV 2 each), with inverters
+fewer than their share since the stage takes a complemented input from an existing net where it can.
+XOR2 and XNOR2 are rare in control, but a compare or a parity fix cannot do without them, and an 8-bit
+compare takes eight: one of each a group, with the groups in reach (below), gives 8 to 14 of them in
+most places. The production list has no multiplexer cell: an ``AO22x1`` with an inverter on the select
+stands in for one. A buffer serves a fix that must drive a long wire. The NOR2 is the ``xp67`` size,
+the smallest of the production list. One scan flop a group serves a fix that needs a new state bit; it
+has the flops' own type, so it could join a chain by a later ECO, but the plan leaves it out, since a
+chain change would move the scan patterns of a taped-out block. All spares are RVT, the lowest
+leakage, and none is SLVT.
 
-Share. A group is 15 cells (one tie and 14 spares) of 1.487 um\ :sup:`2`. The share is set on cell
-area, since what a spare costs is room in the rows and leakage, both of which follow area; 68 groups
-give 101.1 um\ :sup:`2`, about 1.2% of the standard-cell area, and 1,020 cells, about 1.7% by count.
+Share. A group is 20 cells (one tie, 18 gates and the flop) of 1.881 um\ :sup:`2`. The share is set on
+cell area, since what a spare costs is room in the rows and leakage, both of which follow area; 87
+groups give 163.6 um\ :sup:`2`, 1.96% of the standard-cell area, and 1,740 cells, 2.86% by count
+(spare check on the routed layout).
 
-Spacing. The groups stand on a grid of 21.6 x 17.28 um (80 sites by 64 rows) centred on the core: 10
-columns by 8 lines, 80 points. A point that falls on a memory grown by 2.7 um (its halo of 2.16 um
+Spacing. The groups stand on a grid of 18.9 x 15.12 um (350 sites by 56 rows) centred on the core: 11
+columns by 9 lines, 99 points. A point that falls on a memory grown by 2.7 um (its halo of 2.16 um
 and two sites more) moves to the nearest place 0.1 um outside one grown edge, nearest by Manhattan
-distance; if that is more than 9.64 um away (half a line pitch and a micron) the group is dropped.
-On a full grid every point of the core lies within 10.8 + 8.64 = 19.44 um (Manhattan) of a group;
-cells in the strips between memories, whose points moved, lie further. The plan's reach is 25 um:
-every standard cell lies within 25 um (Manhattan, cell centres) of a spare of each type. A spare 25 um
-from its loads adds about 25 um of wire to the patched net, a few picoseconds at the slow corner,
+distance; if that is more than 8.56 um away (half a line pitch and a micron) the group is dropped,
+which leaves 87. On a full grid every point of the core lies within 9.45 + 7.56 = 17.01 um (Manhattan)
+of a group; cells in the strips between memories, whose points moved, lie further. The plan's reach is
+25 um: every standard cell lies within 25 um (Manhattan, cell centres) of a spare of each type. A spare
+25 um from its loads adds about 25 um of wire to the patched net, a few picoseconds at the slow corner,
 which control paths with slack can carry.
+
+Density. The reach bounds the distance to one group; a fix of 10 to 30 gates draws on every group in
+reach of the logic that it changes. With this grid, 90% of the standard cells have four groups or more
+within 25 um (72 gates, 8 NOR2, 12 NAND2 and OAI22, 8 AOI21) and 98% three or more (counted from the
+placed cells' positions on the release 1.3 candidate layout). The grid of the first release 1.3 plan,
+21.6 x 17.28 um with 14 spares a group (68 groups, 1.22% of the area), left 17% of the cells two groups
+or fewer; there the control rehearsal's patch of 28 gates, seven of them NOR2, found no free NOR2
+within reach (run 2026-12-23-eco-rehearsals), which is why the plan was made denser.
 
 Clock trees
 -----------
@@ -304,6 +341,17 @@ tree, and the electrical and hold repairs run with ``scan_en`` free of its case 
 ``scan_en`` meets the slew limits and the scan inputs get hold repair. Setup is repaired to a margin
 of 15 ps with ``scan_en`` held at 0, since no mode times a path into a scan enable pin, and left free
 those paths drew the repair away from the real worst paths.
+
+This setup repair, and the one on the global routes (Routing), change only cells of the paths that
+fail the margin (the router's option in tools/setup_repair.tcl). Left to itself, the router's repair
+before detailed routing sizes every cell for slack and area together, on paths that met as well: on
+release 1.2 it resized 4,551 cells in the clock-tree stage, 2,849 of them to another threshold
+flavour, and turned 13 SLVT and LVT cells of the copier's issue counter into RVT down to the 15 ps
+margin, which made that counter the block's worst path (run record of release 1.3, The worst setup
+path of release 1.2). Kept to failing paths, on the same placement of release 1.3, the clock-tree
+stage ends at +12.4 ps against +0.4 ps on estimated wires and the flow's final extraction at
++48.2 ps against +25.2 ps (run record of release 1.3).
+
 Hold is repaired at SS and FF together to a margin of 10 ps, and only the hold-buffer list
 (R-flavour ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``) may be inserted: every other buffer and
 inverter is barred for that step.

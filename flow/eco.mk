@@ -11,6 +11,25 @@ ECO_START = $(ECO_OUT)/spare_eco.start
 ECO_LAYOUT = env FLOW_RESULTS=$(ECO_OUT) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_OUT)/patch.json ECO_START=$(ECO_START) \
 	$(RUN_LAYOUT) flow/lib/spare_eco.tcl
 
+# the spare mix's input (Layout, Spare cells): the cell families of the control registers' cones in the
+# release's synthesis, and the same cones mapped by synthesis onto the spare types for area, as the stage
+# maps a patch. Generated into $(SPARE_MIX)/mix.txt; doc/layout.rst quotes it.
+SPARE_MIX = $(BUILD)/spare_mix
+SPARE_MIX_TYPES = $(shell python3 -c 'import json, sys; print(" ".join(entry["cell"] for entry in \
+	json.load(open(sys.argv[1]))["mix"] if not entry["cell"].startswith("SDF")))' $(ECO_PLAN))
+
+.PHONY: spare-mix
+spare-mix: $(SPARE_MIX)/mix.txt
+
+$(SPARE_MIX)/mix.txt: $(RESULTS)/synth/synth.v $(ECO_PLAN) flow/lib/spare_mix.py tools/map_patch.sh
+	@mkdir -p $(@D)
+	python3 flow/lib/spare_mix.py $< '$(SPARE_MIX_REGISTERS)' --cone $(@D)/cone.v \
+		$(addprefix --liberty ,$(CELL_LIBERTY)) > $@.new
+	MAP_LIBERTY="$(strip $(ECO_MAP_LIBERTY))" sh tools/map_patch.sh $(@D)/cone.v $(@D)/mapped.v $(SPARE_MIX_TYPES)
+	python3 flow/lib/spare_mix.py --count $(@D)/mapped.v >> $@.new
+	@mv $@.new $@
+	@cat $@
+
 ifneq ($(strip $(ECO_CHANGE)),)
 
 .PHONY: metal-eco eco-differs eco-signoff eco-cases

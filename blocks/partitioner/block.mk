@@ -12,3 +12,7 @@ BLOCK_PLACE = $(BLOCK_DIR)/stitch.tcl $(BLOCK_DIR)/spares.json
 
 # targets and margins of the repair round on the routed database
 BLOCK_ECO = $(BLOCK_DIR)/eco.tcl
+
+# the control registers whose fan-in cones give the spare cells' mix (Layout, Spare cells): the copier's
+# state, pointers and window, the tracker's admission and release, the queues' credits
+SPARE_MIX_REGISTERS = ^u_copier\.(issue_q|phase|settle|busy|issued|sent|written|send_pending|done_q|window|span|region_q|entry_q|new_color_q|new_frame_q|mark_valid|stray_)|^u_tracker\.(entry_valid|copier_|fifo_margin_q|channel_room_q|busy|bubble|start_bubble|port1_first|hash_|region_)|^u_queues\.credit

@@ -33,7 +33,7 @@ The stage synthesizes the RTL list with the case's file in place of the file of 
 derives a patch of the changed registers' logic from that netlist, and makes it on the routed database
 with spare cells. The spare cells
 (inverters, a buffer, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22, XOR2, XNOR2 and a scan flop) stand
-on a grid of about 21.6 by 17.3 um, as the block's spare plan places them.
+on a grid of 18.9 by 15.12 um, as the block's spare plan places them (Layout, Spare cells).
 
 Every change stays off the issue counter of the copier (``u_copier.issue_q``), which carries the block's
 worst setup path, and off the wide datapaths. The cases are not run in the testbench. Each was linted and
