@@ -11,8 +11,9 @@ synthesis, made of the spare plan's cell types.
    that leaves the fewest points apart in simulation; a change is so made where it enters the logic.
 4. The cones of the internal points, of the points still apart and of new registers, cut at nets that the
    routed netlist already has (and that no moved load changes), mapped onto the spare types by the map
-   command (synthesis, for area) or here cut by cut; XOR2 beyond the few spares near one place become XNOR2
-   with an inverter, and the other way round.
+   command (synthesis, for area) or here cut by cut; where many XOR2 or XNOR2 are needed, they are shared
+   between the two types as the spares near one place allow (an XOR2 becomes an XNOR2 with an inverter,
+   and the other way round).
 5. The patched netlist rebuilt and proved equal to the new netlist at every compare point; points that the
    internal points alone leave apart are then patched at their own pins. patch.json lists gates, flops,
    moved pins and internal points for the layout half (spare_eco.tcl)."""
@@ -1303,7 +1304,7 @@ def run(arguments):
                     raise
                 log(f"mapping {attempt + 1}: {error}")
                 break
-            rebalance(patch, cells, mix, max(1, groups_near // 2))
+            rebalance(patch, cells, mix, capacity)
             usage = collections.Counter(gate["cell"] for gate in patch.gates)
             over = sorted(name for name, count in usage.items() if count > capacity[name])
             overflow = sum(usage[name] - capacity[name] for name in over)
@@ -1906,9 +1907,10 @@ def map_externally(command, patch, graph, reduced, cone_nodes, terminals, target
     return outputs
 
 
-def rebalance(patch, cells, mix, local):
-    """an XOR2 beyond the few of its spares that lie near one place (local) becomes an XNOR2 with an inverter
-    on one input, and the other way round, while the other type has room"""
+def rebalance(patch, cells, mix, capacity):
+    """XOR2 and XNOR2 gates, where either type is used beyond half of what lies near one place (capacity),
+    are shared between the two types in proportion to that capacity: an XOR2 becomes an XNOR2 with an
+    inverter on one input, or the other way round"""
     kinds, inverter = {}, None
     for name in mix:
         cell = cells[name]
@@ -1925,11 +1927,16 @@ def rebalance(patch, cells, mix, local):
             kinds.setdefault("xnor", name)
     if len(kinds) < 2 or inverter is None:
         return
+    xor, xnor = kinds["xor"], kinds["xnor"]
     usage = collections.Counter(gate["cell"] for gate in patch.gates)
-    for one, other in ((kinds["xor"], kinds["xnor"]), (kinds["xnor"], kinds["xor"])):
-        for gate in [gate for gate in patch.gates if gate["cell"] == one][local:]:
-            if usage[other] >= local:
-                break
+    if all(usage[name] <= max(1, capacity[name] // 2) for name in (xor, xnor)):
+        return
+    total = usage[xor] + usage[xnor]
+    share = capacity[xor] / (capacity[xor] + capacity[xnor]) if capacity[xor] + capacity[xnor] else 0.5
+    want = {xor: round(total * share)}
+    want[xnor] = total - want[xor]
+    for one, other in ((xor, xnor), (xnor, xor)):
+        for gate in [gate for gate in patch.gates if gate["cell"] == one][want[one]:]:
             a, b = (gate["inputs"][pin] for pin in cells[one].inputs)
             inverted = patch.new_net()
             patch.gates.append({"name": f"p{len(patch.gates)}", "cell": inverter,
@@ -1937,8 +1944,6 @@ def rebalance(patch, cells, mix, local):
                                 "output": {cells[inverter].outputs[0]: inverted}})
             gate["cell"] = other
             gate["inputs"] = dict(zip(cells[other].inputs, [a, inverted]))
-            usage[one] -= 1
-            usage[other] += 1
 
 
 def build_patch(patch, graph, reduced, base, new, cells, plan, mix, changed, new_registers, new_points, substitutions,
