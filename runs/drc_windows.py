@@ -5,6 +5,10 @@ the square of the die's 10 um grid that all but a few of its shapes touch.
 
 usage: drc_windows.py [--list FILE] DEF RUN_FOLDER... (each a --out folder of `signoff run --only drc --seed N`);
 --list writes each folder's windows to FILE
+       drc_windows.py --screen DEF RUN_FOLDER... [--cover FOLDER...]
+for runs that runs/drc_screen.sh stopped once their windows were cut: each folder's windows, and with
+--cover the fewest of the screened seeds (greedily) that draw every window that the --cover folders (full
+runs) did not; a stopped run has no verdict.
 Each folder's windows are kept in its drawn_windows.txt (a generated file of this script)."""
 import collections
 import math
@@ -16,6 +20,9 @@ from pathlib import Path
 import klayout.db as db
 
 WINDOW_UM, MARGIN_UM = 10, 0.6
+# the windows that one draw takes on this die: 273 squares, a fifth of them (sign-off's rule for a die of
+# over 36 windows, 'signoff help decks')
+DRAWN = 55
 
 
 def die(def_path):
@@ -54,6 +61,22 @@ def window_of(path, grid):
     return best
 
 
+def screened(folder, grid):
+    """the windows of a run stopped after its windows were cut (runs/drc_screen.sh): the layouts are read
+    once into drawn_windows.txt, and the count must be the draw's"""
+    kept = folder / "drawn_windows.txt"
+    if kept.is_file():
+        return "stopped", {tuple(int(v) for v in line.split(",")) for line in kept.read_text().split()}
+    files = sorted((folder / "drc").glob("window*.gds"), key=lambda p: int(p.stem[6:]))
+    if not list((folder / "drc").glob("window*.log.cmd")):
+        raise SystemExit(f"drc_windows.py: {folder} was stopped before its deck started, so its windows may be cut short")
+    windows = {window_of(path, grid) for path in files}
+    if len(windows) != len(files) or len(files) != DRAWN:
+        raise SystemExit(f"drc_windows.py: {folder}: {len(windows)} windows from {len(files)} layouts, not {DRAWN}")
+    kept.write_text("".join(f"{i},{j}\n" for i, j in sorted(windows)))
+    return "stopped", windows
+
+
 def drawn_by(folder, grid):
     """(the verdict, the windows) of one run folder; the windows are kept in the folder's
     drawn_windows.txt, which is read again while it is newer than the run's report"""
@@ -75,8 +98,40 @@ def drawn_by(folder, grid):
     return verdict.group(1), windows
 
 
+def screen(arguments):
+    cover = []
+    if "--cover" in arguments:
+        at = arguments.index("--cover")
+        arguments, cover = arguments[:at], [Path(name) for name in arguments[at + 1:]]
+    if len(arguments) < 2:
+        raise SystemExit(__doc__)
+    grid = squares(die(arguments[0]))
+    folders = [Path(name) for name in arguments[1:]]
+    with multiprocessing.Pool(min(8, len(folders))) as pool:
+        results = pool.starmap(screened, [(folder, grid) for folder in folders])
+        done = pool.starmap(drawn_by, [(folder, grid) for folder in cover]) if cover else []
+    covered = set().union(*(windows for _, windows in done)) if done else set()
+    drawn = set(covered)
+    for folder, (_, windows) in zip(folders, results):
+        drawn |= windows
+    print(f"{len(folders)} screened runs; with the {len(cover)} full runs they draw {len(drawn)} of {len(grid)} windows")
+    left = set(grid) - covered
+    chosen = []
+    while left:
+        best = max(range(len(folders)), key=lambda k: (len(results[k][1] & left), -k))
+        gain = results[best][1] & left
+        if not gain:
+            break
+        chosen.append(folders[best].name)
+        left -= gain
+    print("cover:", " ".join(chosen) if chosen else "none needed")
+    print("never drawn:", " ".join(f"({i},{j})" for i, j in sorted(left)) if left else "none")
+
+
 def main():
     arguments = sys.argv[1:]
+    if arguments[:1] == ["--screen"]:
+        return screen(arguments[1:])
     listing = None
     if len(arguments) > 1 and arguments[0] == "--list":
         listing, arguments = Path(arguments[1]), arguments[2:]
