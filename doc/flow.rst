@@ -174,8 +174,11 @@ runs:
    where it enters the logic: greedily, a new node takes the place of a routed net at some or all of its
    loads where that leaves the fewest points apart. The cones of these internal points, of the points
    still apart and of new registers are cut at routed nets that no moved load changes, and mapped by
-   synthesis onto the plan's spare types alone, for area (``tools/map_patch.sh``); XOR2 gates beyond the
-   two that the grid holds near one place become XNOR2 with an inverter. The patched netlist is rebuilt
+   synthesis onto the plan's spare types alone, for area (``tools/map_patch.sh``). Where XOR2 or XNOR2
+   gates outnumber half of what the grid holds of their type near one place, they are shared between the
+   two types in proportion to those spares, an XOR2 becoming an XNOR2 with an inverter on one input or
+   the other way round; a type still used beyond the spares near one place makes the next of up to four
+   mappings avoid it, and the mapping that goes least beyond them is kept. The patched netlist is rebuilt
    and proved equal to the new synthesis at every compare point before ``ECO_OUT/patch.json`` is written;
    a new register goes on the plan's scan flop;
 #. the layout (``flow/lib/spare_eco.tcl`` in three sessions, ``flow/lib/spare_eco.py`` between them):
