@@ -187,7 +187,10 @@ runs:
    (25 um); the spares' inputs leave their tie nets for the patch nets, a used flop's clock joins the
    nearest register's leaf net, and each moved load pin goes to its patch net. The touched nets lose their
    wires; in a scratch session every other net is held as special wiring, the touched nets alone are
-   routed, and their wiring is spliced into the patched DEF;
+   routed, and their wiring is spliced into the patched DEF. Where the router ends with markers (after
+   a further call that goes on from its wires), the held nets named by a marker or with a shape within
+   0.3 um of one are routed with the touched nets in another pass, up to three passes; the stage stops
+   with an error if markers remain. Those neighbours count as rerouted nets;
 #. extraction as in the flow, the stage saved as ``eco.odb``, ``eco.def``, ``eco.v``, ``eco.spef`` and
    ``eco.gds``, and ``eco.report``: spares used, nets rerouted, wire added, the worst setup slack at SS and
    hold slack at FF through the patch nets, the run time, and a comparison of the DEF with the base that

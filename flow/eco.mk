@@ -43,9 +43,19 @@ $(ECO_OUT)/eco.report: $(ECO_OUT)/patch.json $(ECO_BASE)/6_final.odb $(ECO_BASE)
 	@mkdir -p $(ECO_OUT)
 	@date +%s.%N > $(ECO_START)
 	$(call logged,env ECO_STEP=patch $(ECO_LAYOUT),$(ECO_OUT)/spare_patch.log)
-	$(call logged,env ECO_STEP=route $(ECO_LAYOUT),$(ECO_OUT)/spare_route.log)
+	@rm -f $(ECO_OUT)/neighbours.txt
+	@for pass in 1 2 3; do \
+		echo "log: $(ECO_OUT)/spare_route_$$pass.log"; \
+		env ECO_STEP=route $(ECO_LAYOUT) > $(ECO_OUT)/spare_route_$$pass.log 2>&1 || { tail -30 $(ECO_OUT)/spare_route_$$pass.log; exit 1; }; \
+		read markers more < $(ECO_OUT)/spare_route.markers; \
+		if [ "$$markers" = 0 ]; then break; fi; \
+		if [ "$$more" = 0 ] || [ $$pass = 3 ]; then \
+			echo "the touched nets' routing left $$markers router markers (pass $$pass, $(ECO_OUT)/spare_route.drc.rpt)"; exit 1; \
+		fi; \
+	done
+	@cat $(ECO_OUT)/touched.txt $(ECO_OUT)/neighbours.txt > $(ECO_OUT)/rerouted.txt
 	$(call logged,python3 flow/lib/spare_eco.py splice --patched $(ECO_OUT)/patched.def --routed $(ECO_OUT)/scratch.def \
-		--touched $(ECO_OUT)/touched.txt --out $(ECO_OUT)/spliced.def,$(ECO_OUT)/spare_splice.log)
+		--touched $(ECO_OUT)/rerouted.txt --out $(ECO_OUT)/spliced.def,$(ECO_OUT)/spare_splice.log)
 	$(call logged,env ECO_STEP=finish $(ECO_LAYOUT),$(ECO_OUT)/spare_finish.log)
 	$(call logged,python3 flow/lib/gds.py --def $(ECO_OUT)/eco.def --tech $(KLAYOUT_TECH) --lef $(LEF) \
 		--gds $(CELL_GDS) --top $(TOP) --allow-empty '^fake(ram|regfile)' --out $(ECO_OUT)/eco.gds,$(ECO_OUT)/gds.log)

@@ -422,6 +422,17 @@ if {$step eq "patch"} {
     exit
 }
 
+# nets that the route step added to the touched ones, one a line (none before the first pass)
+proc read_neighbours {path} {
+    if {![file exists $path]} {
+        return {}
+    }
+    set source [open $path]
+    set names [lsearch -all -inline -not [split [read $source] \n] {}]
+    close $source
+    return $names
+}
+
 if {$step eq "route"} {
     # a scratch session: every other wired net becomes special, with its shapes as special wires, so that
     # the router treats it as fixed metal and cannot move it; only the touched nets are routed here, and
@@ -430,10 +441,23 @@ if {$step eq "route"} {
     read_def [need_file $results/patched.def]
     read_constraints
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 
     set touched [dict create]
     foreach name [dict get $record touched] {
+        dict set touched $name 1
+    }
+    # held nets that an earlier pass left too close to a touched net are routed with the touched nets
+    set neighbours [read_neighbours $results/neighbours.txt]
+    foreach name $neighbours {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            error "spare_eco.tcl: neighbour net $name is not a signal net of the patched layout"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         dict set touched $name 1
     }
     set held 0
@@ -479,9 +503,76 @@ if {$step eq "route"} {
         give_layer_range $names $layers
     }
 
+    # the router's markers, and the nets named beside them
+    proc route_markers {path} {
+        set markers 0
+        set names {}
+        set report [open [need_file $path]]
+        foreach line [split [read $report] \n] {
+            if {[regexp {^violation type:} $line]} {
+                incr markers
+            } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+                foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+                    lappend names $name
+                }
+            }
+        }
+        close $report
+        return [list $markers [lsort -unique $names]]
+    }
+
     global_route -congestion_report_file $results/spare_route.congestion.rpt
     detailed_route -output_drc $results/spare_route.drc.rpt -droute_end_iter $ROUTE_ITERATIONS -bridge_antennas
+    # where the iterations end with markers, a further call goes on from the wires it left
+    for {set call 2} {$call <= 2 && [lindex [route_markers $results/spare_route.drc.rpt] 0] > 0} {incr call} {
+        puts "spare_eco.tcl: [lindex [route_markers $results/spare_route.drc.rpt] 0] router markers; detailed routing again"
+        detailed_route -output_drc $results/spare_route.drc.rpt -droute_end_iter $ROUTE_ITERATIONS -bridge_antennas
+    }
     write_def $results/scratch.def
+
+    # markers left: the held nets named by a marker or with a shape within 0.3 um of one join the routed
+    # nets in the next pass, so that the router has room to move them (held wiring is fixed to it, and it
+    # keeps special wiring by the spacing of special nets, not by the end-of-line rules of signal wires)
+    lassign [route_markers $results/spare_route.drc.rpt] markers names
+    set more {}
+    if {$markers > 0} {
+        set windows {}
+        set report [open $results/spare_route.drc.rpt]
+        foreach line [split [read $report] \n] {
+            if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+                lappend windows [list [um [expr {$x0 - 0.3}]] [um [expr {$y0 - 0.3}]] [um [expr {$x1 + 0.3}]] [um [expr {$y1 + 0.3}]]]
+            }
+        }
+        close $report
+        foreach net [$block getNets] {
+            set name [$net getName]
+            if {[$net getSigType] ne "SIGNAL" || [dict exists $touched $name] || ![$net isSpecial]} continue
+            set near [expr {$name in $names}]
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    foreach window $windows {
+                        lassign $window wx0 wy0 wx1 wy1
+                        if {[$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1} {
+                            set near 1
+                            break
+                        }
+                    }
+                    if {$near} break
+                }
+                if {$near} break
+            }
+            if {$near} {
+                lappend more $name
+            }
+        }
+    }
+    set out [open $results/neighbours.txt w]
+    puts -nonewline $out [join [lmap name [concat $neighbours $more] {string cat $name \n}] ""]
+    close $out
+    set out [open $results/spare_route.markers w]
+    puts $out "$markers [llength $more]"
+    close $out
+    puts "spare_eco.tcl: $markers router markers; [llength $more] held nets at them join the routed nets"
     exit
 }
 
@@ -542,7 +633,9 @@ if {$step eq "finish"} {
     puts $out "{"
     puts $out "  \"change\": [json_string [dict get $record change]],"
     puts $out "  \"spares_used\": {\"count\": [llength [dict get $record used]], \"by_type\": {$types}, \"cells\": \[$instances\]},"
-    puts $out "  \"nets_rerouted\": {\"count\": [llength [dict get $record touched]], \"names\": [json_list [dict get $record touched]]},"
+    set rerouted [lsort -unique [concat [dict get $record touched] [read_neighbours $results/neighbours.txt]]]
+    puts $out "  \"nets_rerouted\": {\"count\": [llength $rerouted], \"names\": [json_list $rerouted]},"
+    puts $out "  \"neighbours_rerouted\": [json_list [read_neighbours $results/neighbours.txt]],"
     puts $out "  \"wire_before_um\": [format %.3f [dict get $record wire_before]],"
     puts $out "  \"wire_after_um\": [format %.3f $wire_after],"
     puts $out "  \"wire_added_um\": [format %.3f [expr {$wire_after - [dict get $record wire_before]}]],"
