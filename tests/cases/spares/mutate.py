@@ -175,9 +175,22 @@ def group_moved(layout):
     without = numpy.array([max(second[order[:, 0] == index].max(initial=0.0), nearest[order[:, 0] != index].max(initial=0.0))
                            for index in range(len(names))])
     chosen = int(without.argmax())
-    print(f"moving {names[chosen]}: {without[chosen]:.2f} um to the nearest other group without it")
-    if without[chosen] <= layout.plan["reach_um"] + 1.0:
-        raise SystemExit(f"no single group leaves a gap over {layout.plan['reach_um']} um")
+    # the group whose absence leaves the largest gap, and then its nearest neighbours, until the cells
+    # farthest from the groups left lie more than a micron beyond the plan's reach (on a dense grid no
+    # single group does)
+    moving = [chosen]
+    gap = without[chosen]
+    for index in numpy.argsort(numpy.abs(centres - centres[chosen]).sum(axis=1)):
+        if gap > layout.plan["reach_um"] + 1.0:
+            break
+        if index == chosen:
+            continue
+        moving.append(int(index))
+        left = [group for group in range(len(names)) if group not in moving]
+        gap = distance[:, left].min(axis=1).max()
+    print(f"moving {' '.join(names[index] for index in moving)}: {gap:.2f} um to the nearest other group without them")
+    if gap <= layout.plan["reach_um"] + 1.0:
+        raise SystemExit(f"no set of neighbouring groups leaves a gap over {layout.plan['reach_um']} um")
     far = int(numpy.abs(centres - centres[chosen]).sum(axis=1).argmax())
     shift = numpy.round((centres[far] - centres[chosen]) * dbu).astype(int)
     start, end = layout.section("COMPONENTS")
@@ -185,11 +198,11 @@ def group_moved(layout):
     moved = 0
     for number, line in enumerate(lines):
         words = line.split()
-        if words[:1] == ["-"] and words[1].rsplit("_", 1)[0] == names[chosen]:
+        if words[:1] == ["-"] and words[1].rsplit("_", 1)[0] in {names[index] for index in moving}:
             x, y = (int(value) for value in re.search(r"\( (-?\d+) (-?\d+) \)", line).groups())
             lines[number] = line.replace(f"( {x} {y} )", f"( {x + shift[0]} {y + shift[1]} )", 1)
             moved += 1
-    assert moved == len(groups[names[chosen]]) + 1, "the group's members and tie were not all moved"
+    assert moved == sum(len(groups[names[index]]) + 1 for index in moving), "the groups' members and ties were not all moved"
     layout.text = layout.text[:start] + "\n".join(lines) + layout.text[end:]
 
 
