@@ -1676,6 +1676,31 @@ def rectify(graph, reduced, base, base_points, new_points, changed, first_new, c
                 stack.append(fanin1[item] >> 1)
             sizes[node] = len(seen)
         return sizes[node]
+    # a change enters the logic only where it reaches changed points alone: loads whose cone reaches an
+    # unchanged compare point would put the patch's gates on that point's paths, where the spares'
+    # delay was never timed (the points stay equal, but their paths grow)
+    changed_keys = set(changed)
+    reach_cache = {}
+
+    def reaches_changed_only(starts, points, limit=50000):
+        if any(key not in changed_keys for key in points):
+            return False
+        for start in starts:
+            if start not in reach_cache:
+                seen, stack, verdict = set(), [start], True
+                while stack and verdict:
+                    node = stack.pop()
+                    if node in seen:
+                        continue
+                    seen.add(node)
+                    if len(seen) > limit or any(key not in changed_keys for key in keys_at.get(node, ())):
+                        verdict = False
+                    stack.extend(fanouts.get(node, ()))
+                reach_cache[start] = verdict
+            if not reach_cache[start]:
+                return False
+        return True
+
     substitutions, overrides, point_overrides = [], {}, {}
     for _ in range(rounds):
         if not apart:
@@ -1780,6 +1805,8 @@ def rectify(graph, reduced, base, base_points, new_points, changed, first_new, c
                         trial.update(effects[0])
                         points.update(effects[1])
                         moves, starts = chosen, set(effects[0])
+                    if not reaches_changed_only(starts, {key: 1 for key in points if key not in point_overrides}):
+                        continue
                     now = apart_with(trial, points)
                     score = (len(now), cone_size(node) + len(moves), distance, node, target, phase)
                     if debug:

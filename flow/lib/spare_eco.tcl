@@ -290,6 +290,157 @@ if {$step eq "patch"} {
             [[lindex $nearest 1] getName] [lindex $nearest 0] $where]
     }
 
+    # refinement: the greedy assignment can chain a patch's gates across groups, and a spare's weak output
+    # pays for every micron at the slow corner. Each gate in turn moves to a free spare of its type, or
+    # swaps with another patch gate of its type, where that shortens the patch's nets most (the half
+    # perimeter of each net's pins: the routed pins of its existing nets, the moved sinks and the spares),
+    # while every gate stays within the reach of its pins' centroid; until no move gains.
+    set fixed_points [dict create]
+    set gate_nets [dict create]
+    dict for {name cell} $cells {
+        dict for {pin end} [dict merge [dict get $cell inputs] [dict get $cell output]] {
+            lassign $end kind net_name
+            set key [list $kind $net_name]
+            dict lappend gate_nets $name $key
+            if {[dict exists $fixed_points $key]} continue
+            set points {}
+            if {$kind eq "existing"} {
+                set net [net_named $block $net_name]
+                foreach iterm [$net getITerms] {
+                    lappend points [pin_centre $iterm]
+                }
+                foreach bterm [$net getBTerms] {
+                    lappend points [pin_centre $bterm]
+                }
+            } elseif {[dict exists $sink_pins $net_name]} {
+                foreach iterm [dict get $sink_pins $net_name] {
+                    lappend points [pin_centre $iterm]
+                }
+            }
+            dict set fixed_points $key $points
+        }
+    }
+    set net_gates [dict create]
+    dict for {name keys} $gate_nets {
+        foreach key [lsort -unique $keys] {
+            dict lappend net_gates $key $name
+        }
+    }
+    proc net_length {key fixed_points net_gates assigned} {
+        set points [dict get $fixed_points $key]
+        foreach gate [dict get $net_gates $key] {
+            lappend points [lindex [dict get $assigned $gate] 1]
+        }
+        if {[llength $points] < 2} {
+            return 0.0
+        }
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+    }
+    proc gates_length {gates gate_nets fixed_points net_gates assigned} {
+        set keys {}
+        foreach gate $gates {
+            lappend keys {*}[dict get $gate_nets $gate]
+        }
+        set total 0.0
+        foreach key [lsort -unique $keys] {
+            set total [expr {$total + [net_length $key $fixed_points $net_gates $assigned]}]
+        }
+        return $total
+    }
+    # the centroid of a gate's pins as the assignment measured it, for the reach
+    proc gate_centroid {name anchors cells new_nets assigned} {
+        set points [dict get $anchors $name]
+        dict for {pin end} [dict merge [dict get $cells $name inputs] [dict get $cells $name output]] {
+            lassign $end kind net_name
+            if {$kind ne "new"} continue
+            foreach other [dict get $new_nets $net_name] {
+                if {$other ne $name} {
+                    lappend points [lindex [dict get $assigned $other] 1]
+                }
+            }
+        }
+        average $points
+    }
+    set before_refinement [gates_length [dict keys $cells] $gate_nets $fixed_points $net_gates $assigned]
+    set greedy $assigned
+    set greedy_free $free
+    set moves 0
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set gained 0
+        foreach name [lsort [dict keys $cells]] {
+            set type [dict get $cells $name cell]
+            set here [dict get $assigned $name]
+            set now [gates_length [list $name] $gate_nets $fixed_points $net_gates $assigned]
+            set best ""
+            # a free spare of the type
+            foreach candidate [expr {[dict exists $free $type] ? [dict get $free $type] : {}}] {
+                set trial [dict replace $assigned $name [list {*}$candidate 0.0]]
+                set length [gates_length [list $name] $gate_nets $fixed_points $net_gates $trial]
+                if {$length < $now - 0.5 && ($best eq "" || $length < [lindex $best 0])} {
+                    set best [list $length free $candidate]
+                }
+            }
+            # a swap with another gate of the type
+            foreach other [lsort [dict keys $cells]] {
+                if {$other eq $name || [dict get $cells $other cell] ne $type} continue
+                set there [dict get $assigned $other]
+                set trial [dict replace $assigned $name [list {*}[lrange $there 0 1] 0.0] $other [list {*}[lrange $here 0 1] 0.0]]
+                set old [gates_length [list $name $other] $gate_nets $fixed_points $net_gates $assigned]
+                set length [gates_length [list $name $other] $gate_nets $fixed_points $net_gates $trial]
+                if {$length < $old - 0.5 && ($best eq "" || $length - $old + $now < [lindex $best 0])} {
+                    set best [list [expr {$length - $old + $now}] swap $other]
+                }
+            }
+            if {$best eq ""} continue
+            if {[lindex $best 1] eq "free"} {
+                set candidate [lindex $best 2]
+                set trial [dict replace $assigned $name [list {*}$candidate 0.0]]
+                set gap [distance [gate_centroid $name $anchors $cells $new_nets $trial] [lindex $candidate 1]]
+                if {$gap > $reach} continue
+                dict set assigned $name [list {*}$candidate $gap]
+                dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $candidate]
+                dict lappend free $type [lrange $here 0 1]
+            } else {
+                set other [lindex $best 2]
+                set there [dict get $assigned $other]
+                set trial [dict replace $assigned $name [list {*}[lrange $there 0 1] 0.0] $other [list {*}[lrange $here 0 1] 0.0]]
+                set gap_name [distance [gate_centroid $name $anchors $cells $new_nets $trial] [lindex $there 1]]
+                set gap_other [distance [gate_centroid $other $anchors $cells $new_nets $trial] [lindex $here 1]]
+                if {$gap_name > $reach || $gap_other > $reach} continue
+                dict set assigned $name [list {*}[lrange $there 0 1] $gap_name]
+                dict set assigned $other [list {*}[lrange $here 0 1] $gap_other]
+            }
+            incr moves
+            set gained 1
+        }
+        if {!$gained} break
+    }
+    # every gate's distance from its pins' centroid again, now that its neighbours moved; a gate beyond the
+    # reach takes the greedy assignment back
+    set beyond {}
+    dict for {name entry} $assigned {
+        set gap [distance [gate_centroid $name $anchors $cells $new_nets $assigned] [lindex $entry 1]]
+        dict set assigned $name [list {*}[lrange $entry 0 1] $gap]
+        if {$gap > $reach} {
+            lappend beyond $name
+        }
+    }
+    if {[llength $beyond]} {
+        puts "spare_eco.tcl: refinement left [join $beyond {, }] beyond the reach; the greedy assignment stands"
+        set assigned $greedy
+        set free $greedy_free
+        set moves 0
+    }
+    set after_refinement [gates_length [dict keys $cells] $gate_nets $fixed_points $net_gates $assigned]
+    puts [format "spare_eco.tcl: refinement: %d moves, the patch's nets %.1f um to %.1f um (half perimeters)" \
+        $moves $before_refinement $after_refinement]
+    dict for {name entry} $assigned {
+        puts [format "spare_eco.tcl: %s (%s) at %s, %.2f um from its pins' centroid" $name [dict get $cells $name cell] \
+            [[lindex $entry 0] getName] [lindex $entry 2]]
+    }
+
     # each spare flop takes the leaf clock net of the nearest register on the patch's clock
     set registers {}
     foreach inst [$block getInsts] {
