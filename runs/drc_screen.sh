@@ -5,10 +5,11 @@
 # starts `signoff run signoff/partitioner.toml --only drc --seed N -j 1 --out OUT/screenN` for N from FIRST
 # to LAST, PARALLEL at a time (default 6), stops each run once the check has cut its window layouts and
 # started the deck on them (its first command file appears), reads the windows with runs/drc_windows.py
-# --screen, and deletes the layouts. A stopped run has no verdict: the seeds that the screen selects are
-# run in full by runs/drc_seeds.sh, and only those runs' verdicts count.
+# --screen, and deletes all of the run's folder but those windows (drawn_windows.txt). A stopped run has
+# no verdict: the seeds that the screen selects are run in full by runs/drc_seeds.sh, and only those
+# runs' verdicts count.
 set -uo pipefail
-if [ $# -lt 3 ]; then sed -n 2,11p "$0"; exit 2; fi
+if [ $# -lt 3 ]; then sed -n 2,12p "$0"; exit 2; fi
 out=$1 first=$2 last=$3 parallel=${4:-6}
 mkdir -p "$out"
 screen_seed() {
@@ -25,7 +26,8 @@ screen_seed() {
   done
   kill -- -$pid 2>/dev/null; wait $pid 2>/dev/null
   python3 runs/drc_windows.py --screen "$DEF" "$folder" > /dev/null || return 1
-  rm -f "$folder"/drc/*.gds "$folder"/drc/*.lyrdb
+  # the stopped run's layouts and reports take about 300 MB a seed: only its windows are kept
+  find "$folder" -mindepth 1 -maxdepth 1 ! -name drawn_windows.txt -exec rm -rf {} +
   echo "seed $seed: $(tr '\n' ' ' < "$folder/drawn_windows.txt")"
 }
 export -f screen_seed

@@ -1,12 +1,19 @@
 #!/bin/bash
 # Sign-off DRC draws on the current build, one folder a seed:
 #   runs/drc_seeds.sh OUT FIRST LAST [PARALLEL] [CORES]
+#   runs/drc_seeds.sh OUT --seeds N... (PARALLEL and CORES from DRC_PARALLEL and DRC_CORES)
 # runs `signoff run signoff/partitioner.toml --only drc --seed N --out OUT/seedN -j CORES` for N from FIRST
-# to LAST, PARALLEL at a time (default 2 at 4 cores), skips a seed whose folder already holds a report,
-# and prints each seed's verdict line. runs/drc_windows.py then lists the windows that the folders drew.
+# to LAST, or for the seeds listed, PARALLEL at a time (default 2 at 4 cores), skips a seed whose folder
+# already holds a report, and prints each seed's verdict line. runs/drc_windows.py then lists the windows
+# that the folders drew.
 set -uo pipefail
-if [ $# -lt 3 ]; then sed -n 2,6p "$0"; exit 2; fi
-out=$1 first=$2 last=$3 parallel=${4:-2} cores=${5:-4}
+if [ $# -lt 3 ]; then sed -n 2,8p "$0"; exit 2; fi
+out=$1
+if [ "$2" = "--seeds" ]; then
+  shift 2; seeds="$*" parallel=${DRC_PARALLEL:-2} cores=${DRC_CORES:-4}
+else
+  seeds=$(seq "$2" "$3") parallel=${4:-2} cores=${5:-4}
+fi
 mkdir -p "$out"
 run_seed() {
   local seed=$1 folder="$out/seed$1"
@@ -19,4 +26,4 @@ run_seed() {
 }
 export -f run_seed
 export out cores
-seq "$first" "$last" | xargs -P "$parallel" -I{} bash -c 'run_seed {}'
+printf '%s\n' $seeds | xargs -P "$parallel" -I{} bash -c 'run_seed {}'
