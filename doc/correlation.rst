@@ -762,7 +762,7 @@ same layout.
      - +3.95
      - -9.58
      - -11.08
-     - +4.05
+     - +3.96
    * - short arcs, median wire capacitance error (%)
      - -18.28
      - -0.60
@@ -778,7 +778,7 @@ same layout.
      - -2.00
      - +2.57
      - +2.08
-     - -1.83
+     - -1.97
    * - short arcs, count
      - 171723
      - 171723
@@ -794,7 +794,7 @@ same layout.
      - 161625
      - 161625
      - 162068
-     - 162402
+     - 161888
    * - long arcs, median delay error (%)
      - +19.22
      - +60.65
@@ -810,7 +810,7 @@ same layout.
      - +7.11
      - -4.20
      - -5.02
-     - +5.78
+     - +3.88
    * - long arcs, median wire capacitance error (%)
      - -16.58
      - +1.46
@@ -826,7 +826,7 @@ same layout.
      - +29.14
      - +8.99
      - +8.40
-     - +26.13
+     - +23.48
    * - long arcs, count
      - 317
      - 317
@@ -842,7 +842,7 @@ same layout.
      - 177
      - 177
      - 174
-     - 160
+     - 215
 
 .. generated wires end
 
@@ -882,7 +882,7 @@ same layout.
      - 90.9
      - 86.5
      - 104.8
-     - 58.0
+     - 68.5
    * - after routing, extracted (ps)
      - 80.9
      - 80.9
@@ -898,7 +898,7 @@ same layout.
      - 99.5
      - 99.5
      - 113.9
-     - 78.2
+     - 100.1
    * - after routing, estimated (ps)
      - 97.1
      - 70.0
@@ -914,7 +914,7 @@ same layout.
      - 82.1
      - 78.1
      - 104.4
-     - 65.8
+     - 81.3
    * - median of routed less clock tree (ps)
      - -25.5
      - +7.6
@@ -930,7 +930,7 @@ same layout.
      - +6.1
      - +2.6
      - +9.3
-     - +22.1
+     - +32.5
 
 .. generated slack end
 
@@ -953,7 +953,7 @@ The tables above are written by ``checks/correlation/tables.py``, which ``make c
 - ranges trial 2 (7b3ec0c, rules estimate in the flow), derived estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-22-ranges-trial-2.derived.figures``. Layer ranges of the routed layout 432 nets. Layer ranges of the post-CTS layout 432 nets. Layout 6_final.def, sha256 987753f45235. Post-CTS layout cts.def, sha256 482766e10193. Wire estimate wire_estimate.tcl, sha256 08cc4943ccba.
 - ranges trial 2 (7b3ec0c, rules estimate in the flow), rules estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-22-ranges-trial-2.rules.figures``. Layer ranges of the routed layout 432 nets. Layer ranges of the post-CTS layout 432 nets. Layout 6_final.def, sha256 987753f45235. Post-CTS layout cts.def, sha256 482766e10193. Wire estimate estimate_rules.tcl, sha256 9a35a7362445.
 - run 2026-12-22-release-1.2, rules estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-22-release-1.2.rules.figures``. Layer ranges of the routed layout 521 nets. Layer ranges of the post-CTS layout 507 nets. Layout 6_final.def, sha256 c7a03ee5f809. Post-CTS layout cts.def, sha256 c5c482ef66a8. Wire estimate estimate_rules.tcl, sha256 9a35a7362445.
-- final sign-off run, from checks/correlation/correlate.py in ``build/partitioner/correlation/correlation.figures``. Layer ranges of the routed layout 537 nets. Layer ranges of the post-CTS layout 534 nets. Layout 6_final.def, sha256 0671f15a085b. Post-CTS layout cts.def, sha256 46b44047be0b. Wire estimate wire_estimate.tcl, sha256 08cc4943ccba.
+- final sign-off run, from checks/correlation/correlate.py in ``build/partitioner/correlation/correlation.figures``. Layer ranges of the routed layout 523 nets. Layer ranges of the post-CTS layout 505 nets. Layout 6_final.def, sha256 79108fc77fd0. Post-CTS layout cts.def, sha256 d18c4dddc7a4. Wire estimate wire_estimate.tcl, sha256 08cc4943ccba.
 
 .. generated sources end
 

@@ -172,7 +172,8 @@ runs:
    0, and are reduced by simulation and windowed proofs, so that a new node equal to a routed one is that
    node. Changed compare points are those that simulation or a proof tells apart. The change is then made
    where it enters the logic: greedily, a new node takes the place of a routed net at some or all of its
-   loads where that leaves the fewest points apart. The cones of these internal points, of the points
+   loads where that leaves the fewest points apart, and only where the moved loads reach changed compare
+   points alone, so that no spare lands on the paths of a register that the change leaves as it was. The cones of these internal points, of the points
    still apart and of new registers are cut at routed nets that no moved load changes, and mapped by
    synthesis onto the plan's spare types alone, for area (``tools/map_patch.sh``). Where XOR2 or XNOR2
    gates outnumber half of what the grid holds of their type near one place, they are shared between the
@@ -184,7 +185,9 @@ runs:
 #. the layout (``flow/lib/spare_eco.tcl`` in three sessions, ``flow/lib/spare_eco.py`` between them):
    each patch gate goes to the free spare of its type nearest the centroid of the pins it joins, and the
    stage stops with an error naming the gate when no free spare of that type lies within the plan's reach
-   (25 um); the spares' inputs leave their tie nets for the patch nets, a used flop's clock joins the
+   (25 um); the assignment is then refined, each gate moving to a free spare of its type or swapping with
+   another patch gate where that shortens the patch's nets (half perimeters of their pins), while it stays
+   within the reach of its pins' centroid; the spares' inputs leave their tie nets for the patch nets, a used flop's clock joins the
    nearest register's leaf net, and each moved load pin goes to its patch net. The touched nets lose their
    wires; in a scratch session every other net is held as special wiring, the touched nets alone are
    routed, and their wiring is spliced into the patched DEF. Where the router ends with markers (after
@@ -208,9 +211,15 @@ sink of the tree, is listed under ``except`` with its reason. Its ``files.synth`
 synthesis and its design file lists the changed RTL. A later ECO copies one of these configurations.
 
 State after release 1.3: the one-gate and flop rehearsals are made, proved and signed off on the release's
-routed database (run 2026-12-23-eco-rehearsals); the control rehearsal's patch is mapped (24 gates) but
-the layout stops, as designed, with no free spare XOR2 within 25 um of its compare's inputs, where only two XOR2
-spares lie within reach.
+routed database (run 2026-12-23-release-1.3-rehearsals). The control rehearsal is made, proved equal to its
+changed RTL and routed clean, but misses setup at SS by 63.0 ps at sign-off through its patch (96.9 ps on
+the stage's extraction), with four spare inputs over the slew limit: its compare reads table
+write data that arrives 651 ps into the cycle, and five levels of RVT spares, with the wires between their
+groups, do not fit in the rest. Three changes went at it (a denser plan, internal points kept to the
+changed registers' cones, the assignment's refinement: no spare in reach, then -371.4 ps, then -96.9 ps).
+What the stage lacks for such a path is drive: spares of a faster flavour or a larger size in the plan,
+or buffering by the stage on its longest nets (buffers near the routed drivers, tried in a development
+build and not kept, gave -101.9 ps: no free buffer lay near enough to the critical driver).
 
 Technology setup
 ----------------

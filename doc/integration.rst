@@ -230,13 +230,17 @@ Changes in release 1.3
 
 The outline, the pins (names, edges, layers and places), the supply pins, the M7 channels and the
 blockages of the abstract are those of release 1.2, and the LEF abstract has the same pins and channels.
-The block now holds 68 groups of spare cells (1,020 cells, Layout, Spare cells), which appear in the
+The block now holds 87 groups of spare cells (1,740 cells, Layout, Spare cells), which appear in the
 netlists as cells with tied inputs and open outputs; they have no port and no timing arc, and the spare
 flops are on no scan chain. The placement, clock trees, repairs and routing are new, so every view is
-written again from the new layout (6_final.def sha256 0671f15a085b) and the top takes all of them anew.
-The block's own hold at FF is 6.0 ps (7.9 ps in release 1.2), on the path from ``scan_in[8]``; the
-mean clock-to-output of the functional models is 427.6 ps at SS, 295.6 ps at TT and 220.6 ps at FF
-(views-check of run 2026-12-22-release-1.3). A later metal-only change on the spares keeps the outline,
+written again from the new layout (6_final.def sha256 79108fc77fd0, run 2026-12-23-release-1.3) and the
+top takes all of them anew. The register arrivals of ``clk`` at SS are 177.5 to 195.7 ps (``make
+figures``; 174.8 to 197.2 ps in release 1.2), and the memories' clock pins arrive at 182.5 to 200.3 ps,
+within 5 ps of the latest register; the top balances its tree to the new models. The block's own hold
+at FF is 10.6 ps (7.9 ps in release 1.2), on a scan input inside the copier; the mean clock-to-output
+of the functional models is 406.9 ps at SS, 281.0 ps at TT and 210.4 ps at FF (views-check of run
+2026-12-23-release-1.3). A first candidate of release 1.3 (commit ``dc50769``) had 68 groups of spares
+and another layout; its views are superseded. A later metal-only change on the spares keeps the outline,
 pins and abstract; it changes the netlists, SPEF, GDS and timing models, which the top then takes again.
 
 Changes in release 1.2
@@ -260,7 +264,7 @@ hold into these ports reads the new FF model.
 Open targets
 ------------
 
-Release 1.3 (commit ``dc50769``) passes the sign-off command, and the flow figures of the requirements
+Release 1.3 (commit ``db7a901``) passes the sign-off command, and the flow figures of the requirements
 hold on the same run. One target of the requirements stays open: the copy rate stays below the
 requirement's figure, which touches the block's function and not these views. The README gives it
 with its figure and cause.

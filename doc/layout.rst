@@ -304,7 +304,7 @@ leakage, and none is SLVT.
 Share. A group is 20 cells (one tie, 18 gates and the flop) of 1.881 um\ :sup:`2`. The share is set on
 cell area, since what a spare costs is room in the rows and leakage, both of which follow area; 87
 groups give 163.6 um\ :sup:`2`, 1.96% of the standard-cell area, and 1,740 cells, 2.86% by count
-(spare check on the routed layout).
+(spare check of run 2026-12-23-release-1.3).
 
 Spacing. The groups stand on a grid of 18.9 x 15.12 um (350 sites by 56 rows) centred on the core: 11
 columns by 9 lines, 99 points. A point that falls on a memory grown by 2.7 um (its halo of 2.16 um
@@ -317,12 +317,13 @@ of a group; cells in the strips between memories, whose points moved, lie furthe
 which control paths with slack can carry.
 
 Density. The reach bounds the distance to one group; a fix of 10 to 30 gates draws on every group in
-reach of the logic that it changes. With this grid, 90% of the standard cells have four groups or more
-within 25 um (72 gates, 8 NOR2, 12 NAND2 and OAI22, 8 AOI21) and 98% three or more (counted from the
-placed cells' positions on the release 1.3 candidate layout). The grid of the first release 1.3 plan,
-21.6 x 17.28 um with 14 spares a group (68 groups, 1.22% of the area), left 17% of the cells two groups
-or fewer; there the control rehearsal's patch of 28 gates, seven of them NOR2, found no free NOR2
-within reach (run 2026-12-23-eco-rehearsals), which is why the plan was made denser.
+reach of the logic that it changes. With this grid, 88.8% of the standard cells have four groups or
+more within 25 um (72 gates, 8 NOR2, 12 NAND2 and OAI22, 8 AOI21) and 98.4% three or more (the spare
+check's figure on the layout of run 2026-12-23-release-1.3). The grid of the first candidate of release
+1.3, 21.6 x 17.28 um with 14 spares a group (68 groups, 1.22% of the area), left 17% of the cells two
+groups or fewer; there the control rehearsal's patch of 24 gates found no free XOR2 within reach of its
+8-bit compare, and mapping again moved the shortage to AOI21, NOR2 and the inverters (run
+2026-12-23-eco-rehearsals), which is why the plan was made denser.
 
 Clock trees
 -----------
@@ -348,9 +349,13 @@ before detailed routing sizes every cell for slack and area together, on paths t
 release 1.2 it resized 4,551 cells in the clock-tree stage, 2,849 of them to another threshold
 flavour, and turned 13 SLVT and LVT cells of the copier's issue counter into RVT down to the 15 ps
 margin, which made that counter the block's worst path (run record of release 1.3, The worst setup
-path of release 1.2). Kept to failing paths, on the same placement of release 1.3, the clock-tree
-stage ends at +12.4 ps against +0.4 ps on estimated wires and the flow's final extraction at
-+48.2 ps against +25.2 ps (run record of release 1.3).
+path of release 1.2). Kept to failing paths, the clock-tree stage of release 1.3 resized 4 cells and
+ended at +12.4 ps on estimated wires, the flow's final extraction read +48.2 ps and sign-off +50.5 ps
+(run 2026-12-23-release-1.3), against 4,551 cells, +0.4 ps, +25.2 ps and +35.7 ps on the first
+candidate of release 1.3, which had the sparser spare plan; on that candidate's own placement the
+option alone gave +10.9 ps after the tree and +53.8 ps at the final extraction (a trial in a
+development build, not a recorded run). The repair round on the routed database (Routing) still sizes
+cells for slack and area together, within its 15 ps margin.
 
 Hold is repaired at SS and FF together to a margin of 10 ps, and only the hold-buffer list
 (R-flavour ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``) may be inserted: every other buffer and

@@ -1,5 +1,9 @@
-2026-12-22 release 1.3
-======================
+2026-12-22 release 1.3, first candidate (superseded)
+====================================================
+
+This candidate of release 1.3 (commit ``dc50769``) is superseded by release 1.3 at commit ``db7a901`` (run
+2026-12-23-release-1.3), which has a denser spare plan and the flow setting behind release 1.2's worst
+path changed. Its figures stand as they were measured; the README now names that release.
 
 ``make signoff`` on a clean checkout of commit ``dc50769``, the release candidate: the flow from the
 technology setup to GDS and the views, the whole sign-off run with ``--record``, and the project's own

@@ -1,5 +1,8 @@
-2026-12-23 DRC draws on the release 1.3 layout
-==============================================
+2026-12-23 DRC draws on the first candidate of release 1.3
+==========================================================
+
+These draws ran on the first candidate of release 1.3 (commit ``dc50769``), which release 1.3 at commit
+``db7a901`` supersedes; the draws on the release are run 2026-12-23-release-1.3-drc-draws.
 
 The sign-off DRC of an ASAP7 block larger than 36 windows of 10 um runs the deck on a draw of them: 55 of
 the partitioner's 273 (a grid of 21 columns by 13 rows), favouring the windows with more signal wire, and

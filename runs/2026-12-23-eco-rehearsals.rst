@@ -1,5 +1,8 @@
-2026-12-23 metal-only ECO rehearsals
-====================================
+2026-12-23 metal-only ECO rehearsals on the first candidate of release 1.3
+==========================================================================
+
+These rehearsals ran on the first candidate of release 1.3 (commit ``dc50769``), which release 1.3 at
+commit ``db7a901`` supersedes; the rehearsals on the release are run 2026-12-23-release-1.3-rehearsals.
 
 ``make eco-rehearsals ECO_BASE=<release build>`` on a clean checkout of commit ``7381304``, with the
 release 1.3 layout as the base: the build of ``make signoff`` at commit ``dff5917`` on this machine

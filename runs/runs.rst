@@ -187,7 +187,7 @@ of their own.
      - 59,056
    * - `2026-12-22-release-1.3 <2026-12-22-release-1.3.rst>`_
      - dc50769
-     - GDS, views and sign-off (pass), with spare cells
+     - GDS, views and sign-off (pass), with spare cells; first candidate of release 1.3, superseded
      - +35.7
      - 0
      - +6.0
@@ -197,7 +197,7 @@ of their own.
      - 60,834
    * - `2026-12-23-eco-rehearsals <2026-12-23-eco-rehearsals.rst>`_
      - 7381304
-     - metal-only ECO on the release 1.3 layout: one_gate and flop signed off (14 of 14 checks each),
+     - metal-only ECO on the first candidate's layout: one_gate and flop signed off (14 of 14 checks each),
        control stopped (no XOR2 spare within reach)
      - +35.0 (one_gate), +35.7 (flop)
      - 0
@@ -208,7 +208,7 @@ of their own.
      - 60,834
    * - `2026-12-23-drc-draws <2026-12-23-drc-draws.rst>`_
      - dff5917
-     - sign-off DRC draws on the release 1.3 layout, default and seeds 1 to 40 (all pass)
+     - sign-off DRC draws on the first candidate's layout, default and seeds 1 to 40 (all pass)
      - not timed
      - not timed
      - not timed
@@ -216,3 +216,36 @@ of their own.
      - 0 / 0
      - 8,317
      - 60,834
+   * - `2026-12-23-release-1.3 <2026-12-23-release-1.3.rst>`_
+     - db7a901
+     - GDS, views and sign-off (pass; --release: pass), denser spare plan, setup repairs on failing
+       paths only
+     - +50.5
+     - 0
+     - +10.6
+     - 0
+     - 0 / 0
+     - 8,340
+     - 60,742
+   * - `2026-12-23-release-1.3-rehearsals <2026-12-23-release-1.3-rehearsals.rst>`_
+     - 04bd4fc
+     - metal-only ECO on the release 1.3 layout: one_gate and flop signed off (14 of 14 checks each);
+       control made and proved, failing slack and slew through its patch
+     - +50.4 (one_gate), +50.8 (flop), -63.0 (control)
+     - 0, 0, -173.6
+     - +10.6
+     - 0
+     - 0 / 0
+     - 8,340
+     - 60,742
+   * - `2026-12-23-release-1.3-drc-draws <2026-12-23-release-1.3-drc-draws.rst>`_
+     - db7a901
+     - sign-off DRC draws on the release 1.3 layout, the default and 48 seeds chosen from 206 screened
+       draws (all pass): 261 of 273 windows
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 / 0
+     - 8,340
+     - 60,742

@@ -72,15 +72,17 @@ State after release 1.3
 -----------------------
 
 ``make eco-rehearsals`` runs the three cases on the release's routed database, each with its patch, its
-proofs and its sign-off configuration, and then the bad cases (run 2026-12-23-eco-rehearsals):
+proofs and its sign-off configuration, and then the bad cases (run 2026-12-23-release-1.3-rehearsals):
 
 - ``one_gate``: made (four spares), proved and signed off;
 - ``flop``: made (three spares and the spare flop), proved and signed off;
-- ``control``: the patch is found and proved (24 gates of the spare types), but the layout stops, as the
-  stage is meant to, with no free spare XOR2 within the plan's 25 um of the compare's inputs, where only
-  two XOR2 spares lie within reach. This rehearsal stays open.
+- ``control``: made (28 spares), proved equal to its changed RTL and routed clean, but its setup at SS
+  misses by 63.0 ps at sign-off through the patch (96.9 ps on the stage's extraction), and four spare
+  inputs break the slew limit: the table write data arrives at the compare 651 ps into the
+  cycle, and five levels of RVT spares with the wires between their groups take the rest of it. This rehearsal stays open;
+  on the first candidate of release 1.3 it could not be made at all (too few spares within reach).
 
 Bad cases (``make eco-cases``): ``spares_exhausted`` holds a hand-written patch of eight XOR2 gates at one
-place, and the stage must stop with no free spare of that type within the plan's reach; the comparison of
+place, more than the XOR2 spares within reach of it, and the stage must stop with no free spare of that type within the plan's reach; the comparison of
 the base with the scratch layout, whose held nets are special, must fail; and the proof of a difference
 must find none on the release's own netlist.

@@ -12,94 +12,99 @@ with it.
 
 ![routed block](doc/images/layout.png)
 
-The routed block of release 1.3 (run 2026-12-22-release-1.3, commit `dc50769`): hash and region
+The routed block of release 1.3 (run 2026-12-23-release-1.3, commit `db7a901`): hash and region
 tables against the west and east edges, the copy buffers and channel queues in the south band, the
-clock wires, the 36 M7 channels kept for the top (shaded), and the 68 groups of spare cells (boxed).
+clock wires, the 36 M7 channels kept for the top (shaded), and the 87 groups of spare cells (boxed).
 
-**Status: release 1.3 at commit `dc50769`, SIGNOFF PASS.** `make signoff` on a clean checkout of
-`dc50769` gave `SIGNOFF PASS partitioner: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record`, and every own check of the routed block passed, the new spare check among
-them; `signoff run --release` on the same build gave `SIGNOFF PASS partitioner: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`. The block carries 68 groups of spare cells for
-metal-only changes. Since the release, the metal-only ECO stage works on its routed database: two of its
-three rehearsals (one gate; a spare flop) are made, proved against their changed RTL and pass every
-sign-off check of their configuration (run 2026-12-23-eco-rehearsals, commit `7381304`), and the
-sign-off DRC has drawn 217 of the die's 273 windows over 41 draws of the release build, all clean
-(run 2026-12-23-drc-draws). Open: the copy rate (9.59 cycles a line, in signoff/pending), the control
-rehearsal (its patch is found, but too few XOR spares lie within reach of its compare), the 56
-windows that no draw reached, and the flow setting behind release 1.2's worst path.
+**Status: release 1.3 at commit `db7a901`, SIGNOFF PASS.** `make signoff` on a clean checkout of
+`db7a901` gave `SIGNOFF PASS partitioner: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, and every own check of the routed block passed, the spare check among them;
+`signoff run --release` on the same build gave `SIGNOFF PASS partitioner: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`. The block carries 87 groups of spare cells for metal-only
+changes. The metal-only ECO stage is rehearsed on the release's routed database: the one-gate and
+spare-flop changes are made, proved against their changed RTL and pass every sign-off check of their
+configuration; the control change (an 8-bit compare) is made, proved and routed clean but fails sign-off
+timing through its patch: setup at SS -63.0 ps and the slew limit at four spare inputs (run
+2026-12-23-release-1.3-rehearsals). The sign-off DRC has drawn 261 of the die's 273 windows over 49 draws of the release build (50 runs), all clean
+(run 2026-12-23-release-1.3-drc-draws). Open: the
+control rehearsal's timing, the 12 windows that no draw reached, and the copy rate (9.59 cycles a line, in signoff/pending).
 
 ## Targets and results
 
-Every figure comes from run 2026-12-22-release-1.3 (runs/runs.rst): `make signoff` on a clean
-checkout of commit `dc50769`, the sign-off command's whole run (both modes, SS, TT and FF, extracted
-parasitics) and the project's own checks of the same layout. The commits after `dc50769` add the
-metal-only ECO stage and its cases (which the release run does not read), the marking of the spare
-groups on the layout picture, the placed-block check's treatment of spare flops (a check of the
-placed layout that `make signoff` does not run; CI does), the ECO stage's functional patch and proofs
-(which the release run does not read either), the script of the DRC draws, and documents, run records,
-runs/signoff.csv and signoff/pending; no RTL, constraint or flow setting. The metal-only ECO row comes
-from run 2026-12-23-eco-rehearsals and the DRC draws from run 2026-12-23-drc-draws, both on the build of
-`make signoff` at commit `dff5917` on this machine (`SIGNOFF PASS`), whose DEF is the release's, byte
-for byte (sha256 0671f15a085b).
+Every figure comes from run 2026-12-23-release-1.3 (runs/runs.rst): `make signoff` on a clean
+checkout of commit `db7a901`, the sign-off command's whole run (both modes, SS, TT and FF, extracted
+parasitics) and the project's own checks of the same layout. The metal-only ECO row comes from run
+2026-12-23-release-1.3-rehearsals and the DRC row's draws from run 2026-12-23-release-1.3-drc-draws,
+both on that build. The commits after `db7a901` change the metal-only ECO stage (which the release
+run does not read), one case of the spare check, the run scripts, documents, run records,
+runs/signoff.csv and signoff/pending; no RTL, constraint or setting of the release's layout flow.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| core clock, func | 1.0 GHz at SS with 5% OCV | setup slack +35.7 ps, TNS 0 (extracted) | sign-off `slack` |
-| hold | met at FF, 8 ps uncertainty | +6.0 ps at FF, +34.5 ps at SS | sign-off `slack` |
-| scan shift mode | 10 ns, every port 3.0 ns | setup +734 ps, hold +6.0 ps | sign-off `slack` |
+| core clock, func | 1.0 GHz at SS with 5% OCV | setup slack +50.5 ps, TNS 0 (extracted) | sign-off `slack` |
+| hold | met at FF, 8 ps uncertainty | +10.6 ps at FF, +27.6 ps at SS | sign-off `slack` |
+| scan shift mode | 10 ns, every port 3.0 ns | setup +737 ps, hold +10.6 ps | sign-off `slack` |
 | throughput | at least 2.0 requests a cycle (`bench_requests_per_cycle`) | 2.0000 | bench run `test=workload` |
 | port to queue write, uncontended | at most 7 cycles | held on every uncontended request of every run | bench check `latency` |
 | copier under reads of its issue line | at most one lost cycle a line | held | bench check `hot_issue_line` |
-| size | about 50,000 cells, ceiling 100,000 | 50,727 synthesized, 60,834 placed (1,020 of them spares) | sign-off `size` |
-| SLVT share | at most 32% of cells | 1.74%, spares counted | `make cells` |
-| cell lists | no cell outside the production, clock-tree and hold-buffer lists | none outside; 810 clock-tree cells, 2,026 hold buffers | `make cells` |
+| size | about 50,000 cells, ceiling 100,000 | 50,727 synthesized, 60,742 placed (1,740 of them spares) | sign-off `size` |
+| SLVT share | at most 32% of cells | 1.92%, spares counted | `make cells` |
+| cell lists | no cell outside the production, clock-tree and hold-buffer lists | none outside; 399 clock-tree cells, 2,202 hold buffers | `make cells` |
 | outline | frozen at 202.716 x 128.520 um | held | sign-off `goals` |
-| utilization | 52% at the start | 52.0% at the floorplan, 58.8% routed | `make floorplan`, sign-off `placement` |
+| utilization | 52% at the start | 52.0% at the floorplan, 58.9% routed | `make floorplan`, sign-off `placement` |
 | M7 reservation | a third of the M7 tracks, in channels free of block metal | 36 channels, 1,080 usable tracks of 3,167 (at least 1,056), no block shape in a channel | `make channels`, `make check` |
-| static IR drop | 2.5% on each rail, 5 mW a memory | 2.33% on VDD (16.3 mV), 1.84% on VSS (12.9 mV), at 83.7 mW (64.4 mW in the memories) | sign-off `ir`, `power` |
-| DRC, LVS, routing | clean | clean, 0 router markers (DRC: 217 of 273 windows drawn over 41 draws, all clean; run 2026-12-23-drc-draws) |
-| spare cells | a plan's mix, about 1 to 2%, every cell within a stated distance of each type | 68 groups, 1,020 cells (1.68% of the cells), 101.1 um2 (1.22% of the area); every standard cell within 19.3 to 20.5 um of each type, against 25 um; inputs tied, outputs open, off the chains | `make spares` |
-| metal-only ECO | a scripted stage, rehearsed on three changes with frozen base layers, equivalence, timing, DRC and LVS | one gate: 4 spares, 12 nets, 134 um of wire; spare flop: 4 spares, 10 nets, 140 um; both EQUIVALENT to their changed RTL and 14 of 14 sign-off checks passing; control (8-bit compare): patch of 24 gates found and proved, layout stopped, no XOR2 spare within 25 um (open) | `make eco-rehearsals` (run 2026-12-23-eco-rehearsals) |
+| static IR drop | 2.5% on each rail, 5 mW a memory | 2.33% on VDD (16.3 mV), 1.98% on VSS (13.9 mV), at 83.6 mW (64.4 mW in the memories) | sign-off `ir`, `power` |
+| DRC, LVS, routing | clean | clean, 0 router markers (DRC: 261 of 273 windows drawn over 49 draws, all clean; run 2026-12-23-release-1.3-drc-draws) | sign-off `drc`, `lvs`, `routing` |
+| spare cells | a plan's mix, about 1 to 2%, every cell within a stated distance of each type | 87 groups, 1,740 cells (2.86% of the cells), 163.6 um2 (1.96% of the area); every standard cell within 16.8 to 18.3 um of each type, against 25 um, and four groups or more within reach of 88.8% of the cells; inputs tied, outputs open, off the chains | `make spares` |
+| metal-only ECO | a scripted stage, rehearsed on three changes with frozen base layers, equivalence, timing, DRC and LVS | one gate: 4 spares, 33 nets (21 of them neighbours cleared of router markers), 73 um of wire; spare flop: 4 spares, 9 nets, 49 um; both EQUIVALENT to their changed RTL and 14 of 14 sign-off checks passing; control (8-bit compare): 28 spares, 60 nets, 614 um, EQUIVALENT, routed clean, **setup at SS -63.0 ps at sign-off through the patch, slew over at four spare inputs** (open) | `make eco-rehearsals` (run 2026-12-23-release-1.3-rehearsals) |
 | equivalence | routed netlist equal to the RTL, scan held off | EQUIVALENT | `make equivalence-final`, sign-off `equiv`, `rtl` |
 | gate simulation | every bench run on the synthesized and the routed netlist | 20 of 20 | sign-off `gatesim` |
 | scan chains | 16 chains, 15 on `clk`, one on `ring_clk` | 15 of 705 or 706 flops, one of 178; every bit shifts through | `make scan-shift` |
 | control outputs after reset | none unknown | none unknown (8 outputs) | `make reset-x` |
-| clock tree | (sign-off: slew 60 ps at TT, port registers within 50 ps) | `clk` insertion 190.6 to 214.7 ps at SS over the registers, skew 24.2 ps; memories 219.8 to 256.9 ps, 66.3 ps with them | `make figures`, sign-off `clocks` |
+| clock tree | (sign-off: slew 60 ps at TT, port registers within 50 ps) | `clk` insertion 177.5 to 195.7 ps at SS over the registers, skew 18.2 ps; memories 182.5 to 200.3 ps, 22.8 ps with them | `make figures`, sign-off `clocks` |
 | pre-route layer R and C, M2 to M7 | within 5% of the kit's extraction | within 0.88% | `make correlation` |
-| estimated against extracted wire delay | median within 10%, short and long nets apart | +4.0% short (162,402 arcs), +5.8% long (160 arcs) | `make correlation` |
-| post-route against post-CTS slack | median over the 500 worst endpoints no more than 25 ps worse | 22.1 ps better | `make correlation` |
+| estimated against extracted wire delay | median within 10%, short and long nets apart | +4.0% short (161,888 arcs), +3.9% long (215 arcs) | `make correlation` |
+| post-route against post-CTS slack | median over the 500 worst endpoints no more than 25 ps worse | 32.5 ps better | `make correlation` |
 | copy rate | one line in six cycles at 64 entries (8.3 at 48 by the same relation) | **9.59 cycles a line** at 48 entries (7.26 at 64) | bench run `test=workload` |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants` |
-| views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, pin order | all written and read back, 8 of 8 parts, shift models at SS and FF within 0.53 ps of the flat block at every scan port; 21 bad views fail | `make views-check`, `make views-cases` |
+| views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, pin order | all written and read back, 8 of 8 parts, shift models at SS and FF within 0.57 ps of the flat block at every scan port; 21 bad views fail (`make views-cases` on the release build) | `make views-check`, `make views-cases` |
 
 ## Release 1.3
 
-Release 1.3 is commit `dc50769`. It keeps the RTL, constraints, outline, pins, grid and wire
+Release 1.3 is commit `db7a901`. It keeps the RTL, constraints, outline, pins, grid and wire
 estimate of release 1.2 (commit `3d6f3f6`). What changed:
 
-- Spare cells. Placement puts down 68 groups on a 21.6 x 17.28 um grid right after the chains are
-  stitched, each a tie-low cell and 14 spares (two inverters, a buffer, two NAND2, NOR2, AOI21, OAI21,
-  AOI22, OAI22, AO22, XOR2, XNOR2 and a scan flop), inputs tied, outputs open, kept from every repair;
-  doc/layout.rst (Spare cells) derives the mix, the share and the spacing. `make spares` checks the
+- Spare cells. Placement puts down 87 groups on an 18.9 x 15.12 um grid right after the chains are
+  stitched, each a tie-low cell, 18 gates (two inverters, a buffer, three NAND2, two NOR2, two AOI21,
+  OAI21, AOI22, three OAI22, AO22, XOR2 and XNOR2) and a scan flop, inputs tied, outputs open, kept
+  from every repair. doc/layout.rst (Spare cells) derives the mix from the control registers' cones
+  mapped onto the spare types (`make spare-mix`), the share and the spacing. `make spares` checks the
   routed layout against the plan, and its cases fail as they should. The scan trace and the placed
   check count the spare flops apart from the chains.
-- A metal-only ECO stage (`make metal-eco ECO_CHANGE=...`, doc/flow.rst, Metal-only ECO), with three
-  rehearsal changes under tests/cases/eco and their sign-off configurations. At the release its
-  functional patch did not finish; since then it does (commits `626bc6f`, `7381304`), and two of the
-  three rehearsals pass (run 2026-12-23-eco-rehearsals).
-- The figures: setup at SS +35.7 ps (from +23.4), hold at FF +6.0 ps (from +7.9), power 83.72 mW
-  (from 83.57), drop unchanged on VDD; runs/2026-12-22-release-1.3.rst gives the before-and-after
-  table with causes, the analysis of release 1.2's worst path, and the DRC draws.
+- The cause of release 1.2's worst path is fixed in the flow: the setup repairs before detailed
+  routing change only cells of failing paths (tools/setup_repair.tcl; Layout, Clock trees), where the
+  router's default sized every cell for slack and area and turned the issue counter's SLVT and LVT cells
+  into RVT. The counter's worst endpoint now has +125.9 ps.
+- A metal-only ECO stage (`make metal-eco ECO_CHANGE=...`, doc/flow.rst, Metal-only ECO) with three
+  rehearsal changes under tests/cases/eco, their sign-off configurations and the stage's bad cases.
+- A first candidate of release 1.3 (commit `dc50769`, run 2026-12-22-release-1.3) had a sparser spare
+  plan (68 groups of 14 spares, 1.22% of the area) and the old repair setting. On it the control
+  rehearsal found no free NOR2 and XOR2 within reach of its compare (run 2026-12-23-eco-rehearsals),
+  so the plan was made denser, and the candidate is superseded.
+- The figures against release 1.2: setup at SS +50.5 ps (from +23.4), hold at FF +10.6 ps (from
+  +7.9), power 83.63 mW (from 83.57), drop unchanged on VDD and 1.98% on VSS (from 1.91%, a larger
+  memory clock buffer); runs/2026-12-23-release-1.3.rst gives the before-and-after table with causes.
 
 | item | state |
 |---|---|
 | sign-off run | `SIGNOFF PASS`: 28 checks pass |
 | `signoff run --release` | `SIGNOFF PASS`: 29 checks pass, the record of runs/signoff.csv among them (17 of 17) |
 | own checks | all pass, the spare check among them |
-| spare cells | closed: 68 groups, reach 20.5 um against 25 |
-| metal-only ECO rehearsals | open: the functional patch does not finish |
+| spare cells | closed: 87 groups, reach 18.3 um against 25 |
+| worst path of release 1.2 | closed: cause written down and fixed in the flow |
+| metal-only ECO rehearsals | one gate and spare flop closed; control open (setup at SS -63.0 ps and slew through its patch) |
+| DRC on every window | open: 261 of 273 windows drawn, all clean; 12 never drawn |
 | copy rate | open, 9.59 cycles a line at 48 entries |
 | signed off | `SIGNOFF PASS` from the sign-off command, with the flow figures holding on the same run; the copy rate stays open |
 
@@ -128,18 +133,18 @@ A later change of the RTL needs its reason from a report, a review row or a fail
 The copy rate stands in signoff/pending with its figure and cause; the others are items of release 1.3's
 scope that are not done.
 
-- The control rehearsal of the metal-only ECO stage. Its patch (24 gates of the spare types, with two
-  internal points) is found and proved equal to the changed RTL's synthesis, but the layout stops, as it
-  should, with no free spare XOR2 within 25 um of the 8-bit compare's inputs: only two XOR2 spares
-  lie within reach there. A denser share of XOR-capable spares is a change of the base layers,
-  for a later release. The one-gate and flop rehearsals pass (run 2026-12-23-eco-rehearsals).
-- DRC on every window: 56 of the die's 273 windows were reached by none of 41 draws on the
-  release build (the default draw and `--seed 1` to `40`, all clean); the run record names them. The
-  draw favours windows with more signal wire, and these hold the least: most lie in the west and east
-  columns over the tables, the rest in the north and south rows.
-- Release 1.2's worst path (`issue_q` counter): its cause is a ripple carry from synthesis made slower
-  by the clock-tree stage's recovery of cell flavours down to its margin (run record). On release 1.3 it
-  is no longer the worst path, and that flow setting is unchanged.
+- The control rehearsal of the metal-only ECO stage. Its patch (28 spares, three internal points) is
+  made, proved equal to the changed RTL and routed clean, but its sign-off run fails setup at SS by
+  63.0 ps through it (96.9 ps on the stage's extraction) and the slew limit at four spare inputs:
+  the table write data reaches the compare 651 ps into the cycle, and five levels of RVT spares with
+  the wires between their groups take more than the rest. Three changes went at it: the denser spare
+  plan (on the first candidate no spare of a type lay within reach), internal points kept to the
+  changed registers' cones (-371.4 ps before), and the refinement of the assignment (to -96.9 ps).
+  What would serve is drive: faster or larger spares in the plan, a change of the base layers.
+- DRC on every window: 12 of the die's 273 windows were reached by none of 49 draws on the release
+  build (the default draw and 48 seeds, all clean, chosen from 206 screened draws); the run record
+  names them. The draw favours windows with more signal wire, and these hold the least: they lie in
+  the west and east columns over and beside the tables.
 
 - Copy rate, 9.59 cycles a line at 48 tracker entries. The requirement reads one copied line per
   six cycles at 64 entries, over a 200-cycle DRAM round trip with half the entries forming the copy
@@ -154,27 +159,33 @@ from the kit's extraction rules, and that estimate with the layer ranges. The fl
 estimate with the layer ranges of the long nets (doc/correlation.rst).
 
 Weaknesses that no check fails on: the one surviving mutant inverts a compaction term that only a
-hash row with nine or more pivots reaches, which the specification leaves undefined. The DRC deck
-runs on 55 of the die's 273 windows, as the sign-off command draws them. The memories have typical
+hash row with nine or more pivots reaches, which the specification leaves undefined. The sign-off DRC
+runs on 55 of the die's 273 windows a run, as the sign-off command draws them; the windows of the
+release that draws reached are listed in run 2026-12-23-release-1.3-drc-draws. The memories have typical
 timing views only, so their paths, power, drop and the views' timing through them are estimates. The
 scan shift simulation runs without delays and with both clocks in phase, so it does not see hold on
 the chain links, which timing covers. The reset check sees only the eight control outputs. The ECO
 stage repairs on global-route estimates, which are coarser than extraction (with a forced setup target
-it ended 10 ps below where it started), and the result is held to extraction afterwards. The shift
-models are compared with the flat block only at the scan ports, at one point of each table and on
-each port's worst edge, and there is no shift model at TT. The models' clock-to-output arcs carry no
-derate, so the top's own cell derates apply to them. The drop is 1.2 mV under its limit on VDD, and
-hold at FF 7.9 ps over it. The long class of the wire-delay figure now holds 174 arcs, all on nets
-with a range; the derived estimate meets it because the router estimates those nets on the range's
-layer values, and its net capacitance on them is 25% high. The figures of what the ranges did to
-wire length, global-route usage and the paths from the memories come from sessions outside the
-committed scripts. Setup slack moves by tens of picoseconds between layouts of the same netlist as
-the repairs take another course (+49.8 ps on release 1.1, +23.4 ps here, on paths without a ranged
-net). The metal-only ECO stage's proof against the changed RTL reads a copy of the ECO netlist in which a
-used spare flop is renamed to its register (the proof found no relation for the spare's own name), and
-its proof of a difference from the unchanged design pairs registers by name and shows one simulated
-witness, not a trace from reset. Its estimate of the spares near one place (four groups) is coarser than
-the layout's assignment, which is what decides: the control rehearsal met two XOR2 spares within reach.
+it ended 10 ps below where it started), and the result is held to extraction afterwards; its repair
+round on the routed database still sizes cells for slack and area together (607 cells on this
+release), within its 15 ps margin. The shift models are compared with the flat block only at the scan
+ports, at one point of each table and on each port's worst edge, and there is no shift model at TT.
+The models' clock-to-output arcs carry no derate, so the top's own cell derates apply to them. The
+drop is 1.2 mV under its limit on VDD. The long class of the wire-delay figure holds 215 arcs, all on
+nets with a range; the derived estimate meets it because the router estimates those nets on the
+range's layer values, and its net capacitance on them is 23% high. The figures of what the ranges did
+to wire length, global-route usage and the paths from the memories come from sessions outside the
+committed scripts. Setup slack moves by tens of picoseconds between layouts of the same netlist as the
+repairs take another course (+49.8 ps on release 1.1, +23.4 ps on release 1.2, +50.5 ps here). The
+issue counter's increment is still a ripple carry from synthesis; with its flavours kept it has
++125.9 ps. The metal-only ECO stage's proof against the changed RTL reads a copy of the ECO netlist in
+which a used spare flop is renamed to its register (the proof found no relation for the spare's own
+name), and its proof of a difference from the unchanged design pairs registers by name and shows one
+simulated witness, not a trace from reset. Its estimate of the spares near one place (five groups on
+this grid) is coarser than the layout's assignment, which is what decides, and a rehearsal's routing
+may reroute neighbouring nets beside the touched ones to clear the router's markers, which stays
+metal-only but moves those nets' wires. The spare mix follows the control cones mapped onto the spare
+types as a whole; a patch of a few gates uses NAND2, NOR2, AOI21 and inverters more, and OAI22 less.
 
 ## Building and testing
 
@@ -188,8 +199,8 @@ run on the placed DEF, and the bench's runs in the four-state simulator.
 sign-off (`signoff run signoff/partitioner.toml --record`, which writes runs/signoff.csv) and then
 the project's own checks of the routed block: channels, spares, equivalence-final, scan-shift,
 reset-x, cells, figures, correlation and views-check. Every step runs, and the target fails if any of
-them failed. It took 24.3 minutes on 8 threads for release 1.3 (55 for release 1.2, on a busier
-machine), in up to 30 GB.
+them failed. It took 23.0 minutes on 8 threads for release 1.3 (55 for release 1.2, on a busier
+machine).
 
 | target | what it does |
 |---|---|
@@ -200,6 +211,7 @@ machine), in up to 30 GB.
 | `make check`, `make check-cases` | floorplan, channel and scan targets on the placed design, and the bad cases that must fail |
 | `make channels` | the M7 channels on the routed layout |
 | `make spares`, `make spares-cases` | the spare cells of the routed layout against their plan, and the bad layouts that must fail it |
+| `make spare-mix` | the control registers' cones counted by family and mapped onto the spare types, the spare mix's input |
 | `make metal-eco ECO_CHANGE=DIR`, `make eco-differs`, `make eco-proof-jobs`, `make eco-signoff`, `make eco-cases`, `make eco-rehearsals` | the metal-only ECO stage on the routed release (needs the PyPI package python-sat), its proof of a difference from the release, its proof against the changed RTL, its sign-off configuration, its bad cases, and the three rehearsals in turn |
 | `make equivalence`, `make equivalence-final` | equivalence of the synthesized and of the routed netlist with the RTL |
 | `make scan-shift`, `make reset-x`, `make gate-cases` | scan shift and reset simulations of the routed netlist, and their bad cases |
