@@ -12,13 +12,13 @@ of the release commit ``db7a901``, 6_final.def sha256 79108fc77fd0), the draws w
    layouts. A stopped run has no verdict and counts for nothing but the choice of seeds.
 2. Full runs (``runs/drc_seeds.sh --seeds``): ``signoff run signoff/partitioner.toml --only drc --seed N
    -j 4``, each into its own ``--out`` folder, for the seeds that the screen picked greedily to reach the
-   windows that the default draw and the earlier full runs had not. 48 seeds were run so, 9 to 12
-   minutes each at 4 cores, two or three at a time.
+   windows that the default draw and the earlier full runs had not. 52 seeds were run so, 6 to 12
+   minutes each at 3 to 8 cores, one to three at a time.
 
-The screen read the windows of seeds 1 to 206. From seed 207 on, its runs ended before their decks
-started, because the machine's build disk had filled (the stopped runs' layouts, about 300 MB a seed,
-were kept until then; ``runs/drc_screen.sh`` now keeps only their windows), and they were not run
-again. The same full disk ended three full runs in ``ERROR`` (seeds 3, 114 and 142), crashed one (seed 186,
+The screen read the windows of seeds 1 to 270. Its first pass ended for seeds 207 to 330 before their
+decks started, because the machine's build disk had filled (the stopped runs' layouts, about 300 MB a
+seed, were kept until then; ``runs/drc_screen.sh`` now keeps only their windows); seeds 207 to 270 were
+screened again, and 271 to 330 were not. The same full disk ended three full runs in ``ERROR`` (seeds 3, 114 and 142), crashed one (seed 186,
 "No space left on device") and stopped 20 others before they began; one more, seed 151, was started twice into one
 folder by two of the script's lists at once and ended in ``ERROR``. Each of these seeds was run again
 alone into an empty folder, and only those runs are in the table below.
@@ -85,17 +85,20 @@ default draw, and ``release`` the ``--release`` run, which draws the same window
     seed196	pass	55 windows	1 new	259 of 273 drawn
     seed198	pass	55 windows	1 new	260 of 273 drawn
     seed199	pass	55 windows	1 new	261 of 273 drawn
+    seed225	pass	55 windows	1 new	262 of 273 drawn
+    seed242	pass	55 windows	1 new	263 of 273 drawn
+    seed246	pass	55 windows	1 new	264 of 273 drawn
+    seed265	pass	55 windows	1 new	265 of 273 drawn
 
 Windows that no full run reached
 --------------------------------
 
-12 windows (column, row from the south-west corner)::
+8 windows (column, row from the south-west corner)::
 
-    (0,11) (0,12) (1,0) (2,0) (2,9) (18,8) (18,11) (18,12) (19,8) (19,10) (20,9) (20,10)
+    (0,11) (2,0) (2,9) (18,12) (19,8) (19,10) (20,9) (20,10)
 
 They hold the least signal wire, where the draw's weight is lowest: the west columns 0 to 2 over and
 beside the hash and region tables, and the east columns 18 to 20 over the tables on that side. Of the
-206 screened draws, none reached them. These 12 windows stay unchecked by the sign-off deck; the router's
-own check (0 markers) and the sign-off ``routing`` check cover the whole die. The first candidate's draws
-(run 2026-12-23-drc-draws) did not reach (0,11), (0,12), (1,0), (2,0), (2,9), (18,8), (18,11), (18,12),
-(19,8), (19,10), (20,9) or (20,10) either.
+270 screened draws, none reached them; over the last 64 screened draws, four windows were found. These
+8 windows stay unchecked by the sign-off deck; the router's own check (0 markers) and the sign-off
+``routing`` check cover the whole die.

@@ -240,8 +240,8 @@ of their own.
      - 60,742
    * - `2026-12-23-release-1.3-drc-draws <2026-12-23-release-1.3-drc-draws.rst>`_
      - db7a901
-     - sign-off DRC draws on the release 1.3 layout, the default and 48 seeds chosen from 206 screened
-       draws (all pass): 261 of 273 windows
+     - sign-off DRC draws on the release 1.3 layout, the default and 52 seeds chosen from 270 screened
+       draws (all pass): 265 of 273 windows
      - not timed
      - not timed
      - not timed

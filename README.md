@@ -25,9 +25,9 @@ changes. The metal-only ECO stage is rehearsed on the release's routed database:
 spare-flop changes are made, proved against their changed RTL and pass every sign-off check of their
 configuration; the control change (an 8-bit compare) is made, proved and routed clean but fails sign-off
 timing through its patch: setup at SS -63.0 ps and the slew limit at four spare inputs (run
-2026-12-23-release-1.3-rehearsals). The sign-off DRC has drawn 261 of the die's 273 windows over 49 draws of the release build (50 runs), all clean
+2026-12-23-release-1.3-rehearsals). The sign-off DRC has drawn 265 of the die's 273 windows over 53 draws of the release build (54 runs), all clean
 (run 2026-12-23-release-1.3-drc-draws). Open: the
-control rehearsal's timing, the 12 windows that no draw reached, and the copy rate (9.59 cycles a line, in signoff/pending).
+control rehearsal's timing, the 8 windows that no draw reached, and the copy rate (9.59 cycles a line, in signoff/pending).
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ runs/signoff.csv and signoff/pending; no RTL, constraint or setting of the relea
 | utilization | 52% at the start | 52.0% at the floorplan, 58.9% routed | `make floorplan`, sign-off `placement` |
 | M7 reservation | a third of the M7 tracks, in channels free of block metal | 36 channels, 1,080 usable tracks of 3,167 (at least 1,056), no block shape in a channel | `make channels`, `make check` |
 | static IR drop | 2.5% on each rail, 5 mW a memory | 2.33% on VDD (16.3 mV), 1.98% on VSS (13.9 mV), at 83.6 mW (64.4 mW in the memories) | sign-off `ir`, `power` |
-| DRC, LVS, routing | clean | clean, 0 router markers (DRC: 261 of 273 windows drawn over 49 draws, all clean; run 2026-12-23-release-1.3-drc-draws) | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | clean, 0 router markers (DRC: 265 of 273 windows drawn over 53 draws, all clean; run 2026-12-23-release-1.3-drc-draws) | sign-off `drc`, `lvs`, `routing` |
 | spare cells | a plan's mix, about 1 to 2%, every cell within a stated distance of each type | 87 groups, 1,740 cells (2.86% of the cells), 163.6 um2 (1.96% of the area); every standard cell within 16.8 to 18.3 um of each type, against 25 um, and four groups or more within reach of 88.8% of the cells; inputs tied, outputs open, off the chains | `make spares` |
 | metal-only ECO | a scripted stage, rehearsed on three changes with frozen base layers, equivalence, timing, DRC and LVS | one gate: 4 spares, 33 nets (21 of them neighbours cleared of router markers), 73 um of wire; spare flop: 4 spares, 9 nets, 49 um; both EQUIVALENT to their changed RTL and 14 of 14 sign-off checks passing; control (8-bit compare): 28 spares, 60 nets, 614 um, EQUIVALENT, routed clean, **setup at SS -63.0 ps at sign-off through the patch, slew over at four spare inputs** (open) | `make eco-rehearsals` (run 2026-12-23-release-1.3-rehearsals) |
 | equivalence | routed netlist equal to the RTL, scan held off | EQUIVALENT | `make equivalence-final`, sign-off `equiv`, `rtl` |
@@ -104,7 +104,7 @@ estimate of release 1.2 (commit `3d6f3f6`). What changed:
 | spare cells | closed: 87 groups, reach 18.3 um against 25 |
 | worst path of release 1.2 | closed: cause written down and fixed in the flow |
 | metal-only ECO rehearsals | one gate and spare flop closed; control open (setup at SS -63.0 ps and slew through its patch) |
-| DRC on every window | open: 261 of 273 windows drawn, all clean; 12 never drawn |
+| DRC on every window | open: 265 of 273 windows drawn, all clean; 8 never drawn |
 | copy rate | open, 9.59 cycles a line at 48 entries |
 | signed off | `SIGNOFF PASS` from the sign-off command, with the flow figures holding on the same run; the copy rate stays open |
 
@@ -141,8 +141,8 @@ scope that are not done.
   plan (on the first candidate no spare of a type lay within reach), internal points kept to the
   changed registers' cones (-371.4 ps before), and the refinement of the assignment (to -96.9 ps).
   What would serve is drive: faster or larger spares in the plan, a change of the base layers.
-- DRC on every window: 12 of the die's 273 windows were reached by none of 49 draws on the release
-  build (the default draw and 48 seeds, all clean, chosen from 206 screened draws); the run record
+- DRC on every window: 8 of the die's 273 windows were reached by none of 53 draws on the release
+  build (the default draw and 52 seeds, all clean, chosen from 270 screened draws); the run record
   names them. The draw favours windows with more signal wire, and these hold the least: they lie in
   the west and east columns over and beside the tables.
 
