@@ -1,7 +1,8 @@
 #!/bin/sh
-# maps the cone of a metal-only patch onto the spare types alone, for area:
-#   MAP_LIBERTY="LIB..." sh tools/map_patch.sh IN.v OUT.v TYPE...
-# every other cell of the Liberty files is set dont-use; the log lands beside OUT.v
+# maps the cone of a metal-only patch onto the spare types alone, for area unless MAP_GOAL says otherwise:
+#   MAP_LIBERTY="LIB..." [MAP_SDC=CONE.sdc] [MAP_GOAL=area|speed] sh tools/map_patch.sh IN.v OUT.v TYPE...
+# every other cell of the Liberty files is set dont-use; the log lands beside OUT.v. MAP_SDC gives the
+# cone's input arrivals and output required times in the base.
 set -eu
 source=$1 mapped=$2
 shift 2
@@ -14,5 +15,6 @@ for liberty in $MAP_LIBERTY; do
         [ $keep = 1 ] || dont_use="$dont_use --dont-use $cell"
     done
 done
-gatesyn --top patch --goal area --effort 4 --threads 1 $libs $dont_use --same-polarity -o "$mapped" "$source" \
+gatesyn --top patch --goal "${MAP_GOAL:-area}" --effort 4 --threads 1 $libs $dont_use ${MAP_SDC:+--sdc "$MAP_SDC"} \
+    --same-polarity -o "$mapped" "$source" \
     > "$mapped.log" 2>&1 || { tail -20 "$mapped.log"; exit 1; }

@@ -10,6 +10,9 @@ RUN_LAYOUT = timeout $(LAYOUT_TIMEOUT) laypnr -exit
 # the options of the setup repair before detailed routing (clock-tree and routing stages)
 export FLOW_SETUP_REPAIR = tools/setup_repair.tcl
 
+# the router's trials, in which the metal-only ECO stage times a spare assignment and takes it back
+export FLOW_ECO_TRIAL = tools/eco_trial.tcl
+
 # the equivalence job's own files, whose content reruns it
 EQUIVALENCE_FILES = tools/equivalence.sh tools/eqcheck.yaml tools/drop_ports.py
 
