@@ -8,7 +8,17 @@ ECO_OUT ?= $(BUILD)/eco/$(ECO_NAME)
 ECO_PLAN ?= $(BLOCK_DIR)/spares.json
 ECO_START = $(ECO_OUT)/spare_eco.start
 
+# the assignment's timing (doc/flow.rst, Metal-only ECO): rounds of refinement, each timed at SS with the
+# patch in place; the slack margin (ps) and the slew (ps) beyond which a patch net gains weight, and the
+# weight that it gains for each margin lacked
+ECO_TIMING_ROUNDS ?= 4
+ECO_TIMING_MARGIN ?= 50
+ECO_SLEW_TARGET ?= 200
+ECO_TIMING_WEIGHT ?= 2
+
 ECO_LAYOUT = env FLOW_RESULTS=$(ECO_OUT) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_OUT)/patch.json ECO_START=$(ECO_START) \
+	ECO_TIMING_ROUNDS=$(ECO_TIMING_ROUNDS) ECO_TIMING_MARGIN=$(ECO_TIMING_MARGIN) \
+	ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_TIMING_WEIGHT=$(ECO_TIMING_WEIGHT) \
 	$(RUN_LAYOUT) flow/lib/spare_eco.tcl
 
 # the spare mix's input (Layout, Spare cells): the cell families of the control registers' cones in the
@@ -35,6 +45,11 @@ ifneq ($(strip $(ECO_CHANGE)),)
 .PHONY: metal-eco eco-differs eco-signoff eco-cases
 
 metal-eco: $(ECO_OUT)/eco.report $(ECO_OUT)/design.json
+
+# the base's arrival and required times at SS, which the patch's mapping and inverters take
+$(ECO_OUT)/base_timing.tsv: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef flow/lib/spare_eco.tcl $(LAYOUT_SCRIPTS) $(SDC_FUNC)
+	@mkdir -p $(@D)
+	$(call logged,env ECO_STEP=timing $(ECO_LAYOUT),$(ECO_OUT)/spare_timing.log)
 
 # assignment and rewiring, routing of the touched nets in a session of their own, the splice, then the
 # saved stage with its extraction, the stream and the report
@@ -106,8 +121,8 @@ ECO_CASES = $(BUILD)/eco/cases
 
 eco-cases: $(ECO_OUT)/eco.report
 	@mkdir -p $(ECO_CASES)/spares_exhausted
-	@if env ECO_STEP=patch FLOW_RESULTS=$(ECO_CASES)/spares_exhausted ECO_BASE=$(ECO_BASE) \
-		ECO_PATCH=tests/cases/eco/spares_exhausted/patch.json $(RUN_LAYOUT) flow/lib/spare_eco.tcl \
+	@if env ECO_STEP=patch $(subst ECO_PATCH=$(ECO_OUT)/patch.json ,ECO_PATCH=tests/cases/eco/spares_exhausted/patch.json ,$(subst \
+		FLOW_RESULTS=$(ECO_OUT) ,FLOW_RESULTS=$(ECO_CASES)/spares_exhausted ,$(ECO_LAYOUT))) \
 		> $(ECO_CASES)/spares_exhausted.log 2>&1; then echo "spares_exhausted: passed, should fail"; exit 1; fi
 	@grep "no free spare XOR2xp5_ASAP7_75t_R within" $(ECO_CASES)/spares_exhausted.log || \
 		{ tail -5 $(ECO_CASES)/spares_exhausted.log; echo "spares_exhausted: failed for another reason"; exit 1; }

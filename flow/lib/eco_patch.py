@@ -1170,6 +1170,9 @@ def main():
     parser.add_argument("--check", help="prove a given patch (JSON) instead of making one; --out is not written")
     parser.add_argument("--map-command", help="maps a patch cone onto the spare types: COMMAND IN.v OUT.v TYPE...; "
                         "without it the patch is mapped here, cut by cut")
+    parser.add_argument("--timing", help="the base's timing at SS (pin, max arrival and required time in ps, tab "
+                        "separated): the mapping gets the arrivals at the cone's inputs and the required times at its "
+                        "roots, and the inverters that share XOR2 and XNOR2 go on the earlier input")
     arguments = parser.parse_args()
     try:
         run(arguments)
@@ -1180,6 +1183,43 @@ def main():
 
 def log(text):
     print(text, flush=True)
+
+
+def read_timing(path):
+    """pin or port name -> (max arrival, required time) in ps, None where the base has none"""
+    timing = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                raise PatchError(f"{path}:{number}: not a line of pin, arrival and required time")
+            try:
+                timing[fields[0]] = tuple(None if field == "-" else float(field) for field in fields[1:])
+            except ValueError:
+                raise PatchError(f"{path}:{number}: not a line of pin, arrival and required time")
+    if not timing:
+        raise PatchError(f"{path} holds no timing")
+    return timing
+
+
+class Timing:
+    """the base's arrival at a routed net (at its driver) and required time at a pin"""
+
+    def __init__(self, table, base):
+        self.table = table
+        self.base = base
+
+    def arrival(self, net):
+        source = self.base.driver.get(net)
+        if source is None:
+            return None
+        name = source[1] if source[0] == "port" else f"{source[0]}/{source[1]}"
+        return self.table.get(name, (None, None))[0]
+
+    def required(self, instance, pin):
+        return self.table.get(f"{instance}/{pin}", (None, None))[1]
 
 
 def run(arguments):
@@ -1218,6 +1258,7 @@ def run(arguments):
     base_points = base.points()
     for net in list(base.driver):
         base.net(net)
+    timing = Timing(read_timing(arguments.timing), base) if arguments.timing else None
     first_new = len(graph)
     new = Design(new_netlist, cells, graph, "synthesis", constants, skip_ports)
     new_points = new.points()
@@ -1298,13 +1339,13 @@ def run(arguments):
             patch = Patch(arguments.name)
             try:
                 build_patch(patch, graph, reduced, base, new, cells, plan, mix, points_to_patch, new_registers,
-                            new_points, substitutions, clock_nets, costs, arguments.map_command, avoid)
+                            new_points, substitutions, clock_nets, costs, arguments.map_command, avoid, timing)
             except PatchError as error:
                 if best is None:
                     raise
                 log(f"mapping {attempt + 1}: {error}")
                 break
-            rebalance(patch, cells, mix, capacity)
+            rebalance(patch, cells, mix, capacity, timing)
             usage = collections.Counter(gate["cell"] for gate in patch.gates)
             over = sorted(name for name, count in usage.items() if count > capacity[name])
             overflow = sum(usage[name] - capacity[name] for name in over)
@@ -1838,11 +1879,36 @@ def keys_at_keys(keys_at):
     return [key for keys in keys_at.values() for key in keys]
 
 
+PATCH_PERIOD_PS = 1000.0
+
+
+def patch_constraints(inputs, targets, port_of, timing, required):
+    """constraints of the patch cone's mapping: the base's arrival at each routed net that it reads as an input
+    delay, and the period less the earliest required time of each output's roots as an output delay, on a
+    virtual clock of the block's period (ps); an input or output without a time in the base gets none"""
+    lines = ["# the patch cone's timing in the base at SS, written by flow/lib/eco_patch.py",
+             f"create_clock -name patch_clock -period {PATCH_PERIOD_PS:.1f}"]
+    for port, end in inputs.items():
+        arrival = timing.arrival(end["existing"]) if "existing" in end else None
+        if arrival is not None:
+            lines.append(f"set_input_delay -clock patch_clock {max(0.0, arrival):.1f} [get_ports {port}]")
+    earliest = {}
+    for key, literal in targets:
+        if required.get(key) is not None:
+            port = port_of[literal]
+            earliest[port] = min(required[key], earliest.get(port, required[key]))
+    for port, time_there in sorted(earliest.items()):
+        lines.append(f"set_output_delay -clock patch_clock {PATCH_PERIOD_PS - time_there:.1f} [get_ports {port}]")
+    return "\n".join(lines) + "\n"
+
+
 def map_externally(command, patch, graph, reduced, cone_nodes, terminals, targets, available, register_nets, made,
-                   cells, library, avoid):
+                   cells, library, avoid, timing=None, required=None):
     """the patch cone written as a module of AND gates between the routed nets that it reads and its roots,
     mapped by synthesis onto the plan's spare types (command IN.v OUT.v TYPES), and read back as patch
-    gates; returns the net of each root"""
+    gates; returns the net of each root. Roots of one function share one output, since two outputs of one
+    net would cost a buffer. With the base's timing, the mapping is given the arrival at each input and
+    the required time at each output (MAP_SDC, constraints on a virtual clock of the base's period)."""
     import subprocess
     import tempfile
     folder = tempfile.mkdtemp(prefix="eco_patch_")
@@ -1879,12 +1945,17 @@ def map_externally(command, patch, graph, reduced, cone_nodes, terminals, target
         body.append(f"  assign {wire} = {name_of(graph.fanin0[node])} & {name_of(graph.fanin1[node])};")
         wires[node] = wire
     outputs = {}
-    lines = [f"module patch ({', '.join(list(inputs) + [f'o{index}' for index in range(len(targets))])});"]
+    port_of, literals = {}, []
+    for key, literal in targets:
+        if literal not in port_of:
+            port_of[literal] = f"o{len(literals)}"
+            literals.append(literal)
+    lines = [f"module patch ({', '.join(list(inputs) + [f'o{index}' for index in range(len(literals))])});"]
     lines += [f"  input {port};" for port in inputs]
-    lines += [f"  output o{index};" for index in range(len(targets))]
+    lines += [f"  output o{index};" for index in range(len(literals))]
     lines += [f"  wire w{node};" for node in order if node in wires and wires[node] == f"w{node}"]
     lines += body
-    for index, (key, literal) in enumerate(targets):
+    for index, literal in enumerate(literals):
         lines.append(f"  assign o{index} = {name_of(literal)};")
     lines.append("endmodule")
     source = os.path.join(folder, "patch_cone.v")
@@ -1892,7 +1963,14 @@ def map_externally(command, patch, graph, reduced, cone_nodes, terminals, target
     with open(source, "w") as target:
         target.write("\n".join(lines) + "\n")
     types = [name for name, *_ in library.gates if name not in avoid]
-    run = subprocess.run(command.split() + [source, mapped] + types, capture_output=True, text=True)
+    environment = dict(os.environ)
+    environment.pop("MAP_SDC", None)
+    if timing:
+        constraints = os.path.join(folder, "patch_cone.sdc")
+        with open(constraints, "w") as target:
+            target.write(patch_constraints(inputs, targets, port_of, timing, required or {}))
+        environment["MAP_SDC"] = constraints
+    run = subprocess.run(command.split() + [source, mapped] + types, capture_output=True, text=True, env=environment)
     if run.returncode != 0:
         raise PatchError(f"the mapping of the patch cone failed: {(run.stdout + run.stderr)[-600:]}")
     netlist = Netlist(mapped, read_aliases=True)
@@ -1910,8 +1988,8 @@ def map_externally(command, patch, graph, reduced, cone_nodes, terminals, target
         for pin, nets in pins.items():
             if cell.direction.get(pin) == "output" and nets[0] not in names:
                 names[nets[0]] = patch.new_net()
-    for index, (key, literal) in enumerate(targets):
-        port = f"o{index}"
+    for key, literal in targets:
+        port = port_of[literal]
         if port in names:
             outputs[key] = names[port]
         elif port in netlist.aliases:
@@ -1934,10 +2012,12 @@ def map_externally(command, patch, graph, reduced, cone_nodes, terminals, target
     return outputs
 
 
-def rebalance(patch, cells, mix, capacity):
+def rebalance(patch, cells, mix, capacity, timing=None):
     """XOR2 and XNOR2 gates, where either type is used beyond half of what lies near one place (capacity),
     are shared between the two types in proportion to that capacity: an XOR2 becomes an XNOR2 with an
-    inverter on one input, or the other way round"""
+    inverter on one input, or the other way round. With the base's timing the inverter goes on the input
+    that arrives first (a routed net's arrival in the base; a net of the patch counts as late), else on the
+    second input."""
     kinds, inverter = {}, None
     for name in mix:
         cell = cells[name]
@@ -1965,6 +2045,12 @@ def rebalance(patch, cells, mix, capacity):
     for one, other in ((xor, xnor), (xnor, xor)):
         for gate in [gate for gate in patch.gates if gate["cell"] == one][want[one]:]:
             a, b = (gate["inputs"][pin] for pin in cells[one].inputs)
+            if timing:
+                def arrival(end):
+                    time_there = timing.arrival(end["existing"]) if "existing" in end else None
+                    return float("inf") if time_there is None else time_there
+                if arrival(a) < arrival(b):
+                    a, b = b, a
             inverted = patch.new_net()
             patch.gates.append({"name": f"p{len(patch.gates)}", "cell": inverter,
                                 "inputs": {cells[inverter].inputs[0]: b},
@@ -1974,7 +2060,7 @@ def rebalance(patch, cells, mix, capacity):
 
 
 def build_patch(patch, graph, reduced, base, new, cells, plan, mix, changed, new_registers, new_points, substitutions,
-                clock_nets, costs=None, map_command=None, avoid=()):
+                clock_nets, costs=None, map_command=None, avoid=(), timing=None):
     library_names = [name for name in mix if name != plan["tie"] and cells[name].kind == "logic"]
     flop_types = [name for name in mix if cells[name].kind == "flop"]
     library = Library(cells, library_names)
@@ -2123,8 +2209,21 @@ def build_patch(patch, graph, reduced, base, new, cells, plan, mix, changed, new
 
     outputs = {}
     if map_command:
+        # the required time of each root: the earliest of the base's required times at the pins that it takes
+        required = {}
+        if timing:
+            for key in changed:
+                instance, pin = moved[key]
+                if instance != "port":
+                    required[key] = timing.required(instance, pin)
+            for index, item in enumerate(substitutions):
+                for instance, pin, flip in item.moves:
+                    key = f"internal:{index}:{flip}"
+                    time_there = timing.required(instance, pin)
+                    if time_there is not None:
+                        required[key] = min(time_there, required.get(key) or time_there)
         outputs = map_externally(map_command, patch, graph, reduced, cone_nodes, terminals, targets, available,
-                                 register_nets, made, cells, library, avoid)
+                                 register_nets, made, cells, library, avoid, timing, required)
     for key, literal in targets:
         if key not in outputs:
             outputs[key] = realise(literal >> 1, literal & 1)

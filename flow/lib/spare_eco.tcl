@@ -142,6 +142,70 @@ proc clock_port {net} {
     return ""
 }
 
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+proc sta_pin {object} {
+    if {[string match *dbBTerm* $object]} {
+        return [get_ports [escaped [$object getName]]]
+    }
+    get_pins [escaped [[$object getInst] getName]]/[[$object getMTerm] getName]
+}
+proc lib_pin {master pin} {
+    set found [get_lib_pins -quiet */$master/$pin]
+    if {![llength $found]} {
+        error "spare_eco.tcl: no Liberty pin $master/$pin"
+    }
+    lindex $found 0
+}
+# the later of the rising and falling arrivals, and the earlier of the required times; none where the
+# pin is not timed
+proc pin_arrival {pin} {
+    set times {}
+    foreach edge {rise fall} {
+        set value [get_property $pin arrival_max_$edge]
+        if {[string is double -strict $value] && abs($value) < 1e6} {
+            lappend times $value
+        }
+    }
+    expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}
+}
+proc pin_required {pin} {
+    set times {}
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        set slack [get_property $pin slack_max_$edge]
+        if {[string is double -strict $arrival] && [string is double -strict $slack] &&
+            abs($arrival) < 1e6 && abs($slack) < 1e6} {
+            lappend times [expr {$arrival + $slack}]
+        }
+    }
+    expr {[llength $times] ? [tcl::mathfunc::min {*}$times] : ""}
+}
+
+# the base's timing at SS on its extraction, one pin a line (pin, arrival, required; "-" where none), for
+# the patch's mapping and its inverters (flow/lib/eco_patch.py --timing)
+if {$step eq "timing"} {
+    read_db [need_file $base/6_final.odb]
+    read_constraints
+    read_spef -corner slow [need_file $base/6_final.spef]
+    set out [open $results/base_timing.tsv w]
+    puts $out "# max arrival and required time (ps) of each pin and port of [file join $base 6_final.odb] at SS on its\
+ extraction, written by flow/lib/spare_eco.tcl"
+    set count 0
+    foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
+        set arrival [pin_arrival $pin]
+        set required [pin_required $pin]
+        if {$arrival eq "" && $required eq ""} continue
+        puts $out [format "%s\t%s\t%s" [get_full_name $pin] [expr {$arrival eq "" ? "-" : [format %.1f $arrival]}] \
+            [expr {$required eq "" ? "-" : [format %.1f $required]}]]
+        incr count
+    }
+    close $out
+    puts "spare_eco.tcl: timing of $count pins and ports written to $results/base_timing.tsv"
+    exit
+}
+
 if {$step eq "patch"} {
     read_db [need_file $base/6_final.odb]
     set block [ord::get_db_block]
@@ -205,33 +269,37 @@ if {$step eq "patch"} {
     }
 
     # existing pins and new nets of each patch cell
-    set anchors [dict create]
-    set new_nets [dict create]
-    dict for {name cell} $cells {
-        set points {}
-        set ends [dict merge [dict get $cell inputs] [dict get $cell output]]
-        dict for {pin end} $ends {
-            lassign $end kind net_name
-            if {$kind eq "existing"} {
-                set net [net_named $block $net_name]
-                if {$net eq "NULL"} {
-                    error "spare_eco.tcl: $name/$pin names net $net_name, which the base database lacks"
-                }
-                set driver [driver_of $net]
-                if {$driver ne ""} {
-                    lappend points [pin_centre $driver]
-                }
-            } else {
-                dict lappend new_nets $net_name $name
-                if {[dict exists $sink_pins $net_name]} {
-                    foreach iterm [dict get $sink_pins $net_name] {
-                        lappend points [pin_centre $iterm]
+    proc cell_anchors {} {
+        upvar #0 block block cells cells sink_pins sink_pins anchors anchors new_nets new_nets
+        set anchors [dict create]
+        set new_nets [dict create]
+        dict for {name cell} $cells {
+            set points {}
+            set ends [dict merge [dict get $cell inputs] [dict get $cell output]]
+            dict for {pin end} $ends {
+                lassign $end kind net_name
+                if {$kind eq "existing"} {
+                    set net [net_named $block $net_name]
+                    if {$net eq "NULL"} {
+                        error "spare_eco.tcl: $name/$pin names net $net_name, which the base database lacks"
+                    }
+                    set driver [driver_of $net]
+                    if {$driver ne ""} {
+                        lappend points [pin_centre $driver]
+                    }
+                } else {
+                    dict lappend new_nets $net_name $name
+                    if {[dict exists $sink_pins $net_name]} {
+                        foreach iterm [dict get $sink_pins $net_name] {
+                            lappend points [pin_centre $iterm]
+                        }
                     }
                 }
             }
+            dict set anchors $name $points
         }
-        dict set anchors $name $points
     }
+    cell_anchors
 
     # assignment: cells with the most fixed pins first, then those fed by new nets alone, each at the
     # centroid of its own pins and of the spares already given to its neighbours on new nets
@@ -292,40 +360,48 @@ if {$step eq "patch"} {
 
     # refinement: the greedy assignment can chain a patch's gates across groups, and a spare's weak output
     # pays for every micron at the slow corner. Each gate in turn moves to a free spare of its type, or
-    # swaps with another patch gate of its type, where that shortens the patch's nets most (the half
-    # perimeter of each net's pins: the routed pins of its existing nets, the moved sinks and the spares),
-    # while every gate stays within the reach of its pins' centroid; until no move gains.
-    set fixed_points [dict create]
-    set gate_nets [dict create]
-    dict for {name cell} $cells {
-        dict for {pin end} [dict merge [dict get $cell inputs] [dict get $cell output]] {
-            lassign $end kind net_name
-            set key [list $kind $net_name]
-            dict lappend gate_nets $name $key
-            if {[dict exists $fixed_points $key]} continue
-            set points {}
-            if {$kind eq "existing"} {
-                set net [net_named $block $net_name]
-                foreach iterm [$net getITerms] {
-                    lappend points [pin_centre $iterm]
+    # swaps with another patch gate of its type, where that shortens the patch's weighted nets most (the half
+    # perimeter of each net's pins: the routed pins of its existing nets, the moved sinks and the spares,
+    # times the net's weight), while every gate stays within the reach of its pins' centroid; until no move
+    # gains. The weights start at 1. Each assignment is then timed at SS with the patch in place, in a
+    # trial that is taken back (the base's extraction, the touched nets estimated), and every net whose slack
+    # lacks ECO_TIMING_MARGIN, or whose slew exceeds ECO_SLEW_TARGET, gains weight for the next round, by
+    # ECO_TIMING_WEIGHT for each margin lacked. The best timed assignment of ECO_TIMING_ROUNDS rounds stands.
+    proc net_structures {} {
+        upvar #0 block block cells cells sink_pins sink_pins fixed_points fixed_points gate_nets gate_nets net_gates net_gates
+        set fixed_points [dict create]
+        set gate_nets [dict create]
+        dict for {name cell} $cells {
+            dict for {pin end} [dict merge [dict get $cell inputs] [dict get $cell output]] {
+                lassign $end kind net_name
+                set key [list $kind $net_name]
+                dict lappend gate_nets $name $key
+                if {[dict exists $fixed_points $key]} continue
+                set points {}
+                if {$kind eq "existing"} {
+                    set net [net_named $block $net_name]
+                    foreach iterm [$net getITerms] {
+                        lappend points [pin_centre $iterm]
+                    }
+                    foreach bterm [$net getBTerms] {
+                        lappend points [pin_centre $bterm]
+                    }
+                } elseif {[dict exists $sink_pins $net_name]} {
+                    foreach iterm [dict get $sink_pins $net_name] {
+                        lappend points [pin_centre $iterm]
+                    }
                 }
-                foreach bterm [$net getBTerms] {
-                    lappend points [pin_centre $bterm]
-                }
-            } elseif {[dict exists $sink_pins $net_name]} {
-                foreach iterm [dict get $sink_pins $net_name] {
-                    lappend points [pin_centre $iterm]
-                }
+                dict set fixed_points $key $points
             }
-            dict set fixed_points $key $points
+        }
+        set net_gates [dict create]
+        dict for {name keys} $gate_nets {
+            foreach key [lsort -unique $keys] {
+                dict lappend net_gates $key $name
+            }
         }
     }
-    set net_gates [dict create]
-    dict for {name keys} $gate_nets {
-        foreach key [lsort -unique $keys] {
-            dict lappend net_gates $key $name
-        }
-    }
+    net_structures
     proc net_length {key fixed_points net_gates assigned} {
         set points [dict get $fixed_points $key]
         foreach gate [dict get $net_gates $key] {
@@ -338,14 +414,15 @@ if {$step eq "patch"} {
         set ys [lmap point $points {lindex $point 1}]
         expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
     }
-    proc gates_length {gates gate_nets fixed_points net_gates assigned} {
+    proc gates_length {gates gate_nets fixed_points net_gates assigned {weights {}}} {
         set keys {}
         foreach gate $gates {
             lappend keys {*}[dict get $gate_nets $gate]
         }
         set total 0.0
         foreach key [lsort -unique $keys] {
-            set total [expr {$total + [net_length $key $fixed_points $net_gates $assigned]}]
+            set weight [expr {[dict exists $weights $key] ? [dict get $weights $key] : 1.0}]
+            set total [expr {$total + $weight * [net_length $key $fixed_points $net_gates $assigned]}]
         }
         return $total
     }
@@ -363,82 +440,78 @@ if {$step eq "patch"} {
         }
         average $points
     }
-    set before_refinement [gates_length [dict keys $cells] $gate_nets $fixed_points $net_gates $assigned]
-    set greedy $assigned
-    set greedy_free $free
-    set moves 0
-    for {set pass 0} {$pass < 8} {incr pass} {
-        set gained 0
-        foreach name [lsort [dict keys $cells]] {
-            set type [dict get $cells $name cell]
-            set here [dict get $assigned $name]
-            set now [gates_length [list $name] $gate_nets $fixed_points $net_gates $assigned]
-            set best ""
-            # a free spare of the type
-            foreach candidate [expr {[dict exists $free $type] ? [dict get $free $type] : {}}] {
-                set trial [dict replace $assigned $name [list {*}$candidate 0.0]]
-                set length [gates_length [list $name] $gate_nets $fixed_points $net_gates $trial]
-                if {$length < $now - 0.5 && ($best eq "" || $length < [lindex $best 0])} {
-                    set best [list $length free $candidate]
-                }
-            }
-            # a swap with another gate of the type
-            foreach other [lsort [dict keys $cells]] {
-                if {$other eq $name || [dict get $cells $other cell] ne $type} continue
-                set there [dict get $assigned $other]
-                set trial [dict replace $assigned $name [list {*}[lrange $there 0 1] 0.0] $other [list {*}[lrange $here 0 1] 0.0]]
-                set old [gates_length [list $name $other] $gate_nets $fixed_points $net_gates $assigned]
-                set length [gates_length [list $name $other] $gate_nets $fixed_points $net_gates $trial]
-                if {$length < $old - 0.5 && ($best eq "" || $length - $old + $now < [lindex $best 0])} {
-                    set best [list [expr {$length - $old + $now}] swap $other]
-                }
-            }
-            if {$best eq ""} continue
-            if {[lindex $best 1] eq "free"} {
-                set candidate [lindex $best 2]
-                set trial [dict replace $assigned $name [list {*}$candidate 0.0]]
-                set gap [distance [gate_centroid $name $anchors $cells $new_nets $trial] [lindex $candidate 1]]
-                if {$gap > $reach} continue
-                dict set assigned $name [list {*}$candidate $gap]
-                dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $candidate]
-                dict lappend free $type [lrange $here 0 1]
-            } else {
-                set other [lindex $best 2]
-                set there [dict get $assigned $other]
-                set trial [dict replace $assigned $name [list {*}[lrange $there 0 1] 0.0] $other [list {*}[lrange $here 0 1] 0.0]]
-                set gap_name [distance [gate_centroid $name $anchors $cells $new_nets $trial] [lindex $there 1]]
-                set gap_other [distance [gate_centroid $other $anchors $cells $new_nets $trial] [lindex $here 1]]
-                if {$gap_name > $reach || $gap_other > $reach} continue
-                dict set assigned $name [list {*}[lrange $there 0 1] $gap_name]
-                dict set assigned $other [list {*}[lrange $here 0 1] $gap_other]
-            }
-            incr moves
-            set gained 1
-        }
-        if {!$gained} break
-    }
-    # every gate's distance from its pins' centroid again, now that its neighbours moved; a gate beyond the
-    # reach takes the greedy assignment back
-    set beyond {}
-    dict for {name entry} $assigned {
-        set gap [distance [gate_centroid $name $anchors $cells $new_nets $assigned] [lindex $entry 1]]
-        dict set assigned $name [list {*}[lrange $entry 0 1] $gap]
-        if {$gap > $reach} {
-            lappend beyond $name
-        }
-    }
-    if {[llength $beyond]} {
-        puts "spare_eco.tcl: refinement left [join $beyond {, }] beyond the reach; the greedy assignment stands"
-        set assigned $greedy
-        set free $greedy_free
+    # moves and swaps under the weights; returns the assignment, the free spares and the moves made
+    proc refine {assigned free weights} {
+        upvar #0 cells cells gate_nets gate_nets fixed_points fixed_points net_gates net_gates anchors anchors \
+            new_nets new_nets reach reach
+        set greedy $assigned
+        set greedy_free $free
         set moves 0
-    }
-    set after_refinement [gates_length [dict keys $cells] $gate_nets $fixed_points $net_gates $assigned]
-    puts [format "spare_eco.tcl: refinement: %d moves, the patch's nets %.1f um to %.1f um (half perimeters)" \
-        $moves $before_refinement $after_refinement]
-    dict for {name entry} $assigned {
-        puts [format "spare_eco.tcl: %s (%s) at %s, %.2f um from its pins' centroid" $name [dict get $cells $name cell] \
-            [[lindex $entry 0] getName] [lindex $entry 2]]
+        for {set pass 0} {$pass < 8} {incr pass} {
+            set gained 0
+            foreach name [lsort [dict keys $cells]] {
+                set type [dict get $cells $name cell]
+                set here [dict get $assigned $name]
+                set now [gates_length [list $name] $gate_nets $fixed_points $net_gates $assigned $weights]
+                set best ""
+                # a free spare of the type
+                foreach candidate [expr {[dict exists $free $type] ? [dict get $free $type] : {}}] {
+                    set trial [dict replace $assigned $name [list {*}$candidate 0.0]]
+                    set length [gates_length [list $name] $gate_nets $fixed_points $net_gates $trial $weights]
+                    if {$length < $now - 0.5 && ($best eq "" || $length < [lindex $best 0])} {
+                        set best [list $length free $candidate]
+                    }
+                }
+                # a swap with another gate of the type
+                foreach other [lsort [dict keys $cells]] {
+                    if {$other eq $name || [dict get $cells $other cell] ne $type} continue
+                    set there [dict get $assigned $other]
+                    set trial [dict replace $assigned $name [list {*}[lrange $there 0 1] 0.0] $other [list {*}[lrange $here 0 1] 0.0]]
+                    set old [gates_length [list $name $other] $gate_nets $fixed_points $net_gates $assigned $weights]
+                    set length [gates_length [list $name $other] $gate_nets $fixed_points $net_gates $trial $weights]
+                    if {$length < $old - 0.5 && ($best eq "" || $length - $old + $now < [lindex $best 0])} {
+                        set best [list [expr {$length - $old + $now}] swap $other]
+                    }
+                }
+                if {$best eq ""} continue
+                if {[lindex $best 1] eq "free"} {
+                    set candidate [lindex $best 2]
+                    set trial [dict replace $assigned $name [list {*}$candidate 0.0]]
+                    set gap [distance [gate_centroid $name $anchors $cells $new_nets $trial] [lindex $candidate 1]]
+                    if {$gap > $reach} continue
+                    dict set assigned $name [list {*}$candidate $gap]
+                    dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $candidate]
+                    dict lappend free $type [lrange $here 0 1]
+                } else {
+                    set other [lindex $best 2]
+                    set there [dict get $assigned $other]
+                    set trial [dict replace $assigned $name [list {*}[lrange $there 0 1] 0.0] $other [list {*}[lrange $here 0 1] 0.0]]
+                    set gap_name [distance [gate_centroid $name $anchors $cells $new_nets $trial] [lindex $there 1]]
+                    set gap_other [distance [gate_centroid $other $anchors $cells $new_nets $trial] [lindex $here 1]]
+                    if {$gap_name > $reach || $gap_other > $reach} continue
+                    dict set assigned $name [list {*}[lrange $there 0 1] $gap_name]
+                    dict set assigned $other [list {*}[lrange $here 0 1] $gap_other]
+                }
+                incr moves
+                set gained 1
+            }
+            if {!$gained} break
+        }
+        # every gate's distance from its pins' centroid again, now that its neighbours moved; a gate beyond
+        # the reach takes the assignment before the refinement back
+        set beyond {}
+        dict for {name entry} $assigned {
+            set gap [distance [gate_centroid $name $anchors $cells $new_nets $assigned] [lindex $entry 1]]
+            dict set assigned $name [list {*}[lrange $entry 0 1] $gap]
+            if {$gap > $reach} {
+                lappend beyond $name
+            }
+        }
+        if {[llength $beyond]} {
+            puts "spare_eco.tcl: refinement left [join $beyond {, }] beyond the reach; the assignment before it stands"
+            return [list $greedy $greedy_free 0]
+        }
+        list $assigned $free $moves
     }
 
     # each spare flop takes the leaf clock net of the nearest register on the patch's clock
@@ -449,34 +522,47 @@ if {$step eq "patch"} {
         if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
         lappend registers [list $inst [centre $inst] [$clock getNet]]
     }
-    set leaves [dict create]
-    set ports [dict create]
-    dict for {name cell} $cells {
-        if {[dict get $cell kind] ne "flops"} continue
-        set spare [lindex [dict get $assigned $name] 0]
-        set at [centre $spare]
-        set order [lsort -real -index 0 [lmap register $registers {list [distance $at [lindex $register 1]] {*}$register}]]
-        set leaf ""
-        foreach register $order {
-            set net [lindex $register 3]
-            if {![dict exists $ports $net]} {
-                dict set ports $net [clock_port $net]
+    proc flop_leaves {assigned {quiet 0}} {
+        upvar #0 cells cells registers registers
+        set leaves [dict create]
+        set ports [dict create]
+        dict for {name cell} $cells {
+            if {[dict get $cell kind] ne "flops"} continue
+            set spare [lindex [dict get $assigned $name] 0]
+            set at [centre $spare]
+            set order [lsort -real -index 0 [lmap register $registers {list [distance $at [lindex $register 1]] {*}$register}]]
+            set leaf ""
+            foreach register $order {
+                set net [lindex $register 3]
+                if {![dict exists $ports $net]} {
+                    dict set ports $net [clock_port $net]
+                }
+                if {[dict get $ports $net] eq [dict get $cell clock]} {
+                    set leaf $register
+                    break
+                }
             }
-            if {[dict get $ports $net] eq [dict get $cell clock]} {
-                set leaf $register
-                break
+            if {$leaf eq ""} {
+                error "spare_eco.tcl: no register on clock [dict get $cell clock] through buffers alone for $name"
+            }
+            dict set leaves $name [lindex $leaf 3]
+            if {!$quiet} {
+                puts [format "spare_eco.tcl: %s clocked from %s, the leaf of %s (%.2f um)" $name [[lindex $leaf 3] getName] \
+                    [[lindex $leaf 1] getName] [lindex $leaf 0]]
             }
         }
-        if {$leaf eq ""} {
-            error "spare_eco.tcl: no register on clock [dict get $cell clock] through buffers alone for $name"
-        }
-        dict set leaves $name [lindex $leaf 3]
-        puts [format "spare_eco.tcl: %s clocked from %s, the leaf of %s (%.2f um)" $name [[lindex $leaf 3] getName] \
-            [[lindex $leaf 1] getName] [lindex $leaf 0]]
+        return $leaves
     }
 
-    # rewiring: every net that gains or loses a pin is routed again
-    set touched [dict create]
+    # the base's timing at SS on its extraction, for the trials
+    read_constraints
+    read_spef -corner slow [need_file $base/6_final.spef]
+    read_spef -corner fast $base/6_final.spef
+    source [need_file [setting FLOW_ECO_TRIAL]]
+    set timing_rounds [setting ECO_TIMING_ROUNDS]
+    set timing_margin [setting ECO_TIMING_MARGIN]
+    set timing_weight [setting ECO_TIMING_WEIGHT]
+    set slew_target [setting ECO_SLEW_TARGET]
     proc new_or_existing {block end} {
         lassign $end kind name
         set net [net_named $block $name]
@@ -489,6 +575,128 @@ if {$step eq "patch"} {
         }
         return $net
     }
+    # dont_touch comes off the spare and the nets that it leaves; the trial takes that back too
+    proc reconnect {iterm net} {
+        [$iterm getInst] setDoNotTouch 0
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            $old setDoNotTouch 0
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+    # the assignment timed in a trial: the worst setup slack at SS at a pin of the patch, the largest slew
+    # there, and each patch net's worst slack and slew at the patch's pins on it
+    proc time_assignment {assigned} {
+        upvar #0 block block cells cells sinks sinks
+        set leaves [flop_leaves $assigned 1]
+        eco_trial_begin
+        set pins {}
+        dict for {name cell} $cells {
+            set spare [lindex [dict get $assigned $name] 0]
+            dict for {pin end} [dict merge [dict get $cell inputs] [dict get $cell output]] {
+                if {[dict get $cell kind] eq "flops" && $pin in {CLK SE SI}} continue
+                reconnect [$spare findITerm $pin] [new_or_existing $block $end]
+                lappend pins [list [list {*}$end] "[$spare getName]/$pin"]
+            }
+            if {[dict get $cell kind] eq "flops"} {
+                reconnect [$spare findITerm CLK] [dict get $leaves $name]
+            }
+        }
+        foreach sink $sinks {
+            set iterm [[$block findInst [dict get $sink instance]] findITerm [dict get $sink pin]]
+            reconnect $iterm [new_or_existing $block [dict get $sink net]]
+            lappend pins [list [list {*}[dict get $sink net]] [dict get $sink instance]/[dict get $sink pin]]
+        }
+        set worst ""
+        set slew_worst 0.0
+        set net_slack [dict create]
+        set net_slew [dict create]
+        foreach entry $pins {
+            lassign $entry key name
+            set pin [get_pins [escaped $name]]
+            set slack [get_property $pin slack_max]
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew] || abs($slew) > 1e6} {
+                set slew 0.0
+            }
+            set slew_worst [expr {max($slew_worst, $slew)}]
+            dict set net_slew $key [expr {[dict exists $net_slew $key] ? max([dict get $net_slew $key], $slew) : $slew}]
+            if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+            set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+            dict set net_slack $key [expr {[dict exists $net_slack $key] ? min([dict get $net_slack $key], $slack) : $slack}]
+        }
+        eco_trial_undo
+        list $worst $slew_worst $net_slack $net_slew
+    }
+    # a timed assignment's standing: its worst slack less what its worst slew exceeds the target by
+    proc standing {timed} {
+        upvar #0 slew_target slew_target
+        lassign $timed worst slew
+        expr {($worst eq "" ? 0.0 : $worst) - max(0.0, $slew - $slew_target)}
+    }
+
+    # rounds of refinement and timing from an assignment; returns the best timed one, as timed, assignment,
+    # free spares, round and moves
+    proc timing_rounds {assigned free label} {
+        upvar #0 cells cells gate_nets gate_nets fixed_points fixed_points net_gates net_gates timing_rounds timing_rounds \
+            timing_margin timing_margin timing_weight timing_weight slew_target slew_target
+        set length [gates_length [dict keys $cells] $gate_nets $fixed_points $net_gates $assigned]
+        set timed [time_assignment $assigned]
+        puts [format "spare_eco.tcl: %s: the patch's nets %.1f um, worst slack %s ps at SS, worst slew %.1f ps" \
+            $label $length [lindex $timed 0] [lindex $timed 1]]
+        set weights [dict create]
+        set best ""
+        set start $assigned
+        set start_free $free
+        for {set round 1} {$round <= $timing_rounds} {incr round} {
+            lassign [refine $start $start_free $weights] assigned free moves
+            set timed [time_assignment $assigned]
+            set length [gates_length [dict keys $cells] $gate_nets $fixed_points $net_gates $assigned]
+            puts [format "spare_eco.tcl: round %d: %d moves, the patch's nets %.1f um, worst slack %s ps at SS, worst slew %.1f ps" \
+                $round $moves $length [lindex $timed 0] [lindex $timed 1]]
+            if {$best eq "" || [standing $timed] > [standing [lindex $best 0]]} {
+                set best [list $timed $assigned $free $round $moves]
+            }
+            # weights for the next round, on top of this round's
+            lassign $timed worst slew_worst net_slack net_slew
+            dict for {key names} $net_gates {
+                set lacking 0.0
+                if {[dict exists $net_slack $key]} {
+                    set lacking [expr {max(0.0, $timing_margin - [dict get $net_slack $key]) / $timing_margin}]
+                }
+                if {[dict exists $net_slew $key]} {
+                    set lacking [expr {$lacking + max(0.0, [dict get $net_slew $key] - $slew_target) / $timing_margin}]
+                }
+                set weight [expr {[dict exists $weights $key] ? [dict get $weights $key] : 1.0}]
+                dict set weights $key [expr {$weight + $timing_weight * $lacking}]
+            }
+            set start $assigned
+            set start_free $free
+        }
+        return $best
+    }
+
+    set before_refinement [gates_length [dict keys $cells] $gate_nets $fixed_points $net_gates $assigned]
+    set best [timing_rounds $assigned $free "greedy assignment"]
+
+    lassign $best timed assigned free round moves
+    set after_refinement [gates_length [dict keys $cells] $gate_nets $fixed_points $net_gates $assigned]
+    puts [format "spare_eco.tcl: refinement: round %d stands (%d moves), the patch's nets %.1f um to %.1f um (half perimeters), worst slack %s ps at SS in its trial, worst slew %.1f ps" \
+        $round $moves $before_refinement $after_refinement [lindex $timed 0] [lindex $timed 1]]
+    dict for {name entry} $assigned {
+        puts [format "spare_eco.tcl: %s (%s) at %s, %.2f um from its pins' centroid" $name [dict get $cells $name cell] \
+            [[lindex $entry 0] getName] [lindex $entry 2]]
+    }
+    lassign $timed worst slew_worst net_slack net_slew
+    foreach {key slew} [lrange [lsort -stride 2 -index 1 -real -decreasing $net_slew] 0 9] {
+        puts [format "spare_eco.tcl: %s net %s: slew %.1f ps, slack %s ps at the patch's pins in the trial" [lindex $key 0] \
+            [lindex $key 1] $slew [expr {[dict exists $net_slack $key] ? [format %.1f [dict get $net_slack $key]] : "none"}]]
+    }
+    set leaves [flop_leaves $assigned]
+
+    # rewiring: every net that gains or loses a pin is routed again
+    set touched [dict create]
     proc move_pin {iterm net} {
         upvar touched touched
         set old [$iterm getNet]
@@ -798,4 +1006,4 @@ if {$step eq "finish"} {
     exit
 }
 
-error "spare_eco.tcl: ECO_STEP is $step, not patch, route or finish"
+error "spare_eco.tcl: ECO_STEP is $step, not timing, patch, route or finish"
