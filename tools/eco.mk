@@ -28,12 +28,15 @@ ECO_EQUIVALENCE_ON = $(subst EQUIV_STAGES=$(RESULTS)/synth/stages ,EQUIV_STAGES=
 
 ECO_PROOF = $(call ECO_EQUIVALENCE_ON,$(ECO_OUT)/eco_named.v,$(ECO_FILE_LIST),$(ECO_OUT)/synth/stages,$(ECO_OUT)/equivalence)
 
-# the patch cone is mapped by synthesis onto the spare types, which are RVT
+# the patch cone is mapped by synthesis onto the spare types, which are RVT, for speed with the base's
+# arrival and required times at the cone's ends (--timing; the goal area built an eleven-level chain of
+# AOI21 and OAI21 behind the late table write data of the control rehearsal, which met only by the
+# estimate of synthesis)
 ECO_MAP_LIBERTY = $(foreach lib,$(CELL_LIBERTY),$(if $(findstring _RVT_SS_,$(lib)),$(if $(findstring _SEQ_,$(lib)),,$(lib))))
-ECO_PATCH = MAP_LIBERTY="$(strip $(ECO_MAP_LIBERTY))" \
+ECO_PATCH = MAP_LIBERTY="$(strip $(ECO_MAP_LIBERTY))" MAP_GOAL=speed \
 	python3 flow/lib/eco_patch.py --map-command "sh tools/map_patch.sh" --name $(ECO_NAME) --base $(ECO_BASE)/6_final.v \
 	--new $(ECO_OUT)/synth/synth.v --plan $(ECO_PLAN) --macros "$(MACROS)" --out $(ECO_OUT)/patch.json \
-	$(addprefix --liberty ,$(CELL_LIBERTY) $(MACRO_LIBERTY))
+	--timing $(ECO_OUT)/base_timing.tsv $(addprefix --liberty ,$(CELL_LIBERTY) $(MACRO_LIBERTY))
 
 eco-check-change:
 	@test -n "$(ECO_CHANGE)" && test -d "$(ECO_CHANGE)" || { echo "ECO_CHANGE names a change folder"; exit 1; }
@@ -57,7 +60,8 @@ $(ECO_OUT)/synth/synth.v: $(ECO_FILE_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.
 		SYNTH_OUT=$(ECO_OUT)/synth ,$(ECO_SYNTHESIS))),,$(error RUN_SYNTHESIS no longer takes the ECO's list and folder))
 	$(call logged,$(ECO_SYNTHESIS),$(ECO_OUT)/synth.log)
 
-$(ECO_OUT)/patch.json: $(ECO_OUT)/synth/synth.v $(ECO_BASE)/6_final.v $(ECO_PLAN) flow/lib/eco_patch.py tools/map_patch.sh
+$(ECO_OUT)/patch.json: $(ECO_OUT)/synth/synth.v $(ECO_BASE)/6_final.v $(ECO_PLAN) flow/lib/eco_patch.py tools/map_patch.sh \
+		$(ECO_OUT)/base_timing.tsv
 	$(call logged,$(ECO_PATCH),$(ECO_OUT)/patch.log)
 	@cat $(ECO_OUT)/patch.log
 
