@@ -55,7 +55,8 @@ $(ECO_FILE_LIST): $(RTL_LIST) $(ECO_CHANGE_FILES) | eco-check-change
 		$(RTL_LIST) > $@.new
 	@mv $@.new $@
 
-$(ECO_OUT)/synth/synth.v: $(ECO_FILE_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk tools/eco.mk
+$(ECO_OUT)/synth/synth.v: $(ECO_FILE_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk tools/eco.mk \
+		$(TECH)/dont_use_synthesis.txt
 	$(if $(and $(findstring SYNTH_FILE_LIST=$(ECO_FILE_LIST) ,$(ECO_SYNTHESIS)),$(findstring \
 		SYNTH_OUT=$(ECO_OUT)/synth ,$(ECO_SYNTHESIS))),,$(error RUN_SYNTHESIS no longer takes the ECO's list and folder))
 	$(call logged,$(ECO_SYNTHESIS),$(ECO_OUT)/synth.log)
