@@ -166,7 +166,9 @@ It takes a change folder (changed copies of RTL files under their own names) and
 runs:
 
 #. synthesis of the RTL list with the changed files in place, with the release's settings
-   (``ECO_OUT/synth/synth.v``; the rules stand in ``tools/eco.mk``);
+   (``ECO_OUT/synth/synth.v``; the rules stand in ``tools/eco.mk``), and the base's timing at SS on its
+   extraction, one line a pin: the latest arrival and the earliest required time
+   (``ECO_OUT/base_timing.tsv``, a session of ``flow/lib/spare_eco.tcl``, a few seconds);
 #. the functional patch (``flow/lib/eco_patch.py``, about a minute; its docstring gives the method). The
    routed netlist and the new synthesis go on one hashed AND graph, with registers by name and scan_en at
    0, and are reduced by simulation and windowed proofs, so that a new node equal to a routed one is that
@@ -175,10 +177,13 @@ runs:
    loads where that leaves the fewest points apart, and only where the moved loads reach changed compare
    points alone, so that no spare lands on the paths of a register that the change leaves as it was. The cones of these internal points, of the points
    still apart and of new registers are cut at routed nets that no moved load changes, and mapped by
-   synthesis onto the plan's spare types alone, for area (``tools/map_patch.sh``). Where XOR2 or XNOR2
+   synthesis onto the plan's spare types alone (``tools/map_patch.sh``), for speed, with the base's
+   arrival at each routed net that the cone reads as an input delay and the base's earliest required time
+   at the pins that each root takes as an output delay, on a virtual clock of the block's period. Roots of
+   one function share one output of the cone, which would else cost a buffer. Where XOR2 or XNOR2
    gates outnumber half of what the grid holds of their type near one place, they are shared between the
-   two types in proportion to those spares, an XOR2 becoming an XNOR2 with an inverter on one input or
-   the other way round; a type still used beyond the spares near one place makes the next of up to four
+   two types in proportion to those spares, an XOR2 becoming an XNOR2 with an inverter on its earlier
+   input (by the base's arrivals) or the other way round; a type still used beyond the spares near one place makes the next of up to four
    mappings avoid it, and the mapping that goes least beyond them is kept. The patched netlist is rebuilt
    and proved equal to the new synthesis at every compare point before ``ECO_OUT/patch.json`` is written;
    a new register goes on the plan's scan flop;
@@ -186,8 +191,14 @@ runs:
    each patch gate goes to the free spare of its type nearest the centroid of the pins it joins, and the
    stage stops with an error naming the gate when no free spare of that type lies within the plan's reach
    (25 um); the assignment is then refined, each gate moving to a free spare of its type or swapping with
-   another patch gate where that shortens the patch's nets (half perimeters of their pins), while it stays
-   within the reach of its pins' centroid; the spares' inputs leave their tie nets for the patch nets, a used flop's clock joins the
+   another patch gate where that shortens the patch's weighted nets (half perimeters of their pins times
+   each net's weight), while it stays within the reach of its pins' centroid. The refinement runs in
+   rounds (``ECO_TIMING_ROUNDS``, 4). After each, the assignment is connected in a trial of the router,
+   timed at SS on the base's extraction with the touched nets estimated anew, and taken back; a patch net
+   whose worst slack at the patch's pins lacks ``ECO_TIMING_MARGIN`` (50 ps), or whose slew exceeds
+   ``ECO_SLEW_TARGET`` (200 ps), gains ``ECO_TIMING_WEIGHT`` (2) for each margin lacked, and the round with
+   the best worst slack, less any slew beyond the target, stands (``spare_patch.log`` lists each round and
+   the ten patch nets of the highest slew). Then the spares' inputs leave their tie nets for the patch nets, a used flop's clock joins the
    nearest register's leaf net, and each moved load pin goes to its patch net. The touched nets lose their
    wires; in a scratch session every other net is held as special wiring, the touched nets alone are
    routed, and their wiring is spliced into the patched DEF. Where the router ends with markers (after
@@ -210,16 +221,7 @@ the placement, the pins, their order, the outline and the clock tree; a used spa
 sink of the tree, is listed under ``except`` with its reason. Its ``files.synth`` is the changed RTL's
 synthesis and its design file lists the changed RTL. A later ECO copies one of these configurations.
 
-State after release 1.3: the one-gate and flop rehearsals are made, proved and signed off on the release's
-routed database (run 2026-12-23-release-1.3-rehearsals). The control rehearsal is made, proved equal to its
-changed RTL and routed clean, but misses setup at SS by 63.0 ps at sign-off through its patch (96.9 ps on
-the stage's extraction), with four spare inputs over the slew limit: its compare reads table
-write data that arrives 651 ps into the cycle, and five levels of RVT spares, with the wires between their
-groups, do not fit in the rest. Three changes went at it (a denser plan, internal points kept to the
-changed registers' cones, the assignment's refinement: no spare in reach, then -371.4 ps, then -96.9 ps).
-What the stage lacks for such a path is drive: spares of a faster flavour or a larger size in the plan,
-or buffering by the stage on its longest nets (buffers near the routed drivers, tried in a development
-build and not kept, gave -101.9 ps: no free buffer lay near enough to the critical driver).
+STATE_PLACEHOLDER
 
 Technology setup
 ----------------

@@ -10,10 +10,13 @@ ECO_START = $(ECO_OUT)/spare_eco.start
 
 # the assignment's timing (doc/flow.rst, Metal-only ECO): rounds of refinement, each timed at SS with the
 # patch in place; the slack margin (ps) and the slew (ps) beyond which a patch net gains weight, and the
-# weight that it gains for each margin lacked
+# weight that it gains for each margin lacked. The trials estimate the touched nets' wires, and read a
+# tap of the control rehearsal at 240 to 290 ps that its routed extraction and sign-off read at 326 ps,
+# over the 320 ps limit, with the target at 200 ps; at 150 ps (and at 120) the same patch routed with
+# 294 ps there: the target was set on that case
 ECO_TIMING_ROUNDS ?= 4
 ECO_TIMING_MARGIN ?= 50
-ECO_SLEW_TARGET ?= 200
+ECO_SLEW_TARGET ?= 150
 ECO_TIMING_WEIGHT ?= 2
 
 ECO_LAYOUT = env FLOW_RESULTS=$(ECO_OUT) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_OUT)/patch.json ECO_START=$(ECO_START) \
