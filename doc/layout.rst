@@ -233,7 +233,9 @@ tracker's admission and release, and the queues' credits. ``make spare-mix`` (fl
 with the register list ``SPARE_MIX_REGISTERS`` of the block's make file) takes the fan-in cones of those
 487 registers in the synthesized netlist, back to the previous registers and memories (11,978 gates),
 counts their cell families, and then writes the cones as logic and has synthesis map them onto the
-spare types for area, as the ECO stage maps a patch: 16,074 gates of the spare types. A patch is made of
+spare types for area, as the ECO stage mapped a patch when the plan was set (it now maps a patch for
+speed, with the base's timing at the cone's ends; Flow reference, Metal-only ECO): 16,074 gates of the
+spare types. A patch is made of
 spares, so the second count is the one that sets the mix.
 
 .. list-table::

@@ -26,7 +26,7 @@ ECO_LAYOUT = env FLOW_RESULTS=$(ECO_OUT) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_OU
 
 # the spare mix's input (Layout, Spare cells): the cell families of the control registers' cones in the
 # release's synthesis, and the same cones mapped by synthesis onto the spare types for area, as the stage
-# maps a patch. Generated into $(SPARE_MIX)/mix.txt; doc/layout.rst quotes it.
+# mapped a patch when the plan was set. Generated into $(SPARE_MIX)/mix.txt; doc/layout.rst quotes it.
 SPARE_MIX = $(BUILD)/spare_mix
 SPARE_MIX_TYPES = $(shell python3 -c 'import json, sys; print(" ".join(entry["cell"] for entry in \
 	json.load(open(sys.argv[1]))["mix"] if not entry["cell"].startswith("SDF")))' $(ECO_PLAN))
