@@ -221,7 +221,14 @@ the placement, the pins, their order, the outline and the clock tree; a used spa
 sink of the tree, is listed under ``except`` with its reason. Its ``files.synth`` is the changed RTL's
 synthesis and its design file lists the changed RTL. A later ECO copies one of these configurations.
 
-STATE_PLACEHOLDER
+State after release 1.3: the three rehearsals are made, proved against their changed RTL and signed off
+(14 of 14 checks each) on the release's routed database (run 2026-12-23-eco-timed-rehearsals, commit
+``bc27a83``). The control patch (29 spares, an 8-bit compare behind table write data that arrives
+about 650 ps into the cycle) has +61.1 ps of setup at SS through it at sign-off and its largest slew at a
+spare input is 282 ps against 320. It first missed by 63.0 ps (run 2026-12-23-release-1.3-rehearsals);
+the mapping for speed with the base's timing, the shared roots and the timed rounds of the assignment
+closed it. The slew target of the rounds (150 ps) was set on that case, whose trials read its worst tap
+35 to 90 ps lower than the routed extraction did.
 
 Technology setup
 ----------------

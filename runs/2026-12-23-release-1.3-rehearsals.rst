@@ -1,5 +1,8 @@
 2026-12-23 metal-only ECO rehearsals on release 1.3
-==================================================
+===================================================
+
+The control rehearsal's result here is superseded: with the timed assignment of commit ``bc27a83`` it
+is signed off (run 2026-12-23-eco-timed-rehearsals). This record stays as the run that found its miss.
 
 ``make eco-rehearsals ECO_BASE=<release build>`` at commit ``04bd4fc`` (the stage's inputs committed; the
 working tree differed only in documents and run records), with the release 1.3 layout as the base: the

@@ -240,12 +240,23 @@ of their own.
      - 60,742
    * - `2026-12-23-release-1.3-drc-draws <2026-12-23-release-1.3-drc-draws.rst>`_
      - db7a901
-     - sign-off DRC draws on the release 1.3 layout, the default and 52 seeds chosen from 270 screened
-       draws (all pass): 265 of 273 windows
+     - sign-off DRC draws on the release 1.3 layout, the default and 58 seeds chosen from 700 screened
+       draws (all pass): 272 of 273 windows
      - not timed
      - not timed
      - not timed
      - not run
+     - 0 / 0
+     - 8,340
+     - 60,742
+   * - `2026-12-23-eco-timed-rehearsals <2026-12-23-eco-timed-rehearsals.rst>`_
+     - bc27a83
+     - metal-only ECO on the release 1.3 layout with the timed spare assignment: one_gate, flop and
+       control signed off (14 of 14 checks each)
+     - +50.4 (one_gate), +50.8 (flop), +50.4 (control; +61.1 through its patch)
+     - 0
+     - +10.6
+     - 0
      - 0 / 0
      - 8,340
      - 60,742

@@ -72,15 +72,15 @@ State after release 1.3
 -----------------------
 
 ``make eco-rehearsals`` runs the three cases on the release's routed database, each with its patch, its
-proofs and its sign-off configuration, and then the bad cases (run 2026-12-23-release-1.3-rehearsals):
+proofs and its sign-off configuration, and then the bad cases. With the timed assignment of commit
+``bc27a83`` (run 2026-12-23-eco-timed-rehearsals, each case's targets on a checkout of its own):
 
 - ``one_gate``: made (four spares), proved and signed off;
 - ``flop``: made (three spares and the spare flop), proved and signed off;
-- ``control``: made (28 spares), proved equal to its changed RTL and routed clean, but its setup at SS
-  misses by 63.0 ps at sign-off through the patch (96.9 ps on the stage's extraction), and four spare
-  inputs break the slew limit: the table write data arrives at the compare 651 ps into the
-  cycle, and five levels of RVT spares with the wires between their groups take the rest of it. This rehearsal stays open;
-  on the first candidate of release 1.3 it could not be made at all (too few spares within reach).
+- ``control``: made (29 spares), proved and signed off, with +61.1 ps of setup at SS through the patch at
+  sign-off. At commit ``04bd4fc`` it missed by 63.0 ps, with four spare inputs over the slew limit (run
+  2026-12-23-release-1.3-rehearsals), and on the first candidate of release 1.3 it could not be made at
+  all (too few spares within reach).
 
 Bad cases (``make eco-cases``): ``spares_exhausted`` holds a hand-written patch of eight XOR2 gates at one
 place, more than the XOR2 spares within reach of it, and the stage must stop with no free spare of that type within the plan's reach; the comparison of

@@ -21,23 +21,23 @@ clock wires, the 36 M7 channels kept for the top (shaded), and the 87 groups of 
 levels, faults, record`, and every own check of the routed block passed, the spare check among them;
 `signoff run --release` on the same build gave `SIGNOFF PASS partitioner: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults`. The block carries 87 groups of spare cells for metal-only
-changes. The metal-only ECO stage is rehearsed on the release's routed database: the one-gate and
-spare-flop changes are made, proved against their changed RTL and pass every sign-off check of their
-configuration; the control change (an 8-bit compare) is made, proved and routed clean but fails sign-off
-timing through its patch: setup at SS -63.0 ps and the slew limit at four spare inputs (run
-2026-12-23-release-1.3-rehearsals). The sign-off DRC has drawn 265 of the die's 273 windows over 53 draws of the release build (54 runs), all clean
-(run 2026-12-23-release-1.3-drc-draws). Open: the
-control rehearsal's timing, the 8 windows that no draw reached, and the copy rate (9.59 cycles a line, in signoff/pending).
+changes. The metal-only ECO stage is rehearsed on the release's routed database: the one-gate,
+spare-flop and control (an 8-bit compare) changes are made, proved against their changed RTL and pass
+every sign-off check of their configuration (run 2026-12-23-eco-timed-rehearsals, stage at commit
+`bc27a83`). The sign-off DRC has drawn 272 of the die's 273 windows over 59 draws of the release build
+(60 runs), all clean (run 2026-12-23-release-1.3-drc-draws). Open: the one window (19,10) that no draw
+reached in 700 screened seeds, and the copy rate (9.59 cycles a line, in signoff/pending).
 
 ## Targets and results
 
 Every figure comes from run 2026-12-23-release-1.3 (runs/runs.rst): `make signoff` on a clean
 checkout of commit `db7a901`, the sign-off command's whole run (both modes, SS, TT and FF, extracted
 parasitics) and the project's own checks of the same layout. The metal-only ECO row comes from run
-2026-12-23-release-1.3-rehearsals and the DRC row's draws from run 2026-12-23-release-1.3-drc-draws,
+2026-12-23-eco-timed-rehearsals and the DRC row's draws from run 2026-12-23-release-1.3-drc-draws,
 both on that build. The commits after `db7a901` change the metal-only ECO stage (which the release
-run does not read), one case of the spare check, the run scripts, documents, run records,
-runs/signoff.csv and signoff/pending; no RTL, constraint or setting of the release's layout flow.
+run does not read), one case of the spare check, the run scripts, the tools' notes, documents, run
+records, runs/signoff.csv and signoff/pending; no RTL, constraint or setting of the release's layout
+flow.
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -54,9 +54,9 @@ runs/signoff.csv and signoff/pending; no RTL, constraint or setting of the relea
 | utilization | 52% at the start | 52.0% at the floorplan, 58.9% routed | `make floorplan`, sign-off `placement` |
 | M7 reservation | a third of the M7 tracks, in channels free of block metal | 36 channels, 1,080 usable tracks of 3,167 (at least 1,056), no block shape in a channel | `make channels`, `make check` |
 | static IR drop | 2.5% on each rail, 5 mW a memory | 2.33% on VDD (16.3 mV), 1.98% on VSS (13.9 mV), at 83.6 mW (64.4 mW in the memories) | sign-off `ir`, `power` |
-| DRC, LVS, routing | clean | clean, 0 router markers (DRC: 265 of 273 windows drawn over 53 draws, all clean; run 2026-12-23-release-1.3-drc-draws) | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | clean, 0 router markers (DRC: 272 of 273 windows drawn over 59 draws, all clean; run 2026-12-23-release-1.3-drc-draws) | sign-off `drc`, `lvs`, `routing` |
 | spare cells | a plan's mix, about 1 to 2%, every cell within a stated distance of each type | 87 groups, 1,740 cells (2.86% of the cells), 163.6 um2 (1.96% of the area); every standard cell within 16.8 to 18.3 um of each type, against 25 um, and four groups or more within reach of 88.8% of the cells; inputs tied, outputs open, off the chains | `make spares` |
-| metal-only ECO | a scripted stage, rehearsed on three changes with frozen base layers, equivalence, timing, DRC and LVS | one gate: 4 spares, 33 nets (21 of them neighbours cleared of router markers), 73 um of wire; spare flop: 4 spares, 9 nets, 49 um; both EQUIVALENT to their changed RTL and 14 of 14 sign-off checks passing; control (8-bit compare): 28 spares, 60 nets, 614 um, EQUIVALENT, routed clean, **setup at SS -63.0 ps at sign-off through the patch, slew over at four spare inputs** (open) | `make eco-rehearsals` (run 2026-12-23-release-1.3-rehearsals) |
+| metal-only ECO | a scripted stage, rehearsed on three changes with frozen base layers, equivalence, timing, DRC and LVS | one gate: 4 spares, 32 nets (21 of them neighbours cleared of router markers), 77 um of wire; spare flop: 4 spares, 9 nets, 48 um; control (8-bit compare): 29 spares, 82 nets (21 neighbours), 576 um, setup at SS +61.1 ps through the patch at sign-off, largest spare input slew 282 ps (limit 320); each EQUIVALENT to its changed RTL and 14 of 14 sign-off checks passing | the targets of `make eco-rehearsals`, each case on its own checkout of `bc27a83` (run 2026-12-23-eco-timed-rehearsals) |
 | equivalence | routed netlist equal to the RTL, scan held off | EQUIVALENT | `make equivalence-final`, sign-off `equiv`, `rtl` |
 | gate simulation | every bench run on the synthesized and the routed netlist | 20 of 20 | sign-off `gatesim` |
 | scan chains | 16 chains, 15 on `clk`, one on `ring_clk` | 15 of 705 or 706 flops, one of 178; every bit shifts through | `make scan-shift` |
@@ -103,8 +103,8 @@ estimate of release 1.2 (commit `3d6f3f6`). What changed:
 | own checks | all pass, the spare check among them |
 | spare cells | closed: 87 groups, reach 18.3 um against 25 |
 | worst path of release 1.2 | closed: cause written down and fixed in the flow |
-| metal-only ECO rehearsals | one gate and spare flop closed; control open (setup at SS -63.0 ps and slew through its patch) |
-| DRC on every window | open: 265 of 273 windows drawn, all clean; 8 never drawn |
+| metal-only ECO rehearsals | closed: one gate, spare flop and control signed off |
+| DRC on every window | open: 272 of 273 windows drawn, all clean; (19,10) never drawn |
 | copy rate | open, 9.59 cycles a line at 48 entries |
 | signed off | `SIGNOFF PASS` from the sign-off command, with the flow figures holding on the same run; the copy rate stays open |
 
@@ -130,21 +130,13 @@ A later change of the RTL needs its reason from a report, a review row or a fail
 
 ## Open items
 
-The copy rate stands in signoff/pending with its figure and cause; the others are items of release 1.3's
-scope that are not done.
+The copy rate stands in signoff/pending with its figure and cause; the other is an item of release 1.3's
+scope that is not done.
 
-- The control rehearsal of the metal-only ECO stage. Its patch (28 spares, three internal points) is
-  made, proved equal to the changed RTL and routed clean, but its sign-off run fails setup at SS by
-  63.0 ps through it (96.9 ps on the stage's extraction) and the slew limit at four spare inputs:
-  the table write data reaches the compare 651 ps into the cycle, and five levels of RVT spares with
-  the wires between their groups take more than the rest. Three changes went at it: the denser spare
-  plan (on the first candidate no spare of a type lay within reach), internal points kept to the
-  changed registers' cones (-371.4 ps before), and the refinement of the assignment (to -96.9 ps).
-  What would serve is drive: faster or larger spares in the plan, a change of the base layers.
-- DRC on every window: 8 of the die's 273 windows were reached by none of 53 draws on the release
-  build (the default draw and 52 seeds, all clean, chosen from 270 screened draws); the run record
-  names them. The draw favours windows with more signal wire, and these hold the least: they lie in
-  the west and east columns over and beside the tables.
+- DRC on every window: the window (19,10) was reached by none of 59 draws on the release build (the
+  default draw and 58 seeds, all clean), nor by any of 700 screened draws; the run record names it.
+  The draw favours windows with more signal wire, and it holds little: it lies in the east columns
+  over the tables on that side.
 
 - Copy rate, 9.59 cycles a line at 48 tracker entries. The requirement reads one copied line per
   six cycles at 64 entries, over a 200-cycle DRAM round trip with half the entries forming the copy
@@ -184,8 +176,11 @@ name), and its proof of a difference from the unchanged design pairs registers b
 simulated witness, not a trace from reset. Its estimate of the spares near one place (five groups on
 this grid) is coarser than the layout's assignment, which is what decides, and a rehearsal's routing
 may reroute neighbouring nets beside the touched ones to clear the router's markers, which stays
-metal-only but moves those nets' wires. The spare mix follows the control cones mapped onto the spare
-types as a whole; a patch of a few gates uses NAND2, NOR2, AOI21 and inverters more, and OAI22 less.
+metal-only but moves those nets' wires. The stage times its spare assignment in trials on
+estimated wires, which read the control patch's worst tap 35 to 90 ps of slew lower than its routed
+extraction did; its slew target (150 ps) was set on that case, so a later patch with many taps on
+weak drivers may route over the limit, which the sign-off's electrical check then fails. The spare mix
+follows the control cones mapped onto the spare types as a whole; a patch of a few gates uses NAND2, NOR2, AOI21 and inverters more, and OAI22 less.
 
 ## Building and testing
 
