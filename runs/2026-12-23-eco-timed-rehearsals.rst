@@ -6,8 +6,8 @@ learnt to time its patch: the build of run 2026-12-23-release-1.3 (``make signof
 ``db7a901``, 6_final.def sha256 79108fc77fd0) is the base. Each change ran the targets that ``make
 eco-rehearsals`` runs for it (``make metal-eco eco-differs eco-proof-jobs eco-signoff
 ECO_CHANGE=tests/cases/eco/NAME ECO_BASE=<release build> ECO_SIGNOFF_CORES=4``), the three side by side,
-each on its own clean checkout of commit ``bc27a83`` with an empty ``build/eco`` and its own sign-off
-``--out``; then ``make eco-cases`` ran on the one-gate rehearsal. The rehearsal layouts are tests of the
+each on its own checkout of commit ``bc27a83`` (the control case's working tree differed from it only in
+documents) with an empty ``build/eco`` and its own sign-off ``--out``; then ``make eco-cases`` ran on the one-gate rehearsal. The rehearsal layouts are tests of the
 stage: the release stays the layout with its spares unused.
 
 This record replaces the control rehearsal's result of run 2026-12-23-release-1.3-rehearsals (commit
