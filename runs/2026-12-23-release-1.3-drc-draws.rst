@@ -7,20 +7,21 @@ the partitioner's 273 (a grid of 21 columns by 13 rows), favouring the windows w
 of the release commit ``db7a901``, 6_final.def sha256 79108fc77fd0), the draws were chosen in two steps:
 
 1. Screening (``runs/drc_screen.sh``): ``signoff run signoff/partitioner.toml --only drc --seed N -j 1``
-   for N = 1 to 700, each into its own folder and stopped once the check had cut its window layouts and
+   for N = 1 to 1000, each into its own folder and stopped once the check had cut its window layouts and
    started the deck on them; ``runs/drc_windows.py --screen`` read each draw's windows from those
    layouts. A stopped run has no verdict and counts for nothing but the choice of seeds.
 2. Full runs (``runs/drc_seeds.sh --seeds``): ``signoff run signoff/partitioner.toml --only drc --seed N
    -j 4``, each into its own ``--out`` folder, for the seeds that the screen picked greedily to reach the
-   windows that the default draw and the earlier full runs had not. 58 seeds were run so, 6 to 12
+   windows that the default draw and the earlier full runs had not. 59 seeds were run so, 6 to 12
    minutes each at 3 to 8 cores, one to three at a time.
 
-The screen read the windows of seeds 1 to 700. Its first pass ended for seeds 207 to 330 before their
+The screen read the windows of seeds 1 to 1000. Its first pass ended for seeds 207 to 330 before their
 decks started, because the machine's build disk had filled (the stopped runs' layouts, about 300 MB a
 seed, were kept until then; ``runs/drc_screen.sh`` now keeps only their windows); seeds 207 to 330 were
 screened again, with 331 to 700 after them (4 to 6 at a time; the runs in flight when the screen was
 paused for the ECO rehearsals were screened again). Of seeds 271 to 700, seeds 293, 294, 305, 336, 354
-and 461 reached seven of the eight windows that the first 52 full runs had not, and were run in full. The same full disk ended three full runs in ``ERROR`` (seeds 3, 114 and 142), crashed one (seed 186,
+and 461 reached seven of the eight windows that the first 52 full runs had not, and were run in full;
+seeds 701 to 1000 were screened for the last one, and seed 786, which reached it, was run in full. The same full disk ended three full runs in ``ERROR`` (seeds 3, 114 and 142), crashed one (seed 186,
 "No space left on device") and stopped 20 others before they began; one more, seed 151, was started twice into one
 folder by two of the script's lists at once and ended in ``ERROR``. Each of these seeds was run again
 alone into an empty folder, and only those runs are in the table below.
@@ -97,16 +98,11 @@ default draw, and ``release`` the ``--release`` run, which draws the same window
     seed336	pass	55 windows	1 new	269 of 273 drawn
     seed354	pass	55 windows	2 new	271 of 273 drawn
     seed461	pass	55 windows	1 new	272 of 273 drawn
+    seed786	pass	55 windows	1 new	273 of 273 drawn
 
 Windows that no full run reached
 --------------------------------
 
-One window (column, row from the south-west corner)::
-
-    (19,10)
-
-It lies in the east columns over the tables on that side, where the signal wire is least and the draw's
-weight lowest. None of the 700 screened draws reached it; the seven others that the first 52 full runs
-missed were each reached by 1 to 7 of the 430 screened draws from seed 271 on ((20,10) by one). This window stays unchecked
-by the sign-off deck; the router's own check (0 markers) and the sign-off ``routing`` check cover the
-whole die.
+None: the default draw and 59 seeds drew all 273 windows. The last, (19,10) in the east columns over
+the tables on that side, where the signal wire is least, was reached by 2 of 1,000 screened draws
+(seeds 786 and 958) and drawn in full by seed 786.

@@ -240,8 +240,8 @@ of their own.
      - 60,742
    * - `2026-12-23-release-1.3-drc-draws <2026-12-23-release-1.3-drc-draws.rst>`_
      - db7a901
-     - sign-off DRC draws on the release 1.3 layout, the default and 58 seeds chosen from 700 screened
-       draws (all pass): 272 of 273 windows
+     - sign-off DRC draws on the release 1.3 layout, the default and 59 seeds chosen from 1,000 screened
+       draws (all pass): 273 of 273 windows
      - not timed
      - not timed
      - not timed

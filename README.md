@@ -24,9 +24,9 @@ frozen, antenna, rebuilt, levels, faults`. The block carries 87 groups of spare 
 changes. The metal-only ECO stage is rehearsed on the release's routed database: the one-gate,
 spare-flop and control (an 8-bit compare) changes are made, proved against their changed RTL and pass
 every sign-off check of their configuration (run 2026-12-23-eco-timed-rehearsals, stage at commit
-`bc27a83`). The sign-off DRC has drawn 272 of the die's 273 windows over 59 draws of the release build
-(60 runs), all clean (run 2026-12-23-release-1.3-drc-draws). Open: the one window (19,10) that no draw
-reached in 700 screened seeds, and the copy rate (9.59 cycles a line, in signoff/pending).
+`bc27a83`). The sign-off DRC has drawn all 273 windows of the die over 60 draws of the release build
+(61 runs), all clean (run 2026-12-23-release-1.3-drc-draws). Open: the copy rate (9.59 cycles a line,
+in signoff/pending).
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ flow.
 | utilization | 52% at the start | 52.0% at the floorplan, 58.9% routed | `make floorplan`, sign-off `placement` |
 | M7 reservation | a third of the M7 tracks, in channels free of block metal | 36 channels, 1,080 usable tracks of 3,167 (at least 1,056), no block shape in a channel | `make channels`, `make check` |
 | static IR drop | 2.5% on each rail, 5 mW a memory | 2.33% on VDD (16.3 mV), 1.98% on VSS (13.9 mV), at 83.6 mW (64.4 mW in the memories) | sign-off `ir`, `power` |
-| DRC, LVS, routing | clean | clean, 0 router markers (DRC: 272 of 273 windows drawn over 59 draws, all clean; run 2026-12-23-release-1.3-drc-draws) | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | clean, 0 router markers (DRC: all 273 windows drawn over 60 draws, all clean; run 2026-12-23-release-1.3-drc-draws) | sign-off `drc`, `lvs`, `routing` |
 | spare cells | a plan's mix, about 1 to 2%, every cell within a stated distance of each type | 87 groups, 1,740 cells (2.86% of the cells), 163.6 um2 (1.96% of the area); every standard cell within 16.8 to 18.3 um of each type, against 25 um, and four groups or more within reach of 88.8% of the cells; inputs tied, outputs open, off the chains | `make spares` |
 | metal-only ECO | a scripted stage, rehearsed on three changes with frozen base layers, equivalence, timing, DRC and LVS | one gate: 4 spares, 32 nets (21 of them neighbours cleared of router markers), 77 um of wire; spare flop: 4 spares, 9 nets, 48 um; control (8-bit compare): 29 spares, 82 nets (21 neighbours), 576 um, setup at SS +61.1 ps through the patch at sign-off, largest spare input slew 282 ps (limit 320); each EQUIVALENT to its changed RTL and 14 of 14 sign-off checks passing | the targets of `make eco-rehearsals`, each case on its own checkout of `bc27a83` (run 2026-12-23-eco-timed-rehearsals) |
 | equivalence | routed netlist equal to the RTL, scan held off | EQUIVALENT | `make equivalence-final`, sign-off `equiv`, `rtl` |
@@ -104,7 +104,7 @@ estimate of release 1.2 (commit `3d6f3f6`). What changed:
 | spare cells | closed: 87 groups, reach 18.3 um against 25 |
 | worst path of release 1.2 | closed: cause written down and fixed in the flow |
 | metal-only ECO rehearsals | closed: one gate, spare flop and control signed off |
-| DRC on every window | open: 272 of 273 windows drawn, all clean; (19,10) never drawn |
+| DRC on every window | closed: 273 of 273 windows drawn, all clean |
 | copy rate | open, 9.59 cycles a line at 48 entries |
 | signed off | `SIGNOFF PASS` from the sign-off command, with the flow figures holding on the same run; the copy rate stays open |
 
@@ -130,13 +130,8 @@ A later change of the RTL needs its reason from a report, a review row or a fail
 
 ## Open items
 
-The copy rate stands in signoff/pending with its figure and cause; the other is an item of release 1.3's
-scope that is not done.
-
-- DRC on every window: the window (19,10) was reached by none of 59 draws on the release build (the
-  default draw and 58 seeds, all clean), nor by any of 700 screened draws; the run record names it.
-  The draw favours windows with more signal wire, and it holds little: it lies in the east columns
-  over the tables on that side.
+The copy rate stands in signoff/pending with its figure and cause; every item of release 1.3's scope is
+done.
 
 - Copy rate, 9.59 cycles a line at 48 tracker entries. The requirement reads one copied line per
   six cycles at 64 entries, over a 200-cycle DRAM round trip with half the entries forming the copy
