@@ -13,6 +13,8 @@ TECH_COMMAND = python3 flow/tech/make_tech.py --out $(TECH)
 
 RTL_FILES = $(shell test -f $(RTL_LIST) && sed -e 's:\(//\|\#\).*::' $(RTL_LIST) | tr -s ' \t' '\n\n' | grep -v '^[-+]')
 SIGNOFF = signoff/$(TOP).toml
+SIGNOFF_FAST = signoff/$(TOP)_fast.toml
+SIGNOFF_CONFIGURATIONS = $(SIGNOFF) $(SIGNOFF_FAST)
 
 SYNTH_TIMEOUT = 3600
 LAYOUT_TIMEOUT = 7200
@@ -48,7 +50,7 @@ export FLOW_NETLIST = $(RESULTS)/synth/synth.v
 export FLOW_WIRE_ESTIMATE = flow/tech/wire_estimate.tcl
 
 TECH_FILES = $(TECH)/dont_use.tcl $(TECH)/layer_rc.tcl $(TECH)/m7_reservation.tcl
-LAYOUT_SCRIPTS = flow/lib/setup.tcl $(BLOCK_SETTINGS) $(FLOW_WIRE_ESTIMATE) $(FLOW_NET_LAYERS) $(FLOW_SETUP_REPAIR)
+LAYOUT_SCRIPTS = flow/lib/setup.tcl $(SDC_INCLUDED) $(BLOCK_SETTINGS) $(FLOW_WIRE_ESTIMATE) $(FLOW_NET_LAYERS) $(FLOW_SETUP_REPAIR)
 OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 # the two modes' checks may run side by side within the eight threads
 CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)
@@ -99,7 +101,7 @@ tech-check: $(TECH)/tech.json
 synth: $(RESULTS)/synth/synth.v
 
 $(STAMPS)/synth: FORCE $(TECH)/dont_use_synthesis.txt
-	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk \
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) $(SDC_INCLUDED) tools/synth.tcl tools/tools.mk \
 		$(TECH)/dont_use_synthesis.txt $(CELL_LIBERTY) $(MACRO_LIBERTY),$(TOP) $(THREADS) $(MACROS))
 
 $(RESULTS)/synth/synth.v: $(STAMPS)/synth
@@ -173,14 +175,17 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds
 		--gds $(CELL_GDS) --top $(TOP) --allow-empty '^fake(ram|regfile)' --out $@,$(RESULTS)/gds.log)
 
 # checks of the placed block against the floorplan, scan and constraint targets, in each mode
+SDC_func = $(SDC_FUNC)
+SDC_shift = $(SDC_SHIFT)
+
 check: $(RESULTS)/placed.func.check $(RESULTS)/placed.shift.check
 
 $(STAMPS)/check.%: FORCE $(RESULTS)/placed.def
 	$(call stamp,$(RESULTS)/placed.def $(RESULTS)/floorplan.figures checks/placed.tcl checks/channels.py $(LAYOUT_SCRIPTS) \
-		constraints/$*.sdc $(TECH)/tech.json $(LEF) $(FLOW_LIBERTY),$(THREADS))
+		$(SDC_$*) $(TECH)/tech.json $(LEF) $(FLOW_LIBERTY),$(THREADS))
 
 $(RESULTS)/placed.%.check: $(STAMPS)/check.%
-	$(call logged,env CHECK_SDC=constraints/$*.sdc CHECK_DEF=$(RESULTS)/placed.def CHECK_FIGURES=$(RESULTS)/floorplan.figures $(CHECK_OPENROAD) checks/placed.tcl,$@.log)
+	$(call logged,env CHECK_SDC=$(SDC_$*) CHECK_DEF=$(RESULTS)/placed.def CHECK_FIGURES=$(RESULTS)/floorplan.figures $(CHECK_OPENROAD) checks/placed.tcl,$@.log)
 	@mv $@.log $@
 
 check-cases: check
@@ -223,7 +228,11 @@ sim:
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
 
 early: $(RESULTS)/placed.def
-	signoff run $(SIGNOFF) --early $(RESULTS)/placed.def
+	@status=0; \
+	for configuration in $(SIGNOFF_CONFIGURATIONS); do \
+	  signoff run $$configuration --early $(RESULTS)/placed.def --out $(BUILD)/signoff/early_$$(basename $$configuration .toml) || status=1; \
+	done; \
+	exit $$status
 
 # equivalence of the synthesized netlist with the RTL
 equivalence: $(RESULTS)/equivalence/report.json
@@ -397,7 +406,7 @@ PROJECT_CHECKS = channels spares equivalence-final scan-shift reset-x cells figu
 
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	@status=0; \
-	signoff run $(SIGNOFF) --record || status=1; \
+	for configuration in $(SIGNOFF_CONFIGURATIONS); do signoff run $$configuration --record || status=1; done; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; done; \
 	exit $$status
 

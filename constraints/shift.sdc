@@ -51,9 +51,9 @@ set_output_delay {*}$ring -min 0 $ring_out
 
 # ring to core: the two clocks are asynchronous, and every crossing passes a synchronizer or carries
 # data that the handshake holds still, so only the delay of the wires and logic between them is bounded
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # core to ring: bounded for the same reason
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # ring to core: no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # core to ring: no hold relation exists between asynchronous clocks

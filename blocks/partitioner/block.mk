@@ -1,6 +1,11 @@
 TOP = partitioner
 RTL_LIST = rtl/files.f
-SDC_FUNC = constraints/func.sdc
+# the layout is implemented once, against the fast grade's functional constraints, and signed off at
+# both grades
+SDC_FUNC = constraints/func_fast.sdc
+SDC_GRADES = constraints/func.sdc constraints/func_fast.sdc
+# the ports, derates and crossings that both grades' files read
+SDC_INCLUDED = constraints/func_interface.sdc
 SDC_SHIFT = constraints/shift.sdc
 MACROS = fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64
 
