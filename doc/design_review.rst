@@ -4,7 +4,9 @@ Design review
 The plan of the partitioner was reviewed against the customer's requirements before any design
 work, by working concrete cases through it. A second review of the plan added the cases DR-11 to
 DR-16. A review of the M7 reservation as channels, after the first routed layouts, added DR-20 to
-DR-23, and the measured life of a copy entry added DR-24. Each finding below was shown with a
+DR-23, and the measured life of a copy entry added DR-24. A review of the fast grade (1.1 GHz) added
+DR-30 to DR-34, and a review of the RTL change for that grade, from the requirements and the changed
+specification, added DR-35 to DR-40. Each finding below was shown with a
 failing case, and the plan was changed for each one. The last column names the test or run that
 covers it.
 
@@ -204,3 +206,85 @@ covers it.
        so the beats leave once the copy write is granted.
      - bench run ``test=workload``, ``FIGURE copy_cycles_per_line`` (9.59), the copy-life table of
        ``make copy-life`` (entry life 227.9 cycles), and checks ``copy_beats`` and ``copy_id_reuse``
+   * - DR-30
+     - At 909 ps every slack of release 1.3 falls by 88.3 ps, and its worst paths fail: the request
+       ports into the ingress entries, whose enables ``request_valid`` gated, ``copy_wr_ready``, which
+       drove about 550 enables of the copier's output register and skid entry, ``channel_free_q``, the
+       stage 3 decode into ``s4_offset`` and the tracker. Keeping the RTL text unchanged forbade the
+       fixes.
+     - high
+     - The grade keeps the function, the ports and every cycle count, not the RTL text. The ingress
+       entries are written on the registered ready, and the copier's beats leave through a two-entry
+       output buffer that is written without ``copy_wr_ready``; synthesis and every layout stage run at
+       909 ps.
+     - run 2026-12-23-fast-grade-read (release 1.3 at 909 ps: -37.8 ps, 106 endpoints), the locked
+       bench after each change, sign-off ``slack`` of ``partitioner_fast``
+   * - DR-31
+     - Power rises to about 91.8 mW at 1.1 GHz, so the east region table's supply pin, 16.3 mV (2.33%)
+       at 1.0 GHz and 15 um east of the last VDD strap, would pass 2.5%. Changing the M5 strap pitch or
+       phase would change the technology setup that other blocks inherit.
+     - medium
+     - The M8 and M9 strap pairs are placed every 10.8 um instead of 21.6 um, keeping the existing
+       straps; the M5 pitch and phase and the M7 channels are unchanged.
+     - sign-off ``ir`` of ``partitioner_fast``; technology self-test
+   * - DR-32
+     - The size limit reads 1.5 times 100,000 cells, so a synthesis pushed for 909 ps could grow unseen.
+     - medium
+     - The synthesized count of the fast grade is reported against release 1.3's 50,727.
+     - the release record's before-and-after table
+   * - DR-33
+     - The fast limits bound every ``set_max_delay`` at 0.909 ns, and the shift constraints kept 1000 ps
+       on the crossings; an uncertainty of 27.3 ps fails a file that sets 3% of 909 ps.
+     - low
+     - The crossings are bounded at 909 ps in both modes' constraints, which the 1.0 GHz limits also
+       accept, and the fast grade sets 27.27 ps.
+     - sign-off ``sdc`` of both configurations
+   * - DR-34
+     - The power check runs the workload within 1% of the constraints' period, which the 1.0 ns design
+       description fails at 909 ps.
+     - low
+     - The fast configuration has its own design description with ``clk`` at 0.909 ns.
+     - sign-off ``power`` of ``partitioner_fast``
+   * - DR-35
+     - In the two-entry output buffer ``copy_wr_ready`` still starts a read when the buffer and the beat
+       being read fill both entries, so the port reaches the copy buffers' read enables (four macros)
+       and the sender's registers within 381.7 ps at 1.1 GHz. The first text of the change said that it
+       moved only the read pointer and count.
+     - medium
+     - The specification names every load of ``copy_wr_ready``; the paths are timed at both grades.
+       A three-entry buffer that kept the port off the read enables read ahead under back-pressure and
+       failed the bench (run 2026-12-23-fast-grade-closing).
+     - sign-off ``slack`` of ``partitioner_fast`` (``copy_wr_ready`` to a read enable +42.6 ps at SS)
+   * - DR-36
+     - The copy write outputs leave through a select on the buffer's read pointer, which drives 273
+       selects, while the port tables said they came from the output register.
+     - medium
+     - The specification and the integration notes say so, and the output path is timed.
+     - sign-off ``slack`` of ``partitioner_fast`` (``output_setup``, worst +86.3 ps at SS from
+       ``out_read``)
+   * - DR-37
+     - The bench does not check the beat rate within a copy write: a change that halves it (a read only
+       while the buffer is empty) leaves the copy rate unchanged, since the beats do not limit it, and
+       passes every run.
+     - medium
+     - None while the bench is locked; the weakness is listed in the README.
+     - not covered
+   * - DR-38
+     - The specification said that the beats start in the cycle after the copy write's grant and leave
+       every cycle at full rate. The first beat is offered four cycles after the grant at the earliest,
+       and the next copy write's first beat leaves at least a cycle after the last one before it.
+     - low
+     - The specification states both.
+     - the copy-life table of ``make copy-life``; bench run ``test=workload``
+   * - DR-39
+     - The interface did not say that a copy beat once shown is held until it passes.
+     - low
+     - The interface description says so.
+     - check ``copy_beats`` in every bench run
+   * - DR-40
+     - A free ingress entry now follows the port's data in every cycle with ``request_ready`` high, while
+       the bench drives zero data when ``request_valid`` is low, so the workload's activity understates
+       that toggling in the power figure.
+     - low
+     - None in the RTL; the README lists it as a weakness of the power figure.
+     - sign-off ``power`` (understated)

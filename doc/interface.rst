@@ -144,8 +144,8 @@ in the error log.
 
 For each copy write the partitioner sends four beats, in beat order, on the copy write data port,
 with the global channel and the copy write identifier of the copy write command. A beat passes in
-a cycle with ``copy_wr_valid`` and ``copy_wr_ready`` high. The beats and the command can arrive
-at the memory side in either order.
+a cycle with ``copy_wr_valid`` and ``copy_wr_ready`` high, and a beat once shown is held unchanged
+until it passes. The beats and the command can arrive at the memory side in either order.
 
 Obligations of the memory side
 ------------------------------

@@ -108,7 +108,7 @@ that edge. The copier allocates nothing while a marked request is short of the q
 
 The liveness run is the same model with smaller queues, because rumur proves liveness on one
 thread after the search. At a FIFO of 4 the room rule never lets three commands meet in the FIFO,
-so that cover is removed from the liveness run. The model leaves out stage 0 and the ingress skid
+so that cover is removed from the liveness run. The model leaves out stage 0 and the ingress
 buffer, data values, resets, other regions, faults other than the owner check, copy beats and
 hash rows. Copy read returns and completions may come one cycle after the macro write, far sooner
 than the memory side can answer, which only adds interleavings.

@@ -11,7 +11,9 @@ on its own clock. The chip holds two partitioners, one for each memory side.
 
 The block is implemented flat on ASAP7 as one level, ``partitioner``, with the top module of the
 same name. The core clock ``clk`` runs at 1.0 GHz at the SS corner (0.63 V, 100 C) and the ring
-clock ``ring_clk`` at 100 MHz, asynchronous to it. Ports, registers and the obligations of the
+clock ``ring_clk`` at 100 MHz, asynchronous to it. A fast grade of the same block runs ``clk`` at
+1.1 GHz (909 ps) at SS. Both grades share one routed layout, which is implemented against the fast
+grade's constraints and signed off at each grade. Ports, registers and the obligations of the
 memory side are given in the interface description (doc/interface.rst).
 
 Units
@@ -26,7 +28,7 @@ Units
      - storage
    * - ``request_ingress``
      - ``u_ingress0``, ``u_ingress1``
-     - valid/ready port, two-entry skid buffer, registered ready
+     - valid/ready port, two-entry buffer written on the registered ready, registered ready
      - flops
    * - ``map_pipeline``
      - ``u_map0``, ``u_map1``
@@ -299,10 +301,20 @@ slot in the tag, and collects the four 256-bit beats of the return into the slot
 pass through stage 3 also hashes the line under the new row, and the slot keeps that new channel.
 Once the beats are in, the copier takes a free copy write identifier when stage 1 grants the copy
 write, starts sending the beats on the copy write bus with the identifier and the new channel in
-the next cycle, and issues the copy write under the new mapping as a tracked command. The beats
+the next cycle (the first beat is offered at the port four cycles after the grant at the
+earliest), and issues the copy write under the new mapping as a tracked command. The beats
 and the command may reach the memory side in either order. The channel queues report each copy
 write, by its identifier, in the cycle that it is written into its queue macro. The copy entry and
 its slot are released once that write is reported and the beats have been sent.
+
+The beats leave through a two-entry output buffer. Each beat is written into the buffer a cycle
+after its read from the copy buffer, whatever ``copy_wr_ready`` does, and the port shows the entry
+at the buffer's read pointer. ``copy_wr_ready`` advances the read pointer and the count, marks the
+slot as sent with its last beat, and lets the next read start when the buffer and the beat being
+read fill both entries. A beat is read only while the buffer has room for it and for the beat
+already being read. The four beats of a copy write leave in consecutive cycles while
+``copy_wr_ready`` stays high, each two cycles after its read, and the first beat of the next copy
+write leaves at least one cycle after the last beat of the one before.
 
 A copy write identifier is held from the copy write until its completion, so the data and the
 completion of two outstanding copy writes can never be confused. There are 64 identifiers.
@@ -384,13 +396,14 @@ Clocks, resets and modes
      - period
      - domain
    * - ``clk``
-     - 1.0 ns (func), 10 ns (shift)
+     - 1.0 ns, 0.909 ns in the fast grade (func), 10 ns (shift)
      - everything but the ring slave, all macros
    * - ``ring_clk``
      - 10 ns (func and shift)
      - ``ring_slave``
 
-Setup uncertainty is 3% of the period and hold uncertainty 8 ps in both modes. Derates are 5%
+Setup uncertainty is 3% of the period (27.27 ps in the fast grade) and hold uncertainty 8 ps in
+both modes. The paths between the two clocks are bounded at 909 ps in both modes and both grades. Derates are 5%
 on cells and nets, and 10% on the macros, whose Liberty views are typical only.
 
 ``rst_n`` and ``ring_rst_n`` are active low and synchronous to their own clocks, and each is
@@ -496,11 +509,15 @@ Sizes and margins
    * - item
      - figure
    * - request input path
-     - 1000 - 550 - 30 = 420 ps to the ingress register
+     - 1000 - 550 - 30 = 420 ps to the ingress register (909 - 550 - 27.3 = 331.7 ps in the fast
+       grade)
    * - command and copy write output path
-     - 1000 - 350 - 30 = 620 ps from the output register
+     - 1000 - 350 - 30 = 620 ps from the output register, or from the copy write's output buffer
+       through a select on its registered read pointer (531.7 ps in the fast grade)
    * - copy return and completion input path
-     - 1000 - 400 - 30 = 570 ps to the first register
+     - 1000 - 400 - 30 = 570 ps to the first register (481.7 ps in the fast grade)
+   * - other inputs in functional mode (credits, ``copy_wr_ready``, reset)
+     - 1000 - 500 - 30 = 470 ps (381.7 ps in the fast grade)
    * - SRAM clock to data
      - 218 ps typical, 240 ps with the 10% derate; setup 50 ps
    * - stage 1

@@ -25,10 +25,12 @@ module request_ingress (
   assign pop = head_pop && head_valid;
   assign count_next = count + 2'(accept) - 2'(pop);
 
+  // the free entry takes the port's data on the registered ready alone, so that request_valid
+  // reaches only the pointers and the count; the write pointer moves on a real accept
   always_ff @(posedge clk) begin
-    if (accept && !write_pointer)
+    if (ready_q && !write_pointer)
       entry_data[0] <= request_data;
-    if (accept && write_pointer)
+    if (ready_q && write_pointer)
       entry_data[1] <= request_data;
   end
 
