@@ -47,8 +47,13 @@ cycle that the top takes outside the block, as an input or output delay on the p
      - south
      - ``clk``
      - 350 ps out
-     - from the output registers
-   * - ``copy_wr_ready``, ``credit_return``
+     - from the output buffer, through a select on its registered read pointer
+   * - ``copy_wr_ready``
+     - south
+     - ``clk``
+     - 500 ps in
+     - to the copy write output buffer's pointers, the sent flags and the copy buffers' read enables
+   * - ``credit_return``
      - south
      - ``clk``
      - 500 ps in
