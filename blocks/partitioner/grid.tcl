@@ -10,11 +10,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer $m5_strap_layer -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $m5_strap_pitch -offset [m5_strap_offset]
-# the M8 phase gives each net two straps over every memory of the south band and the region tables; at an
+# the M8 phase gives each net straps over every memory of the south band and the region tables; at an
 # offset of 2.7 um the VSS strap below the south band fell outside the register files' meshes, which were
-# then fed from one VSS strap against two of VDD and dropped up to 14.5 mV on VSS against 9.6 on VDD
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset $M8_OFFSET
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7 -extend_to_boundary
+# then fed from one VSS strap against two of VDD and dropped up to 14.5 mV on VSS against 9.6 on VDD.
+# At a pitch of 21.6 um the last M9 pair stood 15 um short of the east region table, whose supply pin
+# dropped 16.3 mV at 1.0 GHz, which scales with power past the 17.5 mV allowed at 1.1 GHz: both top layers have a
+# pair every 10.8 um, which keeps the existing straps and adds one midway
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $TOP_STRAP_PITCH -offset $M8_OFFSET
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $TOP_STRAP_PITCH -offset 2.7 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # the stacks' M6 and M7 landings follow the cut array, so four rows keep them under M6's width limit

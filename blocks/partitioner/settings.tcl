@@ -71,5 +71,7 @@ set MEMORY_GRID_HALO_Y 1.62
 # in 13 um and dropped 16.3 mV on VSS
 set MEMORY_GRID_HALO_X 0.54
 
-# core grid: offset of the first M8 strap from the core's south edge (um)
+# core grid: offset of the first M8 strap from the core's south edge, and the pitch of the M8 and M9
+# strap pairs (um)
 set M8_OFFSET 10.34
+set TOP_STRAP_PITCH 10.8
