@@ -17,6 +17,9 @@ CHANNEL_LAYER = "M7"
 CORNER_ORDER = ("ss", "tt", "ff")
 SCAN_PORT = re.compile(r"scan_(in|out)\[\d+\]|scan_en")
 
+# the kit's Liberty time unit, in which the constraints and the views give times
+TIME_UNIT_NS = 0.001
+
 # largest difference between a shift model in its wrapper and the flat block at a scan port, in ps,
 # derived in the document on the hand-off views and their check, section Shift models
 SHIFT_TOLERANCE = 1.5
@@ -483,6 +486,28 @@ def read_sdc_budgets(path):
     return budgeted, held
 
 
+def read_clock_periods(path, included=False):
+    """{clock: period} of the constraints, with the files that they source from their own folder."""
+    periods = {}
+    for line in read_text(path).splitlines():
+        source = re.match(r"\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$", line)
+        if source:
+            periods.update(read_clock_periods(os.path.join(os.path.dirname(path), source.group(1)), True))
+        elif re.match(r"\s*create_clock\b", line):
+            name = re.search(r"-name\s+(\S+)", line)
+            period = re.search(r"-period\s+([\d.]+)(?=\s)", line)
+            if not name or not period:
+                raise Unreadable(f"cannot read the clock's name and period in '{line.strip()}' ({path})")
+            periods[name.group(1)] = float(period.group(1))
+    if not periods and not included:
+        raise Unreadable(f"no create_clock in {path}")
+    return periods
+
+
+def labelled(label, text):
+    return f"{label} {text}" if label else text
+
+
 class Netlist:
     INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\);", re.M | re.S)
     CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
@@ -557,6 +582,20 @@ class Check:
 
     def view(self, suffix):
         return os.path.join(self.views, self.top + suffix)
+
+    def grades(self):
+        """(label, view name, constraints) of each grade. The grade whose views take the top's name has
+        no label, so its problem lines name no grade."""
+        found = []
+        for name, constraints in self.arguments.grade:
+            if name == self.top:
+                label = ""
+            elif name.startswith(self.top + "_"):
+                label = name[len(self.top) + 1:]
+            else:
+                label = name
+            found.append((label, name, constraints))
+        return found
 
     def design(self):
         with self.lock:
@@ -770,78 +809,110 @@ class Check:
     def part_liberty(self):
         problems = []
         notes = []
-        ports = {name: direction for name, (direction, use, _) in self.design().pins().items()
+        with ThreadPoolExecutor(max_workers=self.arguments.jobs) as pool:
+            grades = [pool.submit(self.liberty_grade, label, name) for label, name, _ in self.grades()]
+        for grade in grades:
+            found, noted = grade.result()
+            problems += found
+            notes += noted
+        return problems, notes
+
+    def liberty_grade(self, label, name):
+        problems = []
+        notes = []
+        ports = {port: direction for port, (direction, use, _) in self.design().pins().items()
                  if use not in ("POWER", "GROUND")}
-        budgeted, held = read_sdc_budgets(self.view(f".{self.arguments.timing_mode}.sdc"))
-        for name in sorted(budgeted - set(ports)):
-            problems.append(f"budgeted port {name} is no port of the design")
+        budgeted, held = set(), set()
+        try:
+            budgeted, held = read_sdc_budgets(os.path.join(self.views, f"{name}.{self.arguments.timing_mode}.sdc"))
+        except Unreadable as error:
+            problems.append(labelled(label, f"budgets: {error}"))
+        for port in sorted(budgeted - set(ports)):
+            problems.append(labelled(label, f"budgeted port {port} is no port of the design"))
         constants = None
         levels = {}
-        paths = [self.view(f"_{corner}.lib") for corner in CORNER_ORDER]
-        for corner, path in zip(CORNER_ORDER, paths):
-            liberty = Liberty(path)
+        paths = []
+        for corner in CORNER_ORDER:
+            path = os.path.join(self.views, f"{name}_{corner}.lib")
+            tag = labelled(label, corner)
+            try:
+                liberty = Liberty(path)
+            except Unreadable as error:
+                problems.append(f"{tag}: {error}")
+                continue
+            paths.append(path)
             library = liberty.library
-            if library[1] != [f"{self.top}_{corner}"]:
+            if library[1] != [f"{name}_{corner}"]:
                 problems.append(f"{os.path.basename(path)}: library {library[1]}")
             cells = groups(library[2], "cell")
-            cell = [(name, children) for name, children in cells if name == [self.top]]
+            cell = [(cell_name, children) for cell_name, children in cells if cell_name == [self.top]]
             if len(cells) != 1 or not cell:
-                problems.append(f"{os.path.basename(path)}: cells {[name for name, _ in cells]}, not {self.top} alone")
+                problems.append(f"{os.path.basename(path)}: cells {[cell_name for cell_name, _ in cells]}, "
+                                f"not {self.top} alone")
                 continue
             pins = liberty_pins(("cell", cell[0][0], cell[0][1]))
-            for name in sorted(set(ports) - set(pins)):
-                problems.append(f"{corner}: no pin {name}")
-            for name in sorted(set(pins) - set(ports)):
-                problems.append(f"{corner}: pin {name} is no port")
-            for name in sorted(set(pins) & set(ports)):
-                if (attribute(pins[name], "direction") or "").upper() != ports[name]:
-                    problems.append(f"{corner}: pin {name} is {attribute(pins[name], 'direction')}, "
-                                    f"the port {ports[name].lower()}")
+            for port in sorted(set(ports) - set(pins)):
+                problems.append(f"{tag}: no pin {port}")
+            for port in sorted(set(pins) - set(ports)):
+                problems.append(f"{tag}: pin {port} is no port")
+            for port in sorted(set(pins) & set(ports)):
+                if (attribute(pins[port], "direction") or "").upper() != ports[port]:
+                    problems.append(f"{tag}: pin {port} is {attribute(pins[port], 'direction')}, "
+                                    f"the port {ports[port].lower()}")
             related = set()
-            for name, pin in pins.items():
+            for pin in pins.values():
                 for _, timing in groups(pin, "timing"):
                     related.update((attribute(timing, "related_pin") or "").split())
             missing = []
-            for name in sorted(budgeted & set(pins)):
-                timed = bool(groups(pins[name], "timing")) or name in related
+            for port in sorted(budgeted & set(pins)):
+                timed = bool(groups(pins[port], "timing")) or port in related
                 if not timed:
-                    missing.append(name)
+                    missing.append(port)
             if missing:
                 if constants is None:
                     constants = Netlist(self.view(".v")).constant_outputs()
-                exempt = [name for name in missing if name in held or name in constants]
-                for name in missing:
-                    if name not in exempt:
-                        problems.append(f"{corner}: budgeted port {name} has no arc or constraint")
-                if corner == CORNER_ORDER[0] and exempt:
+                exempt = [port for port in missing if port in held or port in constants]
+                for port in missing:
+                    if port not in exempt:
+                        problems.append(f"{tag}: budgeted port {port} has no arc or constraint")
+                if corner == CORNER_ORDER[0] and exempt and label:
+                    notes.append(f"{label} {len(exempt)} ports without arcs, as constants")
+                elif corner == CORNER_ORDER[0] and exempt:
                     notes.append("without arcs, as constants: " + ", ".join(
-                        f"{name} ({'case analysis' if name in held else 'tied'})" for name in exempt))
+                        f"{port} ({'case analysis' if port in held else 'tied'})" for port in exempt))
             delays = []
-            for name, pin in pins.items():
+            for pin in pins.values():
                 for _, timing in groups(pin, "timing"):
                     if attribute(timing, "timing_type") in ("rising_edge", "falling_edge"):
                         delays += table_values(timing, ("cell_rise", "cell_fall"))
             voltage = attribute(library[2], "nom_voltage")
             if not delays or voltage is None:
-                problems.append(f"{corner}: no clock-to-output table or no nominal voltage")
+                problems.append(f"{tag}: no clock-to-output table or no nominal voltage")
                 continue
             levels[corner] = (float(voltage), sum(delays) / len(delays))
         if len(levels) == len(CORNER_ORDER):
             voltages = [levels[corner][0] for corner in CORNER_ORDER]
             delays = [levels[corner][1] for corner in CORNER_ORDER]
             if not voltages[0] < voltages[1] < voltages[2]:
-                problems.append(f"nominal voltages {voltages} do not rise from SS to TT to FF")
+                problems.append(labelled(label, f"nominal voltages {voltages} do not rise from SS to TT to FF"))
             if not delays[0] > delays[1] > delays[2]:
-                problems.append("mean clock-to-output " + ", ".join(f"{value:.1f}" for value in delays)
-                                + " does not fall from SS to TT to FF")
-            notes.append("mean clock-to-output " + ", ".join(
-                f"{corner.upper()} {levels[corner][1]:.1f}" for corner in CORNER_ORDER))
+                problems.append(labelled(label, "mean clock-to-output " + ", ".join(f"{value:.1f}" for value in delays)
+                                         + " does not fall from SS to TT to FF"))
+            notes.append(labelled(label, "mean clock-to-output " + ", ".join(
+                f"{corner.upper()} {levels[corner][1]:.1f}" for corner in CORNER_ORDER)))
 
-        messages, results = self.openroad("liberty", paths)
-        problems += [f"reading: {message}" for message in messages[:5]]
+        # read by OpenROAD, each grade's models in a session of their own
+        if not paths:
+            return problems, notes
+        try:
+            messages, results = self.openroad("liberty", paths)
+        except Unreadable as error:
+            problems.append(labelled(label, f"reading: {error}"))
+            return problems, notes
+        problems += [labelled(label, f"reading: {message}") for message in messages[:5]]
         read = [line for line in results if line.startswith("library ")]
         if len(read) != len(paths):
-            problems.append(f"the reader found {len(read)} of {len(paths)} models")
+            problems.append(labelled(label, f"the reader found {len(read)} of {len(paths)} models"))
         return problems, notes
 
     def part_spef(self):
@@ -870,25 +941,61 @@ class Check:
         notes = []
         paths = sorted(name for name in os.listdir(self.views)
                        if name.startswith(self.top + ".") and name.endswith(".sdc"))
-        modes = [name[len(self.top) + 1:-len(".sdc")] for name in paths]
+        views = {name[len(self.top) + 1:-len(".sdc")]: os.path.join(self.views, name) for name in paths}
         for mode in self.arguments.modes:
-            if mode not in modes:
+            if mode not in views:
                 problems.append(f"no SDC of mode {mode}")
+
+        # each grade's functional view, which for the grade of the top's name is that of its mode
+        mode = self.arguments.timing_mode
+        periods = {}
+        for label, name, constraints in self.grades():
+            key = labelled(label, mode)
+            path = os.path.join(self.views, f"{name}.{mode}.sdc")
+            try:
+                periods[key] = (read_clock_periods(constraints), constraints)
+            except Unreadable as error:
+                problems.append(f"{key}: {error}")
+            if key in views:
+                continue
+            if os.path.isfile(path):
+                views[key] = path
+            elif label:
+                problems.append(f"{key}: no SDC view {os.path.basename(path)}")
+
         with ThreadPoolExecutor(max_workers=self.arguments.jobs) as pool:
-            reads = {mode: pool.submit(self.openroad, "sdc", [self.view(f".{mode}.sdc")], True)
-                     for mode in modes}
-        for mode, read in reads.items():
+            reads = {key: pool.submit(self.openroad, "sdc", [path], True) for key, path in views.items()}
+        for key, read in reads.items():
             try:
                 messages, results = read.result()
             except Unreadable as error:
-                problems.append(f"{mode}: {error}")
+                problems.append(f"{key}: {error}")
                 continue
             if not [line for line in results if re.match(r"clocks [1-9]", line)]:
-                problems.append(f"{mode}: no clock after reading")
-            problems += [f"{mode}: {message}" for message in messages[:5]]
+                problems.append(f"{key}: no clock after reading")
+            problems += [f"{key}: {message}" for message in messages[:5]]
             if len(messages) > 5:
-                problems.append(f"{mode}: {len(messages)} messages")
-            notes.append(f"{mode} read without a message" if not messages else f"{mode} {len(messages)} messages")
+                problems.append(f"{key}: {len(messages)} messages")
+            notes.append(f"{key} read without a message" if not messages else f"{key} {len(messages)} messages")
+
+            # the grade's clock periods as its constraints set them
+            if key not in periods:
+                continue
+            expected, constraints = periods[key]
+            try:
+                found = read_clock_periods(views[key])
+            except Unreadable as error:
+                problems.append(f"{key}: {error}")
+                continue
+            for clock, period in sorted(expected.items()):
+                if clock not in found:
+                    problems.append(f"{key}: no clock {clock}, which {constraints} sets at "
+                                    f"{period * TIME_UNIT_NS:.3f} ns")
+                elif abs(found[clock] - period) > 1e-6 * period:
+                    problems.append(f"{key}: {clock} period {found[clock] * TIME_UNIT_NS:.3f} ns, not the "
+                                    f"{period * TIME_UNIT_NS:.3f} ns of {constraints}")
+            if "clk" in found:
+                notes.append(f"{key} clk {found['clk'] * TIME_UNIT_NS:.3f} ns")
         return problems, notes
 
     def part_netlists(self):
@@ -1081,6 +1188,8 @@ def main():
     parser.add_argument("--rules", required=True, help="the kit's extraction rules")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--timing-mode", default="func", help="the mode of the timing models")
+    parser.add_argument("--grade", nargs=2, action="append", required=True, metavar=("NAME", "CONSTRAINTS"),
+                        help="a speed grade: the name of its functional views and models, and its constraints")
     parser.add_argument("--openroad", default="openroad -exit -no_init -threads 1")
     parser.add_argument("--liberty", nargs="+", action="append", metavar=("CORNER", "FILE"),
                         help="a corner of the shift models and its cell and memory Liberty files")

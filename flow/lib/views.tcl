@@ -3,6 +3,22 @@ set both_corners [expr {[info exists ::env(VIEWS_SESSION)] && $::env(VIEWS_SESSI
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
+# The grades' constraints source a shared file from their own folder, which a copy elsewhere would not
+# find. So the copy takes that file's lines in place of the source command.
+proc constraint_lines {path} {
+    set source [open [need_file $path]]
+    set lines {}
+    foreach line [split [read $source] \n] {
+        if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+            lappend lines {*}[constraint_lines [file join [file dirname $path] $name]]
+        } else {
+            lappend lines $line
+        }
+    }
+    close $source
+    return $lines
+}
+
 proc with_notes {from to notes} {
     set source [open $from]
     set text [read $source]
@@ -23,6 +39,12 @@ read_db [need_file $results/6_final.odb]
 set block [ord::get_db_block]
 set top [$block getName]
 set dbu [$block getDbUnitsPerMicron]
+
+# the released grade's views take the top's name and another grade's add the grade
+set view $top
+if {[info exists ::env(VIEWS_GRADE)] && [string trim $::env(VIEWS_GRADE)] ne ""} {
+    set view ${top}_[string trim $::env(VIEWS_GRADE)]
+}
 
 switch $session {
     layout {
@@ -54,8 +76,8 @@ switch $session {
         read_spef -corner slow [need_file $results/6_final.spef]
         read_spef -corner fast $results/6_final.spef
         read_sdc $sdc
-        write_sdc $out/work/$top.$mode.sdc
-        with_notes $out/work/$top.$mode.sdc $out/$top.$mode.sdc [list \
+        write_sdc $out/work/$view.$mode.sdc
+        with_notes $out/work/$view.$mode.sdc $out/$view.$mode.sdc [list \
             "# constraints of $top in $mode mode, from $sdc on the routed layout, written by flow/lib/views.tcl" \
             "# port delays refer to the register clock pin nearest the mean clock arrival at SS and FF"]
         set written "$mode constraints"
@@ -72,17 +94,14 @@ switch $session {
         }
 
         # the driving cells come out of the constraints, since the model would count them into every arc
-        set source [open $sdc]
-        set kept [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
-        close $source
+        set kept [lsearch -all -inline -not -regexp [constraint_lines $sdc] {^\s*set_driving_cell\s}]
         set notes [list \
             "/* timing model of $top in $mode mode at $corner_name, from the routed layout and its extraction,\
  written by flow/lib/views.tcl */" \
             "/* estimate: the memories have typical Liberty views only, which this model uses at every corner */" \
             "/* the derates of $sdc are in the setup and hold arcs, not in the clock-to-output arcs, which take the\
  top's own derates; the driving cells are left out */"]
-        set library ${top}_$corner
-        set bare $out/work/timing_$corner.sdc
+        set library ${view}_$corner
 
         # scan_en held at 1 would have no arc, and OpenSTA passes no clock edge through a clock gate whose
         # SE is held at 1, which leaves the first flops of chains 9 to 14 untimed in the read-back. So the
@@ -91,8 +110,8 @@ switch $session {
             set kept [lsearch -all -inline -not -regexp $kept {^\s*set_case_analysis\s.*\[get_ports scan_en\]}]
             lappend notes "/* scan_en has no case analysis here, so that it has setup and hold arcs */"
             set library ${top}_shift_$corner
-            set bare $out/work/$library.sdc
         }
+        set bare $out/work/$library.sdc
         set file [open $bare w]
         puts $file [join $kept \n]
         close $file

@@ -27,10 +27,15 @@ CASES = {
     "liberty_arcs": ("liberty", "ss: budgeted port req0_valid has no arc or constraint"),
     "liberty_pin": ("liberty", "tt: no pin ring_out_valid"),
     "liberty_corner": ("liberty", "does not fall from SS to TT to FF"),
+    "liberty_fast_missing": ("liberty", "fast ss: cannot read"),
+    "liberty_fast_library": ("liberty", "partitioner_fast_tt.lib: library ['partitioner_tt']"),
     "spef_net": ("spef", "unannotated net req0_valid"),
     "spef_missing": ("spef", "cannot check: cannot read"),
     "sdc_port": ("sdc", "func: [WARNING"),
     "sdc_pin": ("sdc", "shift: "),
+    "sdc_fast_period": ("sdc", "fast func: clk period 1.000 ns, not the 0.909 ns"),
+    "sdc_fast_missing": ("sdc", "fast func: no SDC view partitioner_fast.func.sdc"),
+    "sdc_period": ("sdc", "func: clk period 0.909 ns, not the 1.000 ns"),
     "netlists_physical": ("netlists", "physical cells, "),
     "gds_top": ("gds", "top cells ['other']"),
     "shift_arc": ("shift", "ss: scan_out[3] has no arc"),
@@ -144,6 +149,10 @@ def mutate(case, views, top, design_path):
     elif case == "liberty_corner":
         text = read(os.path.join(views, top + "_ss.lib"))
         replace_file(os.path.join(views, top + "_ff.lib"), once(text, f"library ({top}_ss)", f"library ({top}_ff)"))
+    elif case == "liberty_fast_missing":
+        os.remove(os.path.join(views, top + "_fast_ss.lib"))
+    elif case == "liberty_fast_library":
+        replace_file(os.path.join(views, top + "_fast_tt.lib"), read(os.path.join(views, top + "_tt.lib")))
     elif case == "spef_net":
         path = os.path.join(views, top + ".spef")
         text = read(path)
@@ -163,6 +172,12 @@ def mutate(case, views, top, design_path):
         line = re.search(r"^set_output_delay .*-reference_pin \[get_pins \{[^}]*\}\].*$", text, re.M).group(0)
         changed = re.sub(r"(-reference_pin \[get_pins \{[^}]*)/(\w+)\}", r"\1_gone/\2}", line)
         replace_file(path, once(text, line, changed))
+    elif case == "sdc_fast_period":
+        replace_file(os.path.join(views, top + "_fast.func.sdc"), read(os.path.join(views, top + ".func.sdc")))
+    elif case == "sdc_fast_missing":
+        os.remove(os.path.join(views, top + "_fast.func.sdc"))
+    elif case == "sdc_period":
+        replace_file(os.path.join(views, top + ".func.sdc"), read(os.path.join(views, top + "_fast.func.sdc")))
     elif case == "netlists_physical":
         replace_file(os.path.join(views, top + ".v"), read(os.path.join(views, top + ".physical.v")))
     elif case == "gds_top":
