@@ -144,6 +144,42 @@ The settings in ``settings.tcl`` are Tcl variables, by stage:
    * - eco
      - ``ECO_SETUP_TARGET``, ``ECO_HOLD_TARGET``, ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN`` (in ``eco.tcl``)
 
+Speed grades and margins
+------------------------
+
+The block has one layout for its two speed grades, 1.0 GHz and 1.1 GHz at SS. Every stage, synthesis
+included, reads the fast grade's functional constraints (``SDC_FUNC``, ``constraints/func_fast.sdc``), and
+``make signoff`` judges the routed layout at both grades with ``signoff/partitioner.toml`` and
+``signoff/partitioner_fast.toml``. Both grades' constraint files set only the clocks and read the ports,
+derates and crossings from ``constraints/func_interface.sdc``, which ``SDC_INCLUDED`` adds to the digests of
+synthesis and of every layout stage. Synthesis takes the period from the constraints and maps for it with
+its default goal and effort; the speed goal and the high effort gave the same netlist at 909 ps.
+
+The stages' setup margins are absolute, so at 909 ps they take a larger share of the cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Setting
+     - ps
+     - Share of 909 ps, and what it covers
+   * - ``SETUP_SLACK_MARGIN`` (place)
+     - 25
+     - 2.8%, the loss from placement to routing
+   * - ``CTS_SETUP_MARGIN``
+     - 15
+     - 1.7%, the loss from the tree to routing
+   * - ``ROUTE_SETUP_MARGIN``
+     - 5
+     - 0.6%, the difference of the global routes' estimate and extraction
+   * - ``ECO_SETUP_TARGET``, ``ECO_SETUP_MARGIN``
+     - 5, 15
+     - 0.6% and 1.7%, the repair round on the routed database
+   * - ``HOLD_SLACK_MARGIN``, ``ECO_HOLD_TARGET``, ``ECO_HOLD_MARGIN``
+     - 10, 5, 12
+     - hold does not depend on the period
+
 Metal-only ECO
 --------------
 
