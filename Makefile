@@ -55,7 +55,7 @@ OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 # the two modes' checks may run side by side within the eight threads
 CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)
 
-.PHONY: all ci ci-function ci-flow sim bench-cases copy-life tech tech-check wire-estimate synth floorplan place cts route eco gds signoff channels equivalence-final scan-shift reset-x gate-cases cells figures layout-cases correlation correlation-cases correlation-record equivalence-job equivalence-cases early equivalence check check-cases flow-ci bench model picture versions clean FORCE
+.PHONY: hold-buffers all ci ci-function ci-flow sim bench-cases copy-life tech tech-check wire-estimate synth floorplan place cts route eco gds signoff channels equivalence-final scan-shift reset-x gate-cases cells figures layout-cases correlation correlation-cases correlation-record equivalence-job equivalence-cases early equivalence check check-cases flow-ci bench model picture versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMPS)/check.%
 
@@ -193,6 +193,12 @@ check-cases: check
 
 flow-ci: check check-cases
 	$(MAKE) --no-print-directory spares-cases SPARE_LAYOUT=$(RESULTS)/placed.def
+
+# the hold buffers of the routed layout by the kind of path they sit on, counted against the cell check
+hold-buffers: $(RESULTS)/6_final.cells
+	env HOLD_ODB=$(RESULTS)/6_final.odb HOLD_TECH=$(TECH) HOLD_OUT=$(RESULTS)/hold_buffers.tsv \
+		HOLD_EXPECT=$$(awk '$$1 == "cells_hold" {print $$2}' $(RESULTS)/6_final.cells) \
+		$(RUN_LAYOUT) runs/hold_buffers.tcl
 
 # the M7 channels on the routed layout, by the same check as on the placed one
 channels: $(RESULTS)/channels.check
