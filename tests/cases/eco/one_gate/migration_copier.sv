@@ -597,33 +597,38 @@ module migration_copier #(
     .write_data    (return_data[255:192])
   );
 
-  // sender: one slot at a time, beats in order, an output register with one skid entry
+  // sender: one slot at a time, beats in order, into a two-entry output buffer. Each beat is
+  // written into the buffer a cycle after its read, whatever copy_wr_ready does, and the port's
+  // copy_wr_ready moves only the read pointer and the count. A beat is read only while the buffer
+  // has room for it and for the beat already on its way.
   logic         sender_busy;
   logic         read_valid;
   logic [4:0]   read_slot;
   logic [1:0]   read_beat;
-  logic         skid_valid;
-  logic [255:0] skid_data;
-  logic [4:0]   skid_slot;
-  logic [1:0]   skid_beat;
-  logic [5:0]   skid_id;
-  logic [3:0]   skid_channel;
+  logic [5:0]   read_id;
+  logic [3:0]   read_channel;
+  logic         sender_pick;
+  logic         consume;
+  logic [1:0]   held;
+
+  logic [255:0] out_data_q [2];
+  logic [4:0]   out_slot_q [2];
+  logic [1:0]   out_beat_q [2];
+  logic [5:0]   out_id_q [2];
+  logic [3:0]   out_channel_q [2];
+  logic         out_write;
+  logic         out_read;
+  logic [1:0]   out_count;
   logic         out_valid;
   logic [255:0] out_data;
   logic [4:0]   out_slot;
   logic [1:0]   out_beat;
   logic [5:0]   out_id;
   logic [3:0]   out_channel;
-  logic         consume;
-  logic         sender_pick;
-  logic [5:0]   read_id;
-  logic [3:0]   read_channel;
 
-  // room for the beat that a read now brings next cycle; at most two are held or on the way
-  logic [1:0] held;
-
+  assign out_valid = out_count != 2'd0;
   assign consume = out_valid && copy_wr_ready;
-  assign held = 2'(out_valid) + 2'(skid_valid) + 2'(read_valid);
+  assign held = out_count + 2'(read_valid);
   assign read_issue = sender_busy && (held[1] == 1'b0 || (held == 2'd2 && copy_wr_ready));
   assign sender_pick = !sender_busy && |send_pending;
 
@@ -642,20 +647,12 @@ module migration_copier #(
     if (core_reset) begin
       sender_busy <= 1'b0;
       read_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      out_valid <= 1'b0;
     end else begin
       if (sender_pick)
         sender_busy <= 1'b1;
       else if (read_issue && sender_beat == 2'd3)
         sender_busy <= 1'b0;
       read_valid <= read_issue;
-      if (!out_valid || consume) begin
-        out_valid <= skid_valid || read_valid;
-        skid_valid <= skid_valid && read_valid;
-      end else if (read_valid) begin
-        skid_valid <= 1'b1;
-      end
     end
   end
 
@@ -672,30 +669,36 @@ module migration_copier #(
     end
   end
 
+  // output buffer pointers
   always_ff @(posedge clk) begin
-    if (!out_valid || consume) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-        out_slot <= skid_slot;
-        out_beat <= skid_beat;
-        out_id <= skid_id;
-        out_channel <= skid_channel;
-      end else if (read_valid) begin
-        out_data <= buffer_data;
-        out_slot <= read_slot;
-        out_beat <= read_beat;
-        out_id <= read_id;
-        out_channel <= read_channel;
-      end
-    end
-    if (read_valid && (skid_valid || (out_valid && !consume))) begin
-      skid_data <= buffer_data;
-      skid_slot <= read_slot;
-      skid_beat <= read_beat;
-      skid_id <= read_id;
-      skid_channel <= read_channel;
+    if (core_reset) begin
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+      out_count <= '0;
+    end else begin
+      out_write <= out_write ^ read_valid;
+      out_read <= out_read ^ consume;
+      out_count <= out_count + 2'(read_valid) - 2'(consume);
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (read_valid && out_write == 1'(e)) begin
+        out_data_q[e] <= buffer_data;
+        out_slot_q[e] <= read_slot;
+        out_beat_q[e] <= read_beat;
+        out_id_q[e] <= read_id;
+        out_channel_q[e] <= read_channel;
+      end
+    end
+  end
+
+  assign out_data = out_data_q[out_read];
+  assign out_slot = out_slot_q[out_read];
+  assign out_beat = out_beat_q[out_read];
+  assign out_id = out_id_q[out_read];
+  assign out_channel = out_channel_q[out_read];
 
   assign copy_wr_valid = out_valid;
   assign copy_wr_channel = out_channel;
