@@ -1672,6 +1672,10 @@ def rectify(graph, reduced, base, base_points, new_points, changed, first_new, c
                     found = None
                     break
                 found.extend((instance, pin, flip ^ root_phase) for instance, pin, flip in result[0])
+            # a root reached through a buffer that another root of the node drives lists that buffer's
+            # loads again
+            if found is not None:
+                found = list(dict.fromkeys(found))
             loads_of[node] = found or None
         return loads_of[node]
 
