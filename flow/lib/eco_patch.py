@@ -1830,6 +1830,8 @@ def rectify(graph, reduced, base, base_points, new_points, changed, first_new, c
                         leaves = None
                         break
                     leaves.extend((instance, pin, flip ^ root_phase) for instance, pin, flip in found)
+                if leaves:
+                    leaves = list(dict.fromkeys(leaves))
                 subsets = [("all", None)]
                 if leaves:
                     cells_read = sorted({instance for instance, _, _ in leaves})
