@@ -52,8 +52,8 @@ Stages
      - Stream of ``6_final.def`` with the kit's cell layouts, in KLayout
    * - ``views``
      - ``flow/lib/views.tcl``, ``flow/lib/views.mk``
-     - Abstract, pin order, netlists, constraints of each mode and timing models of each corner
-       (Integration notes)
+     - Abstract, pin order, netlists, constraints of each mode and timing models of each corner, the
+       functional ones for each grade (Integration notes)
    * - ``picture``
      - ``flow/lib/picture.tcl``
      - ``doc/images/layout.png`` from ``6_final.def``

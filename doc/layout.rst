@@ -143,11 +143,11 @@ Supply grid
    * - M8
      - mesh, first strap 10.34 um above the core's south edge
      - 1.6
-     - 21.6
+     - 10.8
    * - M9
      - mesh, the block's supply pins
      - 1.6
-     - 21.6
+     - 10.8
 
 The M5 straps reach M8 by via stacks, whose cut arrays keep four rows so that their M6 landing stays
 under M6's width limit of 640 nm. Every strap pair stands between two channels, so no part of the
@@ -155,13 +155,15 @@ block is fed sideways; ``m7_check_straps`` fails the floorplan if a core strap s
 a channel. Each memory has a grid of its own, reaching three rows beyond its top and bottom so that an
 M8 strap across its edge belongs wholly to its grid. Its M7 straps are placed in die coordinates,
 with offsets worked out for each memory, and the floorplan checks their phase after the grid is
-drawn. The M8 phase gives each net two straps over every memory of the south band and the region
-tables, and three over the hash tables. The stacks between M5 and M8 and the vias between M6, M7 and
+drawn. The M8 phase gave each net two straps over every memory of the south band and the region
+tables, and three over the hash tables, at a pitch of 21.6 um, and the added straps lie midway. Until release 1.3 the M8 and M9 pitch was 21.6 um; the
+fast grade draws 91.8 mW, and at that pitch the east region table's VDD pin, 15 um east of the last M9
+strap, dropped 16.3 mV at 1.0 GHz, so the pitch was halved with every strap kept. The stacks between M5 and M8 and the vias between M6, M7 and
 M8 have a cut pitch of 0.078 um and the vias between M8 and M9 one of 0.114 um, since the default
 arrays break the spacing of V6 and the sign-off's wire check. The drop of each grid is in the run
 records 2026-12-21-first-signoff (bands), 2026-12-21-channel-grid (channels) and
 2026-12-22-release-1.1 and 2026-12-22-release-1.2 (the sign-off ``ir`` check on the released grid,
-16.3 mV on VDD in both).
+16.3 mV on VDD in both), and 2026-12-23-release-1.4 (the grid at 10.8 um).
 
 Scan flops
 ----------
