@@ -32,7 +32,7 @@ cycle that the top takes outside the block, as an input or output delay on the p
      - north
      - ``clk``
      - 550 ps in and out
-     - 420 ps to the ingress register, from the registered ready
+     - 420 ps (331.7 ps at 1.1 GHz) to the ingress entries, which are written on the registered ready
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - north
      - ``ring_clk``
@@ -82,7 +82,9 @@ the command format and have no timing arc.
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.0 GHz in func and at 100 MHz in shift, and ``ring_clk`` at 100 MHz in both modes. The
+``clk`` runs at 1.0 GHz in func, or at 1.1 GHz (909 ps) in the fast grade, and at 100 MHz in shift, and
+``ring_clk`` at 100 MHz in both modes. Both grades are one layout and one set of views but for the
+functional SDC view and timing models, and the port budgets in nanoseconds are the same at both. The
 two clocks are asynchronous. Every path between them goes through the ring handshake's two-stage
 synchronizers (``u_ring.request_q`` into the core and ``u_bridge.acknowledge_q`` back), whose data is
 held stable while qualified, so the top needs no timing between the clocks and must not balance them.
@@ -113,13 +115,15 @@ of the two instances may be joined or kept apart; ``scan_en`` of both must come 
 Supply
 ------
 
-VDD and VSS are the block's M9 straps, 1.6 um wide at a 21.6 um pitch each, full height. The top joins
-them from above along their length. The block's share of the static drop is 2.5% of the supply on each
-rail, judged with the straps fed along their length and each memory at 5 mW (a register file at 5.5 mW
-from its own clock-pin power). In run 2026-12-22-release-1.1 the block drew 83.5 mW at TT in the
-bench's workload, 64.4 mW of it in the memories, and the sign-off ``ir`` check found 16.3 mV (2.33%) on
-VDD, in the east region table 15 um east of the last VDD strap, and 13.4 mV (1.91%) on VSS. The
-memories' share rests on their typical views and is an estimate.
+VDD and VSS are the block's M9 straps, 1.6 um wide at a 10.8 um pitch each (21.6 um up to release
+1.3), full height. The top joins them from above along their length. The block's share of the static
+drop is 2.5% of the supply on each rail, judged with the straps fed along their length and each memory
+at 5 mW at 1.0 GHz and 5.5 mW at 1.1 GHz (a register file at its own clock-pin power, which is
+higher). In run 2026-12-23-release-1.4 the block drew 83.8 mW at 1.0 GHz and 91.8 mW at 1.1 GHz at TT
+in the bench's workload (64.4 and 70.6 mW in the memories), and the sign-off ``ir`` check found 8.8 mV
+(1.26%) and 9.7 mV (1.39%) on VDD, and 9.5 mV (1.36%) and 10.5 mV (1.50%) on VSS, the worst nodes by
+the south band's queue memories. Up to release 1.3, with straps every 21.6 um, the east region
+table's supply pin dropped 16.3 mV (2.33%) at 1.0 GHz. The memories' share rests on their typical views and is an estimate.
 
 M7 channels
 -----------
@@ -169,8 +173,10 @@ Views
      - abstract: size, pins on their layers and edges, VDD and VSS on the M9 straps, M1 to M7 obstructed
        except the pins and the M7 channels, the M8 straps obstructed
    * - ``partitioner_ss.lib``, ``partitioner_tt.lib``, ``partitioner_ff.lib``
-     - timing models in func mode at SS (0.63 V, 100 C), TT and FF, each written in a session of its own
-       from the extracted design, with the ports' driving cells left out
+     - timing models in func mode at 1.0 GHz at SS (0.63 V, 100 C), TT and FF, each written in a session
+       of its own from the extracted design, with the ports' driving cells left out
+   * - ``partitioner_fast_ss.lib``, ``partitioner_fast_tt.lib``, ``partitioner_fast_ff.lib``
+     - the same for the fast grade, from its constraints at 909 ps
    * - ``partitioner_shift_ss.lib``, ``partitioner_shift_ff.lib``
      - timing models in shift mode at SS and FF, written in the same way with ``scan_en`` free
    * - ``partitioner_shift_ss.sdc``, ``partitioner_shift_ff.sdc``
@@ -179,8 +185,8 @@ Views
      - the routed netlist without and with fill, tap and decap cells
    * - ``partitioner.spef``
      - parasitics of the kit's one extraction model, for all three corners
-   * - ``partitioner.func.sdc``, ``partitioner.shift.sdc``
-     - the constraints of each mode as the block is timed
+   * - ``partitioner.func.sdc``, ``partitioner_fast.func.sdc``, ``partitioner.shift.sdc``
+     - the constraints of each mode as the block is timed, the functional mode at each grade
    * - ``partitioner.pins``
      - pin order
 
@@ -193,9 +199,9 @@ Each analysis of the top takes the block as follows:
    * - analysis at the top
      - view of the block
    * - functional setup
-     - ``partitioner_ss.lib``
+     - ``partitioner_ss.lib`` at 1.0 GHz, ``partitioner_fast_ss.lib`` at 1.1 GHz
    * - functional hold
-     - ``partitioner_ff.lib``, and ``partitioner_tt.lib`` at the typical corner
+     - ``partitioner_ff.lib`` (or ``partitioner_fast_ff.lib``), and the TT model at the typical corner
    * - scan shift setup and hold
      - ``partitioner_shift_ss.lib`` and ``partitioner_shift_ff.lib``
    * - flat timing across the block's edge
@@ -219,7 +225,7 @@ The models leave out the following, which the top must supply or accept:
   second time.
 - The clock-crossing exceptions between ``clk`` and ``ring_clk`` (``set_max_delay`` and
   ``set_false_path -hold``) are not in the models. The shift models' arcs from ``scan_en`` to
-  ``ring_clk`` include the clock arrival at chain 15's flops and stand without the block's 1 ns bound.
+  ``ring_clk`` include the clock arrival at chain 15's flops and stand without the block's 909 ps bound.
 - The ports' driving cells. The top's own drivers set the transitions at the pins.
 - The block's port budgets, which refer to the register clock nearest the mean arrival. The models'
   arcs hold the clock arrival inside the block, so the top's port delays refer to the clock at the pin.
@@ -229,6 +235,27 @@ The models leave out the following, which the top must supply or accept:
 times each shift model in a wrapper against the flat block with the model's own constraints. On the
 layout of run 2026-12-22-release-1.2, the times at every scan port agreed within 0.49 ps at SS and
 0.30 ps at FF, against a tolerance of 1.5 ps. The crossing arcs of ``scan_en`` are not compared.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 adds the fast grade. The top gets, for each grade, the functional SDC view and the timing
+models named above; every other view serves both. The outline, the pins (names, edges, layers and
+places), the M7 channels and the blockages of the abstract are those of release 1.3. The supply pins
+are new: the M9 straps of each net stand every 10.8 um, so the LEF has twice as many VDD and VSS
+shapes, and the M8 straps under them are obstructed as before; the straps of release 1.3 keep their
+places. The RTL changed in two places without a change at the ports: the ingress entries are written on
+the registered ready, and the copy write outputs come from a two-entry output buffer through a select
+on its registered read pointer (port table above). The layout is new (6_final.def sha256
+baf4a079bd0e, run 2026-12-23-release-1.4), so the top takes every view anew. At SS the registers'
+``clk`` arrivals are 173.0 to 191.0 ps and the memories' 178.4 to 195.5 ps (``make figures``). The
+block's own hold at FF is 6.9 ps, on a completion port's first register. The crossings between ``clk``
+and ``ring_clk`` are bounded at 909 ps in both modes. The block draws 83.8 mW at 1.0 GHz and 91.8 mW
+at 1.1 GHz at TT in the bench's workload, and the sign-off ``ir`` check finds 1.26% (1.0 GHz) and
+1.39% (1.1 GHz) on VDD and 1.36% and 1.50% on VSS. The fast models' minimum period of ``clk`` at SS is
+885.0 ps, under 909. A metal-only change on the spares is timed against the fast grade's constraints
+by the ECO stage; the control rehearsal of run 2026-12-23-release-1.4 passes at 1.0 GHz and misses
+at 909 ps in the stage's own timing.
 
 Changes in release 1.3
 ----------------------

@@ -260,3 +260,33 @@ of their own.
      - 0 / 0
      - 8,340
      - 60,742
+   * - `2026-12-23-fast-grade-read <2026-12-23-fast-grade-read.rst>`_
+     - db7a901 (with the fast grade's constraints of bfd1191)
+     - release 1.3's routed layout timed by sign-off at 909 ps; its placed layout on estimates
+     - -37.8 (routed, SS); -36.2 (placed)
+     - -629.3; -823.5
+     - not judged
+     - 0
+     - not run
+     - 8,340
+     - 60,742
+   * - `2026-12-23-fast-grade-closing <2026-12-23-fast-grade-closing.rst>`_, attempt 1
+     - working files before 219e0ba (three-entry copier buffer)
+     - routed, on the flow's extraction at 909 ps; bench failed, not signed off
+     - -0.5 (flow)
+     - -0.5 (flow)
+     - +11.6 (flow)
+     - 0
+     - not run
+     - 8,690 (flow's count)
+     - 62,643 (flow's count)
+   * - `2026-12-23-release-1.4 <2026-12-23-release-1.4.rst>`_ (and attempt 2 of the closing, the same DEF)
+     - 31de027
+     - release 1.4: signed off at 1.0 GHz and 1.1 GHz on one layout
+     - +116.8 (1.0 GHz), +28.5 (1.1 GHz)
+     - 0
+     - +6.9
+     - 0
+     - 0 / 0
+     - 8,361
+     - 61,073

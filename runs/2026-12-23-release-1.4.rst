@@ -1,0 +1,227 @@
+2026-12-23 release 1.4
+======================
+
+``make signoff`` on a clean checkout of commit ``31de027``, the release (build/ empty): the flow from the
+technology setup to GDS and the views, implemented against the fast grade's constraints; the whole
+sign-off run of both configurations with ``--record``, ``signoff/partitioner.toml`` (1.0 GHz) and
+``signoff/partitioner_fast.toml`` (1.1 GHz), on the one routed layout; and the project's own checks of
+that layout. Then ``signoff run ... --release`` for each configuration on the same build, each into a
+folder of its own. ``make signoff`` took 39.7 minutes on 8 threads (the control rehearsal of the
+metal-only ECO stage ran beside it), and every step passed. The layout's ``6_final.def`` has sha256
+baf4a079bd0e, the same as attempt 2 of run 2026-12-23-fast-grade-closing.
+
+Release 1.4 keeps the function, the ports, the outline, the pins, the memories, the technology setup
+and every cycle count of release 1.3 (commit ``db7a901``). It changes the ingress's entry writes and the
+copier's output buffer (Hazards and migration in the specification), synthesizes and lays out at 909 ps,
+and halves the pitch of the M8 and M9 straps (run 2026-12-23-fast-grade-closing).
+
+.. image:: ../doc/images/layout.png
+   :alt: the routed block of this run, with each of the 87 groups of spare cells boxed in magenta
+
+Sign-off
+--------
+
+``make signoff`` gave ``SIGNOFF PASS partitioner: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`` and ``SIGNOFF PASS partitioner_fast: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``. From the 1.0 GHz run::
+
+    PASS  slack        36 of 36 items passed
+            setup/func/SS  0.11679 ns, u_map0.u_hash_table.u_ram/rd_out[229] to u_map0.s4_offset[58]$_DFFE_PP_/D
+            hold/func/FF   0.006878 ns, completion0_entry[3] to u_copier.completion_entry_q[3]$_DFFE_PP_/D
+    PASS  power        4 of 4 items passed
+            total          83.76 mW on the run test=workload, mode func, corner TT
+    PASS  ir           2 of 2 items passed
+            drop/VDD       1.2624 % (at most 2.5), 8.84 mV at _054944_ (174.69, 40.23)
+            drop/VSS       1.3614 % (at most 2.5), 9.53 mV at u_queues.u_queue3.u_ram_clock_buffer (174.582, 40.5)
+
+From the 1.1 GHz run::
+
+    PASS  slack        36 of 36 items passed, 184 s
+            setup/func/SS         0.028516 ns, u_map0.u_hash_table.u_ram/rd_out[229] to u_map0.s4_offset[58]$_DFFE_PP_/D
+            output_setup/func/SS  0.086288 ns, u_copier.out_read$_SDFF_PP0_/QN to copy_wr_data[246]
+            hold/func/FF          0.006878 ns, completion0_entry[3] to u_copier.completion_entry_q[3]$_DFFE_PP_/D
+    PASS  power        4 of 4 items passed
+            total          91.78 mW on the run test=workload, mode func, corner TT
+            period/clk     the workload test=workload runs clk at 0.91 ns, and the mode func signs it off at 0.909 ns
+    PASS  ir           2 of 2 items passed
+            drop/VDD       1.3876 % (at most 2.5), 9.71 mV at _054944_ (174.69, 40.23)
+            drop/VSS       1.4967 % (at most 2.5), 10.5 mV at u_queues.u_queue3.u_ram_clock_buffer (174.582, 40.5)
+    PASS  clocks       16 of 16 items passed
+            port_skew/func/SS/clk  0.0062279 ns (at most 0.04545); 0 of 1433 port registers over
+    PASS  sdc          23 of 23 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 55 of the die's 273 windows; --seed draws others
+    PASS  rtl          7 of 7 items passed
+            registers      10751 of 10756 registers' next states proved equal to the RTL
+
+The own checks of the same build all passed: channels (36, 1,080 usable M7 tracks, 0 of 24,660 block
+M7 shapes in a channel), spares (87 groups, reach 16.55 to 18.85 um against 25 um), equivalence-final
+(EQUIVALENT), scan-shift (16 chains, every bit shifts through), reset-x (none of 8 control outputs
+unknown), cells (none outside the lists, SLVT 1.33%), figures, correlation (layers, wire delay and slack
+pass, on the fast grade's layout and constraints) and views-check (8 of 8, both grades' SDC views and
+Liberty models; shift models within 0.511 ps at SS and 0.367 ps at FF).
+
+``signoff run signoff/partitioner.toml --release -j 5`` and then ``signoff run
+signoff/partitioner_fast.toml --release -j 5`` on the same build, each into a folder of its own (28.9
+and 38.4 minutes, beside the DRC draws), gave ``SIGNOFF PASS partitioner: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS partitioner_fast: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``, each with the lock and the record of
+runs/signoff.csv (17 of 17 figures) among the passes.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 2026-12-23-release-1.3)
+     - release 1.4, 1.0 GHz
+     - release 1.4, 1.1 GHz
+     - cause
+   * - setup, func SS
+     - +50.5 ps
+     - +116.8 ps
+     - +28.5 ps
+     - layout at 909 ps; the port loads moved off the request and ``copy_wr_ready`` paths
+   * - hold, func FF
+     - +10.6 ps
+     - +6.9 ps
+     - +6.9 ps
+     - worse by 3.7 ps: the worst path is now a completion port's input (``completion0_entry[3]``) into
+       its first register. The routed block's repair round acts below 5 ps, and the flow's own
+       extraction read +9.9 ps as the block's worst hold, so the path was left as it is; the scan link
+       that was worst in release 1.3 is no longer the worst
+   * - hold SS, setup shift SS
+     - +27.6 ps, +737 ps
+     - +28.5 ps, +652 ps
+     - the same
+     - shift setup 85 ps less, on the ring reset's synchronizer path at the 909 ps bound of the
+       crossings (1000 ps before), with 0.65 ns to spare
+   * - power (TT, workload)
+     - 83.63 mW
+     - 83.76 mW
+     - 91.78 mW
+     - +0.13 mW (0.16%) at 1.0 GHz, with 331 more cells and 0.2% less wire, not traced to a part; the
+       fast grade at its own period
+   * - static drop VDD / VSS
+     - 2.33% (16.3 mV) / 1.98% (13.9 mV)
+     - 1.26% (8.8 mV) / 1.36% (9.5 mV)
+     - 1.39% (9.7 mV) / 1.50% (10.5 mV)
+     - M8 and M9 straps every 10.8 um; the east region table's pin is no longer the worst node
+   * - routing, DRC, LVS
+     - clean
+     - clean
+     - clean
+     -
+   * - M7 channels
+     - 36, none entered (23,332 M7 shapes)
+     - 36, none entered (24,660 M7 shapes)
+     - the same layout
+     -
+   * - synthesized cells
+     - 50,727
+     - 51,349 (+1.2%)
+     - the same netlist
+     - synthesis at 909 ps
+   * - placed cells, cell area
+     - 60,742, 8,339.7 um\ :sup:`2`
+     - 61,073, 8,360.6 um\ :sup:`2`
+     - the same layout
+     - hold buffers 2,202 to 1,822, synthesis at 909 ps
+   * - SLVT share
+     - 1.92%
+     - 1.33% (814 of 61,073)
+     - the same layout
+     - limit 32%
+   * - clock tree, SS, registers
+     - 177.5 to 195.7 ps, skew 18.2 ps
+     - 173.0 to 191.0 ps, skew 18.0 ps; memories 178.4 to 195.5 ps
+     - the same layout
+     -
+   * - equivalence, bench, coverage, mutants
+     - EQUIVALENT; 2.0 requests a cycle, 9.59 cycles a copied line; 99.5%/99.5%; 29 of 30, 20 of 20
+     - the same
+     - the same
+     - the port behaviour is the release's
+   * - correlation: layers, short, long, slack
+     - 0.88%; +4.0%, +3.9%; 32.5 ps better
+     - measured at the fast grade: 0.88%; +5.0% (162,672 arcs), -5.3% (260 arcs); 16.0 ps worse
+       against a limit of 25 ps worse
+     -
+     - the slack figure moved by 48.5 ps toward its limit: over the 500 worst endpoints after the tree,
+       whose median sits 88.5 ps above zero, the repairs after routing did not reach; the worst of the
+       set went from -0.4 ps to +33.4 ps. Not traced further
+   * - views: shift models
+     - 0.563 ps SS, 0.280 ps FF
+     - 0.511 ps SS, 0.367 ps FF
+     - the same
+     - new layout
+   * - make signoff time
+     - 23.0 min
+     - 39.7 min, two configurations
+     -
+     -
+
+The metal-only ECO rehearsal and the DRC draws on this release are below.
+
+Control rehearsal of the metal-only ECO stage
+---------------------------------------------
+
+The control change (tests/cases/eco/control: a region-table write that moves the migrating region to
+another old frame restarts the settling count, an 8-bit compare) was made on this release's routed
+database with ``make metal-eco eco-differs eco-proof-jobs eco-signoff
+ECO_CHANGE=tests/cases/eco/control ECO_BASE=...`` on a checkout of commit ``bb6016e`` with the stage's
+fix of commit ``8c30a07`` in place (25.2 minutes). The case's copy of the copier was first moved onto the
+copier of this release (commit ``bb6016e``), so that it differs from the RTL only in its own change.
+
+The first try stopped in the patch's construction (``the patch moves _075634_/A twice``): a node of the
+routed netlist whose roots were a buffer's input and output listed that buffer's loads twice. The loads
+are now listed once each (commits ``ae3458e``, ``8c30a07``), and the patch built.
+
+- 27 spares (NAND2, NOR2, OAI21, INVx1, XOR2, XNOR2 and others), 27 gates and no flop; 56 nets
+  rerouted, none of them neighbours, 565.1 um of wire added; 61,410 untouched nets compared, none with
+  changed wiring, no component changed.
+- Proved EQUIVALENT to the changed RTL; differs from the release, with a witness.
+- ``signoff/eco_control.toml`` (1.0 GHz): 14 of 14 checks of its configuration pass (frozen, equiv,
+  lvs, electrical, parasitics, slack, corners, routing, rtl, exceptions, clocks, constrained, sdc,
+  drc), setup +75.4 ps at SS (``u_bridge.address_q[14]`` to ``u_copier.settle[0]``, through the patch),
+  hold +6.5 ps at FF, largest slew of the block 266.9 ps (a hold buffer) against 320.
+- The stage's own timing, which reads the flow's constraints and so the fast grade's 909 ps, ended at
+  -33.6 ps at SS through the patch on its extraction (5 endpoints, -104.2 ps in all). The control change
+  is rehearsed and signed off at 1.0 GHz only; at 1.1 GHz this patch would miss.
+
+DRC draws
+---------
+
+The sign-off DRC runs the deck on a draw of 55 of the die's 273 windows of 10 um, and ``--seed`` draws
+others. Release 1.3's list of 59 seeds (run 2026-12-23-release-1.3-drc-draws), which drew every window
+on that layout, was run again on this build with ``runs/drc_seeds.sh OUT --seeds ...``, each seed
+``signoff run signoff/partitioner.toml --only drc --seed N -j 3`` into its own folder, two to seven at a
+time beside the release runs (12 to 21 minutes each). The draws follow the layout, so the same seed
+draws other windows here than on release 1.3. ``runs/drc_windows.py`` reads each run's windows from
+its window layouts and writes ``runs/2026-12-23-release-1.4-drc-draws.txt``.
+
+Every run of the draws passed (``PASS drc 3 of 3 items passed``, 0 violations in the rules that the check judges), 15 of the 59 seeds. The windows drawn, in the order of the runs (``partitioner`` and ``partitioner_fast`` are the sign-off runs of ``make signoff``, the default draw, and the ``rel14_release`` folders the ``--release`` runs, which draw the same windows)::
+
+    partitioner	pass	55 windows	55 new	55 of 273 drawn
+    rel14_release_partitioner	pass	55 windows	0 new	55 of 273 drawn
+    partitioner_fast	pass	55 windows	0 new	55 of 273 drawn
+    rel14_release_partitioner_fast	pass	55 windows	0 new	55 of 273 drawn
+    seed1	pass	55 windows	42 new	97 of 273 drawn
+    seed3	pass	55 windows	27 new	124 of 273 drawn
+    seed12	pass	55 windows	20 new	144 of 273 drawn
+    seed16	pass	55 windows	9 new	153 of 273 drawn
+    seed20	pass	55 windows	10 new	163 of 273 drawn
+    seed23	pass	55 windows	8 new	171 of 273 drawn
+    seed27	pass	55 windows	11 new	182 of 273 drawn
+    seed31	pass	55 windows	5 new	187 of 273 drawn
+    seed37	pass	55 windows	6 new	193 of 273 drawn
+    seed38	pass	55 windows	2 new	195 of 273 drawn
+    seed39	pass	55 windows	0 new	195 of 273 drawn
+    seed40	pass	55 windows	3 new	198 of 273 drawn
+    seed46	pass	55 windows	6 new	204 of 273 drawn
+    seed48	pass	55 windows	4 new	208 of 273 drawn
+    seed786	pass	55 windows	2 new	210 of 273 drawn
+
+Windows not drawn by these runs: (0,0) (0,2) (0,3) (0,4) (0,6) (0,7) (0,8) (0,9) (0,10) (0,11) (0,12) (1,0) (1,1) (1,2) (1,4) (1,5) (1,8) (1,9) (1,10) (2,0) (2,8) (2,9) (2,10) (2,11) (3,2) (3,11) (3,12) (4,1) (4,2) (4,12) (6,3) (8,3) (13,12) (14,11) (14,12) (15,0) (15,11) (16,2) (16,3) (16,12) (17,8) (17,12) (18,8) (18,9) (18,10) (18,11) (18,12) (19,0) (19,2) (19,6) (19,8) (19,11) (19,12) (20,0) (20,1) (20,2) (20,4) (20,6) (20,7) (20,9) (20,10) (20,11) (20,12)
