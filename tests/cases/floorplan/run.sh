@@ -42,13 +42,18 @@ run_case() {
             return 1
         }
         status=0
-        env CHECK_DEF=$out/$name.def CHECK_SDC=constraints/func.sdc CHECK_FIGURES=$results/floorplan.figures \
+        env CHECK_DEF=$out/$name.def CHECK_SDC=constraints/func_fast.sdc CHECK_FIGURES=$results/floorplan.figures \
             $check > "$log" 2>&1 || status=$?
         ;;
     *.sed)
-        sed -f "$path" constraints/func.sdc > "$out/$name.sdc"
-        if cmp -s "$out/$name.sdc" constraints/func.sdc; then
-            echo "MISS $name: the edit changed nothing in constraints/func.sdc"
+        # the flow's functional constraints with the shared interface file in place of its source line,
+        # so that the edit reaches the port budgets and the copy can stand in another folder
+        awk '/^source \[file join \[file dirname \[info script\]\] func_interface.sdc\]$/ {
+                while ((getline line < "constraints/func_interface.sdc") > 0) print line; next } { print }' \
+            constraints/func_fast.sdc > "$out/$name.base.sdc"
+        sed -f "$path" "$out/$name.base.sdc" > "$out/$name.sdc"
+        if cmp -s "$out/$name.sdc" "$out/$name.base.sdc"; then
+            echo "MISS $name: the edit changed nothing in the functional constraints"
             return 1
         fi
         status=0
@@ -66,7 +71,7 @@ run_case() {
 
 missing_input() {
     status=0
-    env CHECK_DEF=$out/missing.def CHECK_SDC=constraints/func.sdc CHECK_FIGURES=$results/floorplan.figures \
+    env CHECK_DEF=$out/missing.def CHECK_SDC=constraints/func_fast.sdc CHECK_FIGURES=$results/floorplan.figures \
         $check > "$out/missing_input.log" 2>&1 || status=$?
     expect missing_input check $status
 }
