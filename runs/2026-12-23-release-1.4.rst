@@ -59,7 +59,10 @@ M7 shapes in a channel), spares (87 groups, reach 16.55 to 18.85 um against 25 u
 (EQUIVALENT), scan-shift (16 chains, every bit shifts through), reset-x (none of 8 control outputs
 unknown), cells (none outside the lists, SLVT 1.33%), figures, correlation (layers, wire delay and slack
 pass, on the fast grade's layout and constraints) and views-check (8 of 8, both grades' SDC views and
-Liberty models; shift models within 0.511 ps at SS and 0.367 ps at FF).
+Liberty models; shift models within 0.511 ps at SS and 0.367 ps at FF). ``make views-cases`` on the
+release build afterwards: 27 of 27 bad views fail the views check, the five of the fast grade among
+them. ``make hold-buffers`` (commit ``9820877``) on the build of the closing's attempt 2, whose layout is this
+one: 1,822 hold buffers, as the cell check counts.
 
 ``signoff run signoff/partitioner.toml --release -j 5`` and then ``signoff run
 signoff/partitioner_fast.toml --release -j 5`` on the same build, each into a folder of its own (28.9

@@ -21,8 +21,10 @@ supply straps, the 36 M7 channels kept for the top (shaded), and the 87 groups o
 on a clean checkout of `31de027` built the layout once, against the fast grade's constraints, and gave
 `SIGNOFF PASS partitioner: 28 passed` (1.0 GHz) and `SIGNOFF PASS partitioner_fast: 28 passed` (1.1 GHz),
 each with `not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check of
-the routed block passed. `signoff run --release` on the same build gave `SIGNOFF PASS` for both, 29 passed each. The control rehearsal of the metal-only ECO stage passes its
-sign-off configuration on this release (run 2026-12-23-release-1.4). The sign-off DRC ran release 1.3's list of seeds again on this build: 15 of its 59 seeds, all clean, drawing 210 of the 273 windows with the default draws (run 2026-12-23-release-1.4). Open: the copy rate
+the routed block passed. `signoff run --release` on the same build gave `SIGNOFF PASS` for both, 29
+passed each. The control rehearsal of the metal-only ECO stage passes its sign-off configuration
+(1.0 GHz) on this release (run 2026-12-23-release-1.4).
+The sign-off DRC ran release 1.3's list of seeds again on this build: 15 of its 59 seeds, all clean, drawing 210 of the 273 windows with the default draws (run 2026-12-23-release-1.4). Open: the copy rate
 (9.59 cycles a line, in tb/pending).
 
 ## Targets and results
@@ -31,9 +33,10 @@ Every figure comes from run 2026-12-23-release-1.4 (runs/runs.rst): `make signof
 of commit `31de027`, the sign-off command's whole run of both configurations (both modes, SS, TT and
 FF, extracted parasitics) on the one routed layout, and the project's own checks of that layout. The
 commits after `31de027` add the hold-buffer trace, fix the metal-only ECO stage's patch construction
-and move its cases onto the new copier (neither is read by the release run), and change documents, run
-records, runs/signoff.csv, doc/correlation.rst's tables, the picture and tb/pending; no RTL,
-constraint or setting of the release's layout flow.
+and move its cases onto the new copier, let two lists of DRC seeds run side by side, and move the
+placed check's constraint case onto the fast grade's files (none of these is read by the release
+run), and change documents, run records, runs/signoff.csv, doc/correlation.rst's tables, the picture
+and tb/pending; no RTL, constraint or setting of the release's layout flow.
 
 | target | specification | 1.0 GHz (`partitioner`) | 1.1 GHz (`partitioner_fast`) | check |
 |---|---|---|---|---|
