@@ -164,7 +164,12 @@ Before and after
      - 23.0 min
      - 39.7 min, two configurations
      -
+     - the second configuration's whole run
+   * - CI (``.ci/run``, clean clone, empty HOME)
+     - 486 s (clone of ``eba65d0``)
+     - 994 s (clone of ``dbbb435``), with five DRC draws of 3 cores each running beside it on 15 cores
      -
+     - the early run of the second configuration, and the shared machine; not measured alone
 
 The metal-only ECO rehearsal and the DRC draws on this release are below.
 
