@@ -169,7 +169,9 @@ Before and after
      - 486 s (clone of ``eba65d0``)
      - 994 s (clone of ``dbbb435``), with five DRC draws of 3 cores each running beside it on 15 cores
      -
-     - the early run of the second configuration, and the shared machine; not measured alone
+     - the early run of the second configuration, and the shared machine; not measured alone. A clone
+       of ``e8f8115`` failed CI before it: the placed check's constraint case found nothing to edit in
+       the 1.0 GHz file, whose budgets had moved to the shared interface file (fixed in ``dbbb435``)
 
 The metal-only ECO rehearsal and the DRC draws on this release are below.
 
