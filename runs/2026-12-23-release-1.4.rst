@@ -208,11 +208,13 @@ The sign-off DRC runs the deck on a draw of 55 of the die's 273 windows of 10 um
 others. Release 1.3's list of 59 seeds (run 2026-12-23-release-1.3-drc-draws), which drew every window
 on that layout, was run again on this build with ``runs/drc_seeds.sh OUT --seeds ...``, each seed
 ``signoff run signoff/partitioner.toml --only drc --seed N -j 3`` into its own folder, two to seven at a
-time beside the release runs (12 to 21 minutes each). The draws follow the layout, so the same seed
+time beside the release runs (12 to 21 minutes each). The machine's disk filled once with the runs'
+window layouts (about 0.7 GB a seed) and older builds, which ended six runs without a verdict (seeds 110,
+111, 114, 120, 199 and 225); those seeds were run again into empty folders, and only those runs count. The draws follow the layout, so the same seed
 draws other windows here than on release 1.3. ``runs/drc_windows.py`` reads each run's windows from
 its window layouts and writes ``runs/2026-12-23-release-1.4-drc-draws.txt``.
 
-Every run of the draws passed (``PASS drc 3 of 3 items passed``, 0 violations in the rules that the check judges), 15 of the 59 seeds. The windows drawn, in the order of the runs (``partitioner`` and ``partitioner_fast`` are the sign-off runs of ``make signoff``, the default draw, and the ``rel14_release`` folders the ``--release`` runs, which draw the same windows)::
+Every run of the draws passed (``PASS drc 3 of 3 items passed``, 0 violations in the rules that the check judges), 38 of the 59 seeds. The windows drawn, in the order of the runs (``partitioner`` and ``partitioner_fast`` are the sign-off runs of ``make signoff``, the default draw, and the ``rel14_release`` folders the ``--release`` runs, which draw the same windows)::
 
     partitioner	pass	55 windows	55 new	55 of 273 drawn
     rel14_release_partitioner	pass	55 windows	0 new	55 of 273 drawn
@@ -232,6 +234,29 @@ Every run of the draws passed (``PASS drc 3 of 3 items passed``, 0 violations in
     seed40	pass	55 windows	3 new	198 of 273 drawn
     seed46	pass	55 windows	6 new	204 of 273 drawn
     seed48	pass	55 windows	4 new	208 of 273 drawn
-    seed786	pass	55 windows	2 new	210 of 273 drawn
+    seed51	pass	55 windows	2 new	210 of 273 drawn
+    seed54	pass	55 windows	1 new	211 of 273 drawn
+    seed57	pass	55 windows	5 new	216 of 273 drawn
+    seed60	pass	55 windows	3 new	219 of 273 drawn
+    seed72	pass	55 windows	2 new	221 of 273 drawn
+    seed80	pass	55 windows	3 new	224 of 273 drawn
+    seed82	pass	55 windows	1 new	225 of 273 drawn
+    seed87	pass	55 windows	1 new	226 of 273 drawn
+    seed93	pass	55 windows	1 new	227 of 273 drawn
+    seed94	pass	55 windows	2 new	229 of 273 drawn
+    seed101	pass	55 windows	1 new	230 of 273 drawn
+    seed102	pass	55 windows	0 new	230 of 273 drawn
+    seed104	pass	55 windows	1 new	231 of 273 drawn
+    seed108	pass	55 windows	1 new	232 of 273 drawn
+    seed242	pass	55 windows	1 new	233 of 273 drawn
+    seed246	pass	55 windows	1 new	234 of 273 drawn
+    seed265	pass	55 windows	1 new	235 of 273 drawn
+    seed293	pass	55 windows	1 new	236 of 273 drawn
+    seed294	pass	55 windows	1 new	237 of 273 drawn
+    seed305	pass	55 windows	2 new	239 of 273 drawn
+    seed336	pass	55 windows	1 new	240 of 273 drawn
+    seed354	pass	55 windows	2 new	242 of 273 drawn
+    seed461	pass	55 windows	1 new	243 of 273 drawn
+    seed786	pass	55 windows	2 new	245 of 273 drawn
 
-Windows not drawn by these runs: (0,0) (0,2) (0,3) (0,4) (0,6) (0,7) (0,8) (0,9) (0,10) (0,11) (0,12) (1,0) (1,1) (1,2) (1,4) (1,5) (1,8) (1,9) (1,10) (2,0) (2,8) (2,9) (2,10) (2,11) (3,2) (3,11) (3,12) (4,1) (4,2) (4,12) (6,3) (8,3) (13,12) (14,11) (14,12) (15,0) (15,11) (16,2) (16,3) (16,12) (17,8) (17,12) (18,8) (18,9) (18,10) (18,11) (18,12) (19,0) (19,2) (19,6) (19,8) (19,11) (19,12) (20,0) (20,1) (20,2) (20,4) (20,6) (20,7) (20,9) (20,10) (20,11) (20,12)
+Windows not drawn by these runs: (0,3) (0,6) (0,12) (1,1) (1,2) (1,4) (1,8) (1,9) (1,10) (2,8) (2,10) (2,11) (3,2) (4,1) (4,12) (6,3) (14,12) (15,11) (16,3) (16,12) (17,12) (18,9) (19,2) (19,11) (20,1) (20,6) (20,11) (20,12)
