@@ -214,7 +214,7 @@ window layouts (about 0.7 GB a seed) and older builds, which ended six runs with
 draws other windows here than on release 1.3. ``runs/drc_windows.py`` reads each run's windows from
 its window layouts and writes ``runs/2026-12-23-release-1.4-drc-draws.txt``.
 
-Every run of the draws passed (``PASS drc 3 of 3 items passed``, 0 violations in the rules that the check judges), 38 of the 59 seeds. The windows drawn, in the order of the runs (``partitioner`` and ``partitioner_fast`` are the sign-off runs of ``make signoff``, the default draw, and the ``rel14_release`` folders the ``--release`` runs, which draw the same windows)::
+Every run of the draws passed (``PASS drc 3 of 3 items passed``, 0 violations in the rules that the check judges), 53 of the 59 seeds. The windows drawn, in the order of the runs (``partitioner`` and ``partitioner_fast`` are the sign-off runs of ``make signoff``, the default draw, and the ``rel14_release`` folders the ``--release`` runs, which draw the same windows)::
 
     partitioner	pass	55 windows	55 new	55 of 273 drawn
     rel14_release_partitioner	pass	55 windows	0 new	55 of 273 drawn
@@ -248,15 +248,34 @@ Every run of the draws passed (``PASS drc 3 of 3 items passed``, 0 violations in
     seed102	pass	55 windows	0 new	230 of 273 drawn
     seed104	pass	55 windows	1 new	231 of 273 drawn
     seed108	pass	55 windows	1 new	232 of 273 drawn
-    seed242	pass	55 windows	1 new	233 of 273 drawn
-    seed246	pass	55 windows	1 new	234 of 273 drawn
-    seed265	pass	55 windows	1 new	235 of 273 drawn
-    seed293	pass	55 windows	1 new	236 of 273 drawn
-    seed294	pass	55 windows	1 new	237 of 273 drawn
-    seed305	pass	55 windows	2 new	239 of 273 drawn
-    seed336	pass	55 windows	1 new	240 of 273 drawn
-    seed354	pass	55 windows	2 new	242 of 273 drawn
-    seed461	pass	55 windows	1 new	243 of 273 drawn
-    seed786	pass	55 windows	2 new	245 of 273 drawn
+    seed110	pass	55 windows	1 new	233 of 273 drawn
+    seed111	pass	55 windows	2 new	235 of 273 drawn
+    seed114	pass	55 windows	2 new	237 of 273 drawn
+    seed120	pass	55 windows	2 new	239 of 273 drawn
+    seed121	pass	55 windows	2 new	241 of 273 drawn
+    seed124	pass	55 windows	1 new	242 of 273 drawn
+    seed133	pass	55 windows	2 new	244 of 273 drawn
+    seed141	pass	55 windows	1 new	245 of 273 drawn
+    seed142	pass	55 windows	0 new	245 of 273 drawn
+    seed146	pass	55 windows	1 new	246 of 273 drawn
+    seed149	pass	55 windows	1 new	247 of 273 drawn
+    seed151	pass	55 windows	1 new	248 of 273 drawn
+    seed154	pass	55 windows	1 new	249 of 273 drawn
+    seed162	pass	55 windows	1 new	250 of 273 drawn
+    seed184	pass	55 windows	1 new	251 of 273 drawn
+    seed242	pass	55 windows	1 new	252 of 273 drawn
+    seed246	pass	55 windows	1 new	253 of 273 drawn
+    seed265	pass	55 windows	1 new	254 of 273 drawn
+    seed293	pass	55 windows	1 new	255 of 273 drawn
+    seed294	pass	55 windows	1 new	256 of 273 drawn
+    seed305	pass	55 windows	2 new	258 of 273 drawn
+    seed336	pass	55 windows	1 new	259 of 273 drawn
+    seed354	pass	55 windows	2 new	261 of 273 drawn
+    seed461	pass	55 windows	1 new	262 of 273 drawn
+    seed786	pass	55 windows	1 new	263 of 273 drawn
 
-Windows not drawn by these runs: (0,3) (0,6) (0,12) (1,1) (1,2) (1,4) (1,8) (1,9) (1,10) (2,8) (2,10) (2,11) (3,2) (4,1) (4,12) (6,3) (14,12) (15,11) (16,3) (16,12) (17,12) (18,9) (19,2) (19,11) (20,1) (20,6) (20,11) (20,12)
+Windows not drawn by these runs: (0,3) (0,12) (1,2) (1,4) (2,10) (4,12) (16,3) (16,12) (18,9) (20,12)
+
+Seeds 186, 190, 196, 198, 199 and 225 of the list were not run before the release's records were
+written, and the ten windows above were drawn by none of the runs; the draws follow the layout, so
+release 1.3's list does not promise every window on this one. They stay open.

@@ -24,7 +24,7 @@ each with `not applicable: frozen, antenna, rebuilt, levels, faults, record`, an
 the routed block passed. `signoff run --release` on the same build gave `SIGNOFF PASS` for both, 29
 passed each. The control rehearsal of the metal-only ECO stage passes its sign-off configuration
 (1.0 GHz) on this release (run 2026-12-23-release-1.4).
-The sign-off DRC ran release 1.3's list of seeds again on this build: 38 of its 59 seeds, all clean, drawing 245 of the 273 windows with the default draws (run 2026-12-23-release-1.4). Open: the copy rate
+The sign-off DRC ran release 1.3's list of seeds again on this build: 53 of its 59 seeds, all clean, drawing 263 of the 273 windows with the default draws (run 2026-12-23-release-1.4). Open: the copy rate
 (9.59 cycles a line, in tb/pending).
 
 ## Targets and results
@@ -109,7 +109,7 @@ mW, drop on VDD 2.33% to 1.26%.
 | fast grade | closed: `SIGNOFF PASS` at 1.1 GHz |
 | locked bench and model | unchanged; 14 of 14 runs pass |
 | metal-only ECO, control case on this release | closed at 1.0 GHz |
-| DRC draws of release 1.3's seeds | 38 of 59 seeds run, all clean; 245 of 273 windows drawn, 28 not drawn |
+| DRC draws of release 1.3's seeds | 53 of 59 seeds run, all clean; 263 of 273 windows drawn, 10 not drawn |
 | copy rate | open, 9.59 cycles a line at 48 entries |
 | signed off | `SIGNOFF PASS` at both grades from the sign-off command, with the flow figures holding on the same run; the copy rate stays open |
 
@@ -135,9 +135,13 @@ A later change of the RTL needs its reason from a report, a review row or a fail
 
 ## Open items
 
-The copy rate stands in tb/pending with its figure and cause. The testbench and the reference model
+The copy rate stands in tb/pending with its figure and cause, and the DRC draws of release 1.4 are not
+complete. The testbench and the reference model
 are locked while the fast grade is pushed, and tb/pending is the one list of open items.
 
+- DRC on every window of release 1.4: 53 of release 1.3's 59 seeds were run again on this layout, all
+  clean, and drew 263 of the 273 windows; seeds 186, 190, 196, 198, 199 and 225 were not run, and ten
+  windows, listed in run 2026-12-23-release-1.4, were drawn by none of the runs.
 - Copy rate, 9.59 cycles a line at 48 tracker entries. The requirement reads one copied line per
   six cycles at 64 entries, over a 200-cycle DRAM round trip with half the entries forming the copy
   window, which gives one in 8.3 at 48 by the same relation. A copy entry lives 227.9 cycles: 208.4 on
