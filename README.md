@@ -25,7 +25,7 @@ the routed block passed. `signoff run --release` on the same build gave `SIGNOFF
 passed each. The control rehearsal of the metal-only ECO stage passes its sign-off configuration
 (1.0 GHz) on this release (run 2026-12-23-release-1.4).
 The sign-off DRC ran release 1.3's list of seeds again on this build: 53 of its 59 seeds, all clean, drawing 263 of the 273 windows with the default draws (run 2026-12-23-release-1.4). Open: the copy rate
-(9.59 cycles a line, in tb/pending).
+(9.59 cycles a line, in tb/pending), and ten DRC windows that no draw of this layout reached.
 
 ## Targets and results
 
