@@ -232,7 +232,7 @@ runs:
    rounds (``ECO_TIMING_ROUNDS``, 4). After each, the assignment is connected in a trial of the router,
    timed at SS on the base's extraction with the touched nets estimated anew, and taken back; a patch net
    whose worst slack at the patch's pins lacks ``ECO_TIMING_MARGIN`` (50 ps), or whose slew exceeds
-   ``ECO_SLEW_TARGET`` (200 ps), gains ``ECO_TIMING_WEIGHT`` (2) for each margin lacked, and the round with
+   ``ECO_SLEW_TARGET`` (150 ps), gains ``ECO_TIMING_WEIGHT`` (2) for each margin lacked, and the round with
    the best worst slack, less any slew beyond the target, stands (``spare_patch.log`` lists each round and
    the ten patch nets of the highest slew). Then the spares' inputs leave their tie nets for the patch nets, a used flop's clock joins the
    nearest register's leaf net, and each moved load pin goes to its patch net. The touched nets lose their
@@ -263,7 +263,7 @@ State after release 1.3: the three rehearsals are made, proved against their cha
 about 650 ps into the cycle) has +61.1 ps of setup at SS through it at sign-off and its largest slew at a
 spare input is 282 ps against 320. It first missed by 63.0 ps (run 2026-12-23-release-1.3-rehearsals);
 the mapping for speed with the base's timing, the shared roots and the timed rounds of the assignment
-closed it. The slew target of the rounds (150 ps) was set on that case, whose trials read its worst tap
+closed it. The slew target of the rounds was set on that case, whose trials read its worst tap
 35 to 90 ps lower than the routed extraction did.
 
 Technology setup

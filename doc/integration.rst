@@ -88,9 +88,9 @@ functional SDC view and timing models, and the port budgets in nanoseconds are t
 two clocks are asynchronous. Every path between them goes through the ring handshake's two-stage
 synchronizers (``u_ring.request_q`` into the core and ``u_bridge.acknowledge_q`` back), whose data is
 held stable while qualified, so the top needs no timing between the clocks and must not balance them.
-The block's own clock tree starts at the ``clk`` pin, with an insertion delay of 174.3 to 195.3 ps at
-SS to the registers and memories (run 2026-12-22-release-1.1), so the top balances its flops against
-the pin with the latency of the Liberty model.
+The block's own clock tree starts at the ``clk`` pin. Its insertion delay at SS is 173.0 to 191.0 ps
+to the registers and 178.4 to 195.5 ps to the memories (run 2026-12-23-release-1.4, ``make figures``),
+so the top balances its flops against the pin with the latency of the Liberty model.
 
 ``rst_n`` and ``ring_rst_n`` are active low and synchronous to their clocks, and each is registered at the
 port. At power-up both must be low together in one core cycle, since the migration registers,
@@ -247,15 +247,14 @@ shapes, and the M8 straps under them are obstructed as before; the straps of rel
 places. The RTL changed in two places without a change at the ports: the ingress entries are written on
 the registered ready, and the copy write outputs come from a two-entry output buffer through a select
 on its registered read pointer (port table above). The layout is new (6_final.def sha256
-baf4a079bd0e, run 2026-12-23-release-1.4), so the top takes every view anew. At SS the registers'
-``clk`` arrivals are 173.0 to 191.0 ps and the memories' 178.4 to 195.5 ps (``make figures``). The
-block's own hold at FF is 6.9 ps, on a completion port's first register. The crossings between ``clk``
-and ``ring_clk`` are bounded at 909 ps in both modes. The block draws 83.8 mW at 1.0 GHz and 91.8 mW
-at 1.1 GHz at TT in the bench's workload, and the sign-off ``ir`` check finds 1.26% (1.0 GHz) and
-1.39% (1.1 GHz) on VDD and 1.36% and 1.50% on VSS. The fast models' minimum period of ``clk`` at SS is
-885.0 ps, under 909. A metal-only change on the spares is timed against the fast grade's constraints
-by the ECO stage; the control rehearsal of run 2026-12-23-release-1.4 passes at 1.0 GHz and misses
-at 909 ps in the stage's own timing.
+baf4a079bd0e, run 2026-12-23-release-1.4), so the top takes every view anew. Its clock insertion
+delay is given in Clocks and resets. The block's own hold at FF is 6.9 ps, on a completion port's
+first register. The crossings between ``clk`` and ``ring_clk`` are bounded at 909 ps in both modes. The
+block draws 83.8 mW at 1.0 GHz and 91.8 mW at 1.1 GHz at TT in the bench's workload, and the sign-off
+``ir`` check finds 1.26% (1.0 GHz) and 1.39% (1.1 GHz) on VDD and 1.36% and 1.50% on VSS. The fast
+models' minimum period of ``clk`` at SS is 885.0 ps, under 909. A metal-only change on the spares is
+timed against the fast grade's constraints by the ECO stage; the control rehearsal of run
+2026-12-23-release-1.4 passes at 1.0 GHz and misses at 909 ps in the stage's own timing.
 
 Changes in release 1.3
 ----------------------

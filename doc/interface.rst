@@ -9,7 +9,8 @@ Ports
 -----
 
 All ports but the ring's are synchronous to ``clk``, and the ring's to ``ring_clk``. A valid
-signal is active high, and a transfer takes place in a cycle with valid and ready both high.
+signal is active high, and a transfer takes place in a cycle with valid and ready both high. A
+source may withdraw or change a request that has not been taken.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +64,7 @@ signal is active high, and a transfer takes place in a cycle with valid and read
      - in
      - 16
      - south
-     - bit c pulses once for each command slot that channel c frees
+     - each cycle with bit c high returns one credit to channel c
    * - ``completion0_valid`` to ``completion3_valid``, ``completion0_entry`` to
        ``completion3_entry``
      - in
@@ -229,10 +230,11 @@ A read or write flit with a hop count of zero is for this node. The node takes i
 performs the access, and sends a response flit with the same address and sequence number and a
 hop count of zero. Every other flit, responses included, is forwarded in the next ``ring_clk``
 cycle, with the hop count of a read or write decreased by one. A response waits for a cycle in
-which no flit is forwarded. The ring master has one access outstanding on the ring at a time; a
-read or write for this node that arrives while an access is in progress is answered by an error
-response. While such an error response waits for its cycle, a further access for the node is
-dropped.
+which no flit is forwarded. The ring master has one access outstanding on the ring at a time. An
+access is in progress from the cycle its flit is taken until its response is sent. A read or write
+for this node that arrives while an access is in progress is answered by an error response, which
+carries zero data and the address and sequence number of that read or write. While such an error
+response waits for its cycle, a further access for the node that finds it busy is dropped.
 
 Registers
 ---------
@@ -254,7 +256,9 @@ Registers are 32-bit words at word addresses.
      - ``HASH[h][w]``
      - read/write
      - bits 32w+31 to 32w of hash row h (64 rows); words 0 to 6 are staged, and a write of word
-       7 writes the staged words and word 7 into both copies in one cycle
+       7 writes the staged words and word 7 into both copies in one cycle. One staging register
+       serves every row, reads of words 0 to 6 return the table, and the staged words keep their
+       values through every reset
    * - 0x0400
      - ``CONTROL``
      - read/write
@@ -289,11 +293,13 @@ Registers are 32-bit words at word addresses.
      - sticky bits: 0 stray copy read return, 1 stray completion, 2 credit beyond 16, 3 ring
        access to an unmapped address, 4 migration start while one is active
 
-A read of an unmapped address returns zero with the error bit set. A write to a read-only
-register is ignored, a read of ``MIGRATE_COMMAND`` returns zero, neither sets the error bit, and
-a write response carries zero data. ``MIGRATE_START`` values above 2\ :sup:`25` are reserved. The region table and hash
-table are read from port 0's copy. A migration start while one is active is ignored. Software
-writes the region entry's new color and migrating state before the start, for its own records.
+An access to an unmapped address, read or write, is answered with zero data and the error bit
+set. In the registers from 0x0400 up, bits that a register does not define read zero and ignore
+writes. A write to a read-only register is ignored, a read of ``MIGRATE_COMMAND`` returns zero,
+neither sets the error bit, and a write response carries zero data. ``MIGRATE_START`` values
+above 2\ :sup:`25` are reserved. The region table and hash table are read from port 0's copy. A
+migration start while one is active is ignored. Software writes the region entry's new color and
+migrating state before the start, for its own records.
 
 Resets
 ------

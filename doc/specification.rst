@@ -171,7 +171,8 @@ channels, and the word carries the channel within its bus.
    * - 48:33
      - tag: the request tag, or the copy slot in bits 37:33 for a copy read
    * - 52:49
-     - instance: the requester, or the region owner for a copy command
+     - instance: the requester, or for a copy command the owner that the region entry holds when
+       the command word is built at stage 4
    * - 53
      - fault: the memory side must not perform the command
    * - 54
@@ -184,11 +185,16 @@ channels, and the word carries the channel within its bus.
    * - 63
      - zero
 
+Fields that a command does not use are zero. These are tag bits 15:5 (command bits 48:38) and
+the completion identifier of a copy read, the tag of a copy write, and the completion identifier
+of an untracked command.
+
 A request is faulted when its instance does not own the region (or the region entry is not
 valid), when its type is reserved, when its bits 63:62 or 6:0 are not zero, or while the tables
 are not marked ready. A faulted command is issued like any other, so that the memory side can
 answer the requester, and it is never tracked unless it is a demand write that allocated an
-entry at stage 1 (the owner check comes a stage later).
+entry at stage 1 (the owner check comes a stage later). Copy commands are never faulted, even
+when the region entry is not valid.
 
 Map pipeline
 ------------
@@ -269,9 +275,11 @@ For a request into the migrating region, the decision is made at stage 1 and reg
 
 Requests into every other region use the entry's old color and frame.
 
-A demand write into the migrating region at or above the issue pointer allocates a demand-write
-entry at stage 1, whose identifier the command carries. It is released by its completion. While
-the demand-write half is full, such a write waits at stage 1. Demand reads are never tracked.
+Every demand write (type 1) into the migrating region at or above the issue pointer allocates a
+demand-write entry at stage 1 and is tracked, whatever its fault (the owner, bits 6:0 or 63:62, or
+``tables_ready`` clear). The command carries the entry's identifier, and the entry is released by
+its completion. While the demand-write half is full, such a write waits at stage 1. Demand reads
+are never tracked.
 
 Every request is compared at stage 1 against every valid tracker entry of its line and against
 the other port's request. A match against an entry holds the request until the entry is
@@ -312,9 +320,11 @@ after its read from the copy buffer, whatever ``copy_wr_ready`` does, and the po
 at the buffer's read pointer. ``copy_wr_ready`` advances the read pointer and the count, marks the
 slot as sent with its last beat, and lets the next read start when the buffer and the beat being
 read fill both entries. A beat is read only while the buffer has room for it and for the beat
-already being read. The four beats of a copy write leave in consecutive cycles while
-``copy_wr_ready`` stays high, each two cycles after its read, and the first beat of the next copy
-write leaves at least one cycle after the last beat of the one before.
+already being read. The four beats of a copy write leave in beat order and in consecutive cycles
+while ``copy_wr_ready`` stays high, each two cycles after its read, and the first beat of the next
+copy write leaves at least one cycle after the last beat of the one before. The beats of different
+copy writes may leave in any order, whatever the order of their commands, but the beats of one
+copy write are never interleaved with another's.
 
 A copy write identifier is held from the copy write until its completion, so the data and the
 completion of two outstanding copy writes can never be confused. There are 64 identifiers.
@@ -328,8 +338,10 @@ request that passed stage 1 before the start has been written into its queue mac
 takes effect at the clock edge of the bubble. The copier's commands can reach the write FIFO
 sooner after allocation than a port's, so order into the queues is kept for commands to one
 location only, which is all the memory side relies on. When the
-done pointer reaches the end, the copier writes the region entry (old color and frame take the
-new values, state stable) into both region tables in one bubble and then goes idle.
+done pointer reaches the end, the copier writes the region entry into both region tables in one
+bubble and then goes idle. The old color and frame take the new values and the state becomes
+stable. The entry's other fields are those it holds at the update, including a new color (bits
+16:11) or owner that software wrote during the migration.
 
 Copy entries are tracker entries 0 to ``TRACKER_ENTRIES``/2 - 1 and demand-write entries the
 rest, so a demand completion names an entry of the upper half. With ``TRACKER_ENTRIES`` at 48
