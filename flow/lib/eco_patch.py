@@ -1533,6 +1533,25 @@ def leaf_loads(base, net, flip=0, depth=0):
     return found
 
 
+def logic_fanout(base, pins, through=None):
+    """the routed nets that the given load pins reach through logic cells (those that through accepts)"""
+    nets, stack = set(), list(pins)
+    while stack:
+        instance, _ = stack.pop()
+        if instance == "port":
+            continue
+        cell = base.cell_of(instance)
+        if cell.kind != "logic" or through and not through(cell):
+            continue
+        for output in cell.outputs:
+            net = base.pin_nets[instance].get(output)
+            if net is None or net in nets:
+                continue
+            nets.add(net)
+            stack.extend(base.loads.get(net, ()))
+    return nets
+
+
 class SignatureOps:
     def __init__(self, mask):
         self.mask = mask
@@ -1676,6 +1695,12 @@ def rectify(graph, reduced, base, base_points, new_points, changed, first_new, c
             # loads again
             if found is not None:
                 found = list(dict.fromkeys(found))
+            # an inverter on a root is a root too, and a load behind an inverter that moves as one would
+            # move twice. Such a load takes the new function through the inverter.
+            if found:
+                behind = logic_fanout(base, [(instance, pin) for instance, pin, _ in found],
+                                      lambda cell: buffer_like(cell) or inverter_like(cell))
+                found = [load for load in found if base.pin_nets[load[0]][load[1]] not in behind]
             loads_of[node] = found or None
         return loads_of[node]
 
@@ -2071,9 +2096,8 @@ def build_patch(patch, graph, reduced, base, new, cells, plan, mix, changed, new
     flop_types = [name for name in mix if cells[name].kind == "flop"]
     library = Library(cells, library_names)
 
-    # the sinks to move, and the nets behind them that change with the move
+    # the sinks to move
     moved = {}
-    changing_nets = set()
     for key in changed:
         kind, name = key.split(":", 1)
         if kind == "reg":
@@ -2084,9 +2108,14 @@ def build_patch(patch, graph, reduced, base, new, cells, plan, mix, changed, new
             instance, pin = name.split("/", 1)
             if instance not in base.pin_nets:
                 raise PatchError(f"{instance} of the changed point {key} is not in the routed netlist")
-        sink_instance, sink_pin, chain = first_buffer(base, instance, pin)
-        changing_nets.update(chain)
+        sink_instance, sink_pin, _ = first_buffer(base, instance, pin)
         moved[key] = (sink_instance, sink_pin)
+
+    # every net behind a moved pin changes with the patch, and a patch that read one would close a loop.
+    # Such a net can carry the substituted node itself (behind a moved inverter or buffer), so the nodes
+    # that read a substituted node do not cover it.
+    moved_pins = list(moved.values()) + [(instance, pin) for item in substitutions for instance, pin, _ in item.moves]
+    changing_nets = logic_fanout(base, moved_pins)
 
     # nets of the routed netlist, by their literal on the reduced graph; clock nets and spare outputs are
     # left out, and of equal nets the one that a port or a logic cell drives is taken before a buffer's
