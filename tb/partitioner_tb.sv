@@ -137,6 +137,7 @@ module partitioner_tb;
   int core_reset_edges = 0;
   int release_edges = 0;
   bit ready_seen_after_release = 1;
+  int reset_ready_failures = 0;
 
   always @(posedge clk) begin
     scoreboard::cycle++;
@@ -158,6 +159,15 @@ module partitioner_tb;
   end
 
   always @(negedge clk) begin
+    // the ready that the next edge samples: low from the second edge of a core reset up to the
+    // edge that samples rst_n high, as the logic behind the ports is in reset from the first;
+    // shown three times at most, so that the other checks still show
+    if (core_reset_edges >= 1 && (req0_ready !== 1'b0 || req1_ready !== 1'b0)) begin
+      reset_ready_failures++;
+      if (reset_ready_failures <= 3)
+        fail("reset_ready", $sformatf("request ready is %b%b at edge %0d of a core reset",
+                                      req1_ready, req0_ready, core_reset_edges + 1));
+    end
     if (core_reset_edges >= 2) begin
       if (req0_ready !== 1'b0 || req1_ready !== 1'b0)
         fail("reset_outputs", "a request ready is high during the core reset");
@@ -1263,6 +1273,101 @@ module partitioner_tb;
     drain(6000);
   endtask
 
+  // rst_n low for four edges, the first of them cycles edges after the next one
+  task automatic core_reset_after(int cycles);
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 0;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 1;
+  endtask
+
+  // migrations of the last eight lines with no traffic, each with a core reset k cycles after
+  // the start command, the last ring access, and another a few cycles after its last copy write
+  // completion: the copier's table accesses that they cut change no table word, and every line
+  // is copied
+  task automatic start_end_resets(int first, int last);
+    logic [3:0] serial;
+    logic [63:0] response;
+    logic [31:0] done;
+    bit answered;
+    int start;
+    int waited;
+    int end_offset [4] = '{0, 3, 4, 5};
+    traffic_off();
+    start = int'(REGION_END) - 8;
+    for (int k = first; k <= last; k++) begin
+      region_entry_t entry;
+      logic [5:0] color;
+      logic [7:0] frame;
+      entry = region_now(MIGRATING_REGION);
+      color = entry.old_color == MIGRATING_COLOR ? MIGRATING_NEW_COLOR : MIGRATING_COLOR;
+      frame = entry.old_color == MIGRATING_COLOR ? MIGRATING_NEW_FRAME : MIGRATING_FRAME;
+      entry.new_color = color;
+      entry.state = 2'd1;
+      load_region(MIGRATING_REGION, entry);
+      u_ring.write(MIGRATE_TARGET, {10'd0, frame, color, MIGRATING_REGION});
+      u_ring.write(MIGRATE_START, 32'(start));
+      migration_begin(MIGRATING_REGION, start, color, frame);
+
+      // no command reaches a bus after the reset until the copy state is resumed
+      for (int c = 0; c < 16; c++)
+        credit_pause[c] = 1;
+      hold_copy_lines[int'(REGION_END) - 1] = 1;
+      @(negedge ring_clk);
+      #1.0;
+      u_ring.launch(RING_WRITE, MIGRATE_COMMAND, 32'd1, serial);
+      @(negedge ring_clk);
+      fork
+        core_reset_after(k);
+        u_ring.await(serial, response, answered);
+      join
+      if (!answered || response[10])
+        fail("ring_error", "the migration start command got no clean response");
+      migration_started();
+
+      // no completion came before the reset, so the copier resumes at the start line; the
+      // command stays the last ring access, whose fields the table port shows when idle
+      wait_cycles(8);
+      migration_resume(start);
+      for (int c = 0; c < 16; c++)
+        credit_pause[c] = 0;
+
+      // the last line's completion is held until the done pointer waits at that line, so the
+      // end update follows its release by a fixed count; a reset before the copier took it
+      // makes it copy the line again
+      for (waited = 0; migration_done_line() < int'(REGION_END) - 1 && waited < 4000; waited++)
+        @(posedge clk);
+      wait_cycles(16);
+      hold_copy_lines.delete(int'(REGION_END) - 1);
+      for (waited = 0; migration_active() && waited < 400; waited++)
+        @(posedge clk);
+      for (int c = 0; c < 16; c++)
+        credit_pause[c] = 1;
+      core_reset_after(end_offset[k % 4]);
+      wait_cycles(8);
+      u_ring.read(MIGRATE_DONE, done);
+      migration_reopen(int'(done[25:0]));
+      for (int c = 0; c < 16; c++)
+        credit_pause[c] = 0;
+      wait_migration_end(2000);
+      for (int line = start; line < int'(REGION_END); line++)
+        if (!copy_write_seen.exists(line))
+          fail("migration_lines", $sformatf("line %07h was not copied by the migration with core resets at %0d and %0d cycles",
+                                            line, k, end_offset[k % 4]));
+    end
+
+    // every table word that software wrote reads as written, the end updates included
+    for (int r = 0; r < 256; r++)
+      if (region_versions[r].size() > 0)
+        expect_register(REGION_BASE + 16'(r), region_now(r), "table_kept");
+    for (int h = 0; h < 64; h++)
+      if (hash_rows[h] != 0)
+        for (int w = 0; w < 8; w++)
+          expect_register(HASH_BASE + 16'(8 * h + w), hash_rows[h][32 * w +: 32], "table_kept");
+  endtask
+
   task automatic test_core_reset();
     int lines;
     logic [7:0] region;
@@ -1394,6 +1499,49 @@ module partitioner_tb;
       wait_cycles(80);
     end
     drain(6000);
+    start_end_resets(10, 22);
+  endtask
+
+  // a one-cycle ring reset: the edge r0 that samples ring_rst_n low takes an access of
+  // REGION[x] (a write rewrites its own entry), r1 samples it high and r2 takes a read of
+  // REGION[y], while a core reset from delay cycles after that flit holds the core; the read is
+  // refused or answered with its own entry, and the cut access gets no response
+  task automatic cut_access(logic [7:0] x, logic [7:0] y, bit write, int delay, int cycles);
+    logic [3:0] cut;
+    logic [3:0] serial;
+    logic [63:0] response;
+    bit done;
+    flit_t flit;
+    string kind;
+    kind = write ? "write" : "read";
+    @(negedge ring_clk);
+    #1.0;
+    u_ring.launch(write ? RING_WRITE : RING_READ, REGION_BASE + 16'(x), region_now(x), cut);
+    @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 0;
+    @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 1;
+    u_ring.forget(cut);
+    #4.0;
+    u_ring.launch(RING_READ, REGION_BASE + 16'(y), 32'd0, serial);
+    fork
+      begin
+        #(8.5 + delay * period_ns);
+        pulse_core_reset(cycles);
+      end
+      u_ring.await(serial, response, done);
+    join
+    flit = response;
+    if (!done)
+      fail("cut_read", $sformatf("no response to a read of region %02h in the first cycle after a one-cycle ring reset",
+                                 y));
+    else if (!flit.error && flit.data !== region_now(y))
+      fail("cut_read", $sformatf("read of region %02h right after a one-cycle ring reset that cut a %s of region %02h returns %08h without error, its entry is %08h (core reset %0d cycles from %0d)",
+                                 y, kind, x, flit.data, region_now(y), cycles, delay));
+    wait_cycles(60);
+    expect_register(REGION_BASE + 16'(y), region_now(y), "cut_read");
   endtask
 
   task automatic test_ring_reset();
@@ -1546,6 +1694,29 @@ module partitioner_tb;
     end
     expect_register(MIGRATE_TARGET, 32'h0015_2a5b, "readback");
     note($sformatf("%0d of 8 reads right after a one-cycle ring reset were refused", refused));
+
+    // a one-cycle ring reset that cuts an access of one region entry, and a read of another
+    cut_access(stable_region[0], stable_region[1], 0, 0, 40);
+    cut_access(stable_region[2], stable_region[3], 0, 2, 16);
+    cut_access(stable_region[4], stable_region[5], 0, 6, 8);
+    cut_access(stable_region[1], stable_region[2], 1, 0, 24);
+    cut_access(stable_region[3], stable_region[4], 1, 4, 12);
+
+    // one that cuts nothing: the flit in the first cycle after it is served
+    @(negedge ring_clk);
+    #1.0;
+    @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 0;
+    @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 1;
+    #4.0;
+    u_ring.launch(RING_READ, REGION_BASE + 16'(stable_region[5]), 32'd0, serial);
+    u_ring.await(serial, response, done);
+    if (!done || response[10] || response[63:32] !== region_now(stable_region[5]))
+      fail("ring_reset", $sformatf("the read in the first cycle after a one-cycle ring reset that cut nothing gets %s",
+                                   !done ? "no response" : response[10] ? "an error" : "other data"));
 
     // ring reset alone in mid-migration: traffic and the copier go on
     load_migrating_region(random_hash_row(), random_hash_row());

@@ -188,6 +188,12 @@ module ring_master (
       fail("ring_error", $sformatf("read of register %04h answered with an error", address));
   endtask
 
+  // an access that a ring reset cut gets no response, so one that comes later is unexpected
+  function automatic void forget(input logic [3:0] serial);
+    waiting[serial] = 0;
+    answered[serial] = 0;
+  endfunction
+
   task automatic send_raw(input logic [63:0] flit);
     send_queue.push_back(flit);
   endtask

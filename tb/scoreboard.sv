@@ -539,6 +539,19 @@ package scoreboard;
     copy_counts_stale = 0;
   endfunction
 
+  // a core reset before the copier took the last completion: it copies again from its done
+  // pointer, and the end update is still to come
+  function automatic void migration_reopen(int done);
+    int region;
+    if (current_migration < 0 || migration_active() || migrations[current_migration].aborted ||
+        migrations[current_migration].end_done != NEVER || done >= int'(REGION_END))
+      return;
+    region = migrations[current_migration].region;
+    migrations[current_migration].end_sent = NEVER;
+    void'(region_versions[region].pop_back());
+    migration_resume(done);
+  endfunction
+
   // owners that a copy command may carry
   function automatic bit copy_owner_legal(logic [3:0] owner);
     migration_t migration;
