@@ -6,7 +6,8 @@ work, by working concrete cases through it. A second review of the plan added th
 DR-16. A review of the M7 reservation as channels, after the first routed layouts, added DR-20 to
 DR-23, and the measured life of a copy entry added DR-24. A review of the fast grade (1.1 GHz) added
 DR-30 to DR-34, and a review of the RTL change for that grade, from the requirements and the changed
-specification, added DR-35 to DR-40. Each finding below was shown with a
+specification, added DR-35 to DR-40. Three reset defects of release 1.4, each shown with a failing
+case against the RTL, added DR-41 to DR-43. Each finding below was shown with a
 failing case, and the plan was changed for each one. The last column names the test or run that
 covers it.
 
@@ -267,7 +268,7 @@ covers it.
        while the buffer is empty) leaves the copy rate unchanged, since the beats do not limit it, and
        passes every run.
      - medium
-     - None while the bench is locked; the weakness is listed in the README.
+     - None; the weakness is listed in the README.
      - not covered
    * - DR-38
      - The specification said that the beats start in the cycle after the copy write's grant and leave
@@ -288,3 +289,32 @@ covers it.
      - low
      - None in the RTL; the README lists it as a weakness of the power figure.
      - sign-off ``power`` (understated)
+   * - DR-41
+     - A core reset that begins between the hazard tracker's grant of a copier table access and the
+       access itself (the region read at the start, either hash row read, or the end update) turns
+       the access into the bridge's last ring access: the copier's request was gated by the core
+       reset, so the bridge's table port switched to its own captured write, address and data. After a
+       migration command, ``REGION[3]`` or ``HASH[3]`` became 0x00000001 with no error logged.
+     - high
+     - The copier's table request follows its phase alone, which a core reset keeps, so a granted
+       access is performed with its own fields or, a hash access whose second cycle falls in the
+       reset, not at all.
+     - bench run ``test=core_reset``, checks ``table_kept`` and ``migration_lines``; bench case
+       ``copier_table_request_in_reset``
+   * - DR-42
+     - A request port takes a transfer at the second edge of a core reset, when the ingress has been in
+       reset since the first, and the request is lost: ``request_ready`` was the registered ready,
+       which the reset cleared one edge late.
+     - medium
+     - ``request_ready`` is the registered ready gated by the core reset, so it is low from the second
+       edge on.
+     - bench run ``test=core_reset``, check ``reset_ready``; bench case
+       ``ready_at_second_reset_edge``
+   * - DR-43
+     - After a ring reset of one ``ring_clk`` cycle that cut a read, the core's acknowledge of that read,
+       still in the acknowledge synchronizer's first stage, completes the next read taken in the first
+       cycle after the reset, which is answered with the cut read's data and no error bit.
+     - high
+     - A ring reset that cuts an access keeps the node busy for the two ring cycles after it, by when
+       the stale acknowledge has reached the synchronizer's output, which counts as busy.
+     - bench run ``test=ring_reset``, check ``cut_read``; bench case ``no_drain_after_cut_read``

@@ -95,9 +95,10 @@ so the top balances its flops against the pin with the latency of the Liberty mo
 ``rst_n`` and ``ring_rst_n`` are active low and synchronous to their clocks, and each is registered at the
 port. At power-up both must be low together in one core cycle, since the migration registers,
 ``tables_ready`` and the captured ring write are cleared only then. After that either may be used alone.
-A core reset alone drives ``req0_ready``, ``req1_ready``, every ``cmd*_valid`` and ``copy_wr_valid`` low
-from its second rising edge, ignores returns, completions and credits, and must be given to the channel
-controllers of the same memory side, which drop everything in flight. The ring keeps running. A ring
+With the first rising edge that samples ``rst_n`` low counted as edge 1, a core reset alone holds
+``req0_ready`` and ``req1_ready`` low from edge 2 and every ``cmd*_valid`` and ``copy_wr_valid`` low
+from edge 3, ignores returns, completions and credits, and must be given to the channel controllers of
+the same memory side, which drop everything in flight, a command or beat sampled at edge 2 included. The ring keeps running. A ring
 reset alone drops ring flits and sends no response for an access it cut, while requests keep flowing.
 The sequence per event is given in the interface document's reset table.
 

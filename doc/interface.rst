@@ -310,9 +310,12 @@ Resets
    * - event
      - seen at the ports
    * - ``rst_n`` sampled low (for at least four cycles)
-     - from the second rising edge on, ``req0_ready``, ``req1_ready``, every ``cmd*_valid`` and
-       ``copy_wr_valid`` are low, and requests, returns, completions and credits are ignored;
-       the ring keeps running and ring accesses to the core wait or finish
+     - counting the first rising edge that samples it low as edge 1, ``req0_ready`` and
+       ``req1_ready`` are low at edge 2 and every later edge until ready rises again, and every
+       ``cmd*_valid`` and ``copy_wr_valid`` are low from edge 3 on (a command or copy write beat
+       sampled at edge 2 is the last, and is dropped with the controllers' reset); requests,
+       returns, completions and credits from edge 2 on are ignored; the ring keeps running and
+       ring accesses to the core wait or finish
    * - ``rst_n`` sampled high again
      - ready rises within four cycles; a request in the first cycle with ready high is taken;
        credit counters are zero until the controllers return credits; a running migration
@@ -323,7 +326,9 @@ Resets
        completed, any other is not done, and no response is sent for it
    * - ``ring_rst_n`` sampled high again
      - a flit in the first cycle after is taken; while the core still finishes an access that
-       the reset cut, an access for this node is answered by an error response
+       the reset cut, an access for this node is answered by an error response, and the node stays
+       busy until the core's acknowledge of the cut access can no longer reach it, which is at most
+       the first two cycles after the reset
    * - both resets low in one core cycle (after synchronization)
      - the migration registers, ``tables_ready``, the captured write and the ``MIGRATE_TARGET``
        and ``MIGRATE_START`` registers are cleared; table contents are kept. Both resets must be

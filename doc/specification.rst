@@ -423,8 +423,17 @@ registered once at the port before it fans out. ``rst_n`` resets the whole ``clk
 this memory side, the channel controllers included, so every command, return, completion and
 credit in flight is dropped on both sides of the interface. A reset of either domain alone
 leaves the other running. A handshake cut by a ring reset is abandoned on both sides, with a
-write that the core has captured completed as the configuration section says. A handshake in
-flight during a core reset alone waits and finishes after it.
+write that the core has captured completed as the configuration section says. The ring slave
+stays busy until the core's acknowledge of a cut handshake can no longer reach it, so that
+acknowledge never completes a later access. A handshake in flight during a core reset alone
+waits and finishes after it. The request ports' ready is low from the edge after the one that
+first samples ``rst_n`` low, when the ingress is already in reset.
+
+A table access that the hazard tracker has granted is performed in the cycle or two after the
+grant with its own requester's address, data and write, even when a core reset begins in
+between, or it is not performed at all. The copier's table request follows its phase, which a core
+reset keeps, so the bridge's table port keeps the copier's fields through the reset's first
+cycles, and a read whose data the reset drops is requested again after it.
 
 These registers survive a reset of either domain alone and are cleared only when the core reset
 and the synchronized ring reset are active in the same cycle: the migration registers (active,

@@ -180,10 +180,12 @@ module migration_copier #(
   assign done_pointer = done_q;
   assign start_request = phase == PENDING && !core_reset;
 
-  // table reads at the start and the region update at the end
-  assign copier_table_request = !core_reset &&
-                                (phase == READ_ENTRY || phase == READ_NEW || phase == READ_OLD ||
-                                 phase == END_WRITE);
+  // table reads at the start and the region update at the end. The request follows the phase
+  // alone, which a core reset keeps: the tracker performs a granted access in the cycle or two
+  // after the grant, when a core reset may already have begun, and the bridge's table port must
+  // still carry this access's fields then
+  assign copier_table_request = phase == READ_ENTRY || phase == READ_NEW || phase == READ_OLD ||
+                                phase == END_WRITE;
   assign copier_table_write = phase == END_WRITE;
   assign copier_table_select = phase == READ_NEW || phase == READ_OLD;
   assign copier_table_write_data = {224'd0, end_entry};

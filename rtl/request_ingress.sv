@@ -48,7 +48,9 @@ module request_ingress (
     end
   end
 
-  assign request_ready = ready_q;
+  // low while the core reset is up, so that the edge after the one that samples rst_n low, when
+  // the rest of the ingress is already in reset, takes no request
+  assign request_ready = ready_q && !core_reset;
   assign head_valid = count != 2'd0;
   assign head_data = entry_data[read_pointer];
 

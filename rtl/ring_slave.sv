@@ -65,8 +65,21 @@ module ring_slave (
   logic        start;
   logic        response_sent;
 
+  // the core's acknowledge of an access that a ring reset cuts falls a few core cycles after the
+  // request does, but may still be on its way through the synchronizer. After a reset of two
+  // cycles or more it has reached the synchronizer's output, which counts as busy; after a reset
+  // of one cycle its first stage may still hold it, so the node stays busy for two ring cycles
+  logic [1:0] drain_q;
+
+  always_ff @(posedge ring_clk) begin
+    if (reset_q)
+      drain_q <= request_q || release_q ? 2'd2 : 2'd0;
+    else if (drain_q != 2'd0)
+      drain_q <= drain_q - 2'd1;
+  end
+
   // a late acknowledge from an abandoned access also counts as busy
-  assign busy = request_q || release_q || response_valid_q || acknowledge;
+  assign busy = request_q || release_q || response_valid_q || acknowledge || drain_q != 2'd0;
   assign start = for_node && !busy;
 
   always_ff @(posedge ring_clk) begin
