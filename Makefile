@@ -55,7 +55,7 @@ OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
 # the two modes' checks may run side by side within the eight threads
 CHECK_OPENROAD = timeout $(LAYOUT_TIMEOUT) openroad -exit -no_init -threads $(shell expr $(THREADS) / 2)
 
-.PHONY: hold-buffers all ci ci-function ci-flow sim bench-cases copy-life tech tech-check wire-estimate synth floorplan place cts route eco gds signoff channels equivalence-final scan-shift reset-x gate-cases cells figures layout-cases correlation correlation-cases correlation-record equivalence-job equivalence-cases early equivalence check check-cases flow-ci bench model picture versions clean FORCE
+.PHONY: hold-buffers all ci ci-function ci-flow sim bench-cases copy-life workload-random-lines tech tech-check wire-estimate synth floorplan place cts route eco gds signoff channels equivalence-final scan-shift reset-x gate-cases cells figures layout-cases correlation correlation-cases correlation-record equivalence-job equivalence-cases early equivalence check check-cases flow-ci bench model picture versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMPS)/check.%
 
@@ -263,6 +263,15 @@ copy-life:
 	@mkdir -p $(BUILD)/sim
 	$(RUN_SIMULATION) tb/copy_life_probe.sv +test=workload +period_ns=1 > $(BUILD)/sim/copy_life.log 2>&1; \
 		status=$$?; grep "copy life\|FIGURE" $(BUILD)/sim/copy_life.log; exit $$status
+
+# test=workload with random lines on both ports, so that same-line pairs meet at stage 1; its figure
+# stands beside the goal's, which the workload measures with the ports on even and odd lines
+workload-random-lines:
+	@mkdir -p $(BUILD)/sim
+	@log=$(BUILD)/sim/workload_random_lines.log; \
+	$(RUN_SIMULATION) +test=workload +random_lines +period_ns=1 > $$log 2>&1; status=$$?; \
+	grep "^FIGURE" $$log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] || { echo "failed: $$log"; exit 1; }
 
 # equivalence of the routed netlist with the RTL, scan held off
 equivalence-final: $(RESULTS)/equivalence_final/report.json

@@ -974,11 +974,14 @@ module partitioner_tb;
     set_ready(1);
     wait_cycles(100);
 
-    // port 0 takes even lines and port 1 odd ones, so no same-line pair meets at stage 1 and
-    // the window measures throughput alone; collisions are measured by the collide run
+    // port 0 takes even lines and port 1 odd ones, so the figure holds only for traffic in
+    // which the two ports never present one line in the same cycle; +random_lines runs the same
+    // workload with random lines on both ports, and the collide run checks same-line pairs
     lines = 2048;
     write_percent = 35;
     lines_by_port = 1;
+    if ($test$plusargs("random_lines"))
+      lines_by_port = 0;
     traffic_on();
     wait_cycles(200);
     start_migration(MIGRATING_REGION, int'(REGION_END) - lines, MIGRATING_NEW_COLOR, MIGRATING_NEW_FRAME);
