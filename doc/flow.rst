@@ -211,22 +211,29 @@ runs:
    node. Changed compare points are those that simulation or a proof tells apart. The change is then made
    where it enters the logic: greedily, a new node takes the place of a routed net at some or all of its
    loads where that leaves the fewest points apart, and only where the moved loads reach changed compare
-   points alone, so that no spare lands on the paths of a register that the change leaves as it was. The cones of these internal points, of the points
-   still apart and of new registers are cut at routed nets that no moved load changes, and mapped by
+   points alone, so that no spare lands on the paths of a register that the change leaves as it was
+   (traced from the cells that read the net past buffers and inverters, since a scan input that no
+   move touches keeps a term in the graph). The cones of these internal points, of the points
+   still apart and of new registers are cut at routed nets outside the logic fanout of every moved pin,
+   so that the patch closes no loop, and mapped by
    synthesis onto the plan's spare types alone (``tools/map_patch.sh``), for speed, with the base's
    arrival at each routed net that the cone reads as an input delay and the base's earliest required time
    at the pins that each root takes as an output delay, on a virtual clock of the block's period. Roots of
-   one function share one output of the cone, which would else cost a buffer. Where XOR2 or XNOR2
-   gates outnumber half of what the grid holds of their type near one place, they are shared between the
-   two types in proportion to those spares, an XOR2 becoming an XNOR2 with an inverter on its earlier
-   input (by the base's arrivals) or the other way round; a type still used beyond the spares near one place makes the next of up to four
-   mappings avoid it, and the mapping that goes least beyond them is kept. The patched netlist is rebuilt
+   one function share one output of the cone, which would else cost a buffer. The spares near one place
+   are the fewest groups that the grid puts within the reach's Manhattan distance of any point (four on
+   this block's grid). XOR2 and XNOR2 gates beyond what those groups hold of both types together are
+   rebuilt from AOI21 and NOR2 (or OAI21 and NAND2), the gate with the earliest inputs first; the rest are
+   shared between the two types in proportion to those spares, an XOR2 becoming an XNOR2 with an
+   inverter on its earlier input (by the base's arrivals) or the other way round. A type still used beyond
+   the spares near one place makes the next of up to four mappings avoid it (never the inverter), and
+   the mapping that goes least beyond them is kept. The patched netlist is rebuilt
    and proved equal to the new synthesis at every compare point before ``ECO_OUT/patch.json`` is written;
    a new register goes on the plan's scan flop;
 #. the layout (``flow/lib/spare_eco.tcl`` in three sessions, ``flow/lib/spare_eco.py`` between them):
    each patch gate goes to the free spare of its type nearest the centroid of the pins it joins, and the
    stage stops with an error naming the gate when no free spare of that type lies within the plan's reach
-   (25 um); the assignment is then refined, each gate moving to a free spare of its type or swapping with
+   (25 um) and no gate of the type placed before it can move to another free spare within its own reach
+   to free one; the assignment is then refined, each gate moving to a free spare of its type or swapping with
    another patch gate where that shortens the patch's weighted nets (half perimeters of their pins times
    each net's weight), while it stays within the reach of its pins' centroid. The refinement runs in
    rounds (``ECO_TIMING_ROUNDS``, 4). After each, the assignment is connected in a trial of the router,

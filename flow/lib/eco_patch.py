@@ -13,7 +13,8 @@ synthesis, made of the spare plan's cell types.
    routed netlist already has (and that no moved load changes), mapped onto the spare types by the map
    command (synthesis, for area) or here cut by cut; where many XOR2 or XNOR2 are needed, they are shared
    between the two types as the spares near one place allow (an XOR2 becomes an XNOR2 with an inverter,
-   and the other way round).
+   and the other way round), and those beyond the two types' spares near one place are rebuilt from
+   and-or gates.
 5. The patched netlist rebuilt and proved equal to the new netlist at every compare point; points that the
    internal points alone leave apart are then patched at their own pins. patch.json lists gates, flops,
    moved pins and internal points for the layout half (spare_eco.tcl)."""
@@ -23,7 +24,6 @@ import gzip
 import heapq
 import itertools
 import json
-import math
 import os
 import random
 import re
@@ -1326,11 +1326,13 @@ def run(arguments):
         f"({time.time() - start:.1f} s)")
 
     # the spares of one type that a patch can count on near one place: the groups that the plan's grid puts
-    # within its reach of a point, at the least, times the type's count in a group
-    groups_near = max(1, int(math.pi * plan["reach_um"] ** 2 / (plan["pitch_um"][0] * plan["pitch_um"][1])) - 1)
+    # within its reach of a point, at the least, times the type's count in a group. The layout measures the
+    # reach as a Manhattan distance, so the groups are counted in a diamond, not a circle.
+    groups_near = groups_within(plan["pitch_um"], plan["reach_um"])
     capacity = collections.Counter()
     for entry in plan["mix"]:
         capacity[entry["cell"]] += groups_near * entry.get("count", 1)
+    inverter = spare_kinds(cells, mix).get("inverter", (None,))[0]
 
     def make_patch(points_to_patch):
         # a type used more than the grid holds near one place costs more in the next mapping
@@ -1345,6 +1347,10 @@ def run(arguments):
                     raise
                 log(f"mapping {attempt + 1}: {error}")
                 break
+            rebuilt = split_exclusive(patch, cells, mix, capacity, timing)
+            if rebuilt:
+                log(f"mapping {attempt + 1}: {rebuilt} XOR2 or XNOR2 beyond the two types' spares near one place "
+                    f"rebuilt from and-or gates")
             rebalance(patch, cells, mix, capacity, timing)
             usage = collections.Counter(gate["cell"] for gate in patch.gates)
             over = sorted(name for name, count in usage.items() if count > capacity[name])
@@ -1360,8 +1366,9 @@ def run(arguments):
                                                          and cells[name].kind == "logic"]))
             for name in over:
                 costs[name] += 1.0
+            # the inverter is never barred: the mapping needs one, and inverters spread over the patch
             if arguments.map_command:
-                avoid |= set(over)
+                avoid |= set(over) - {inverter}
         patch = best[1]
         log(f"mapping taken: {len(patch.gates)} gates, {best[0][0]} over the estimate of the spares near one place")
         result = {
@@ -1870,6 +1877,15 @@ def rectify(graph, reduced, base, base_points, new_points, changed, first_new, c
                     if chosen is None:
                         trial[target] = replacement
                         moves, starts = moves_of(target), {target}
+                        # the reach is taken from the cells that read the node past buffers and inverters. The
+                        # node's own fanout also holds the next register of the scan chain, whose next state
+                        # keeps a term in SI with scan_en at 0 (the cell's function is not reduced), though
+                        # its scan pin does not move.
+                        effects = load_effects(leaves, replacement, {}) if leaves else None
+                        reach_starts, reach_points = starts, {}
+                        if effects:
+                            reach_starts = set(effects[0])
+                            reach_points = {key: 1 for key in effects[1] if key not in point_overrides}
                     else:
                         effects = load_effects(chosen, replacement, {})
                         if effects is None:
@@ -1877,7 +1893,9 @@ def rectify(graph, reduced, base, base_points, new_points, changed, first_new, c
                         trial.update(effects[0])
                         points.update(effects[1])
                         moves, starts = chosen, set(effects[0])
-                    if not reaches_changed_only(starts, {key: 1 for key in points if key not in point_overrides}):
+                        reach_starts = starts
+                        reach_points = {key: 1 for key in points if key not in point_overrides}
+                    if not reaches_changed_only(reach_starts, reach_points):
                         continue
                     now = apart_with(trial, points)
                     score = (len(now), cone_size(node) + len(moves), distance, node, target, phase)
@@ -2041,6 +2059,87 @@ def map_externally(command, patch, graph, reduced, cone_nodes, terminals, target
             gate[side][pin] = names[net]
         patch.gates.append(gate)
     return outputs
+
+
+def groups_within(pitch, reach, steps=60):
+    """the fewest points of a grid of the given pitch within a Manhattan distance reach of any point, found
+    on a raster of a quarter of one grid cell (the count is symmetric about the cell's middle lines)"""
+    width, height = pitch
+    columns, rows = int(reach // width) + 1, int(reach // height) + 1
+    fewest = None
+    for step_x in range(steps + 1):
+        x = width / 2 * step_x / steps
+        for step_y in range(steps + 1):
+            y = height / 2 * step_y / steps
+            count = sum(1 for column in range(-columns, columns + 1) for row in range(-rows, rows + 1)
+                        if abs(column * width - x) + abs(row * height - y) <= reach)
+            fewest = count if fewest is None else min(fewest, count)
+    return max(1, fewest)
+
+
+def spare_kinds(cells, mix):
+    """the plan's types by function: kind -> (type, its input pins in the order of the kind's arguments)"""
+    functions = {
+        "inverter": (1, lambda a: not a),
+        "xor": (2, lambda a, b: a != b),
+        "xnor": (2, lambda a, b: a == b),
+        "nand": (2, lambda a, b: not (a and b)),
+        "nor": (2, lambda a, b: not (a or b)),
+        "aoi21": (3, lambda a, b, c: not (a and b or c)),
+        "oai21": (3, lambda a, b, c: not ((a or b) and c)),
+    }
+    kinds = {}
+    for name in mix:
+        cell = cells[name]
+        if cell.kind != "logic" or len(cell.outputs) != 1:
+            continue
+        width = len(cell.inputs)
+        table = evaluate(parse_function(cell, cell.outputs[0]),
+                         lambda pin: variable_table(cell.inputs.index(pin), width), TruthOps(width))
+        for kind, (arity, function) in functions.items():
+            if kind in kinds or arity != width:
+                continue
+            for order in itertools.permutations(range(width)):
+                expected = sum(1 << row for row in range(1 << width)
+                               if function(*(bool(row >> index & 1) for index in order)))
+                if expected == table:
+                    kinds[kind] = (name, [cell.inputs[index] for index in order])
+                    break
+    return kinds
+
+
+def split_exclusive(patch, cells, mix, capacity, timing=None):
+    """XOR2 and XNOR2 gates beyond what lies near one place of the two types together (the sharing makes
+    them one pool) are rebuilt from and-or gates: an XOR2 as an AOI21 whose OR input is the NOR2 of the
+    same pair, an XNOR2 as an OAI21 with a NAND2. The gates with the earliest inputs in the base's timing
+    go first (a net of the patch counts as late); returns how many were rebuilt"""
+    kinds = spare_kinds(cells, mix)
+    if not all(kind in kinds for kind in ("xor", "xnor", "nand", "nor", "aoi21", "oai21")):
+        return 0
+    forms = {kinds["xor"][0]: ("aoi21", "nor"), kinds["xnor"][0]: ("oai21", "nand")}
+    gates = [gate for gate in patch.gates if gate["cell"] in forms]
+    excess = len(gates) - sum(capacity[name] for name in forms)
+    if excess <= 0:
+        return 0
+
+    def latest(gate):
+        times = []
+        for end in gate["inputs"].values():
+            time_there = timing.arrival(end["existing"]) if timing and "existing" in end else None
+            times.append(float("inf") if time_there is None else time_there)
+        return max(times)
+    for gate in sorted(gates, key=latest)[:excess]:
+        outer, inner = forms[gate["cell"]]
+        a, b = (gate["inputs"][pin] for pin in cells[gate["cell"]].inputs)
+        inner_type, inner_pins = kinds[inner]
+        pair = patch.new_net()
+        patch.gates.append({"name": f"p{len(patch.gates)}", "cell": inner_type,
+                            "inputs": dict(zip(inner_pins, [a, b])),
+                            "output": {cells[inner_type].outputs[0]: pair}})
+        outer_type, outer_pins = kinds[outer]
+        gate["cell"] = outer_type
+        gate["inputs"] = dict(zip(outer_pins, [a, b, pair]))
+    return excess
 
 
 def rebalance(patch, cells, mix, capacity, timing=None):

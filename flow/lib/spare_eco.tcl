@@ -301,6 +301,21 @@ if {$step eq "patch"} {
     }
     cell_anchors
 
+    # the centroid of a gate's pins as the assignment measured it, for the reach
+    proc gate_centroid {name anchors cells new_nets assigned} {
+        set points [dict get $anchors $name]
+        dict for {pin end} [dict merge [dict get $cells $name inputs] [dict get $cells $name output]] {
+            lassign $end kind net_name
+            if {$kind ne "new"} continue
+            foreach other [dict get $new_nets $net_name] {
+                if {$other ne $name && [dict exists $assigned $other]} {
+                    lappend points [lindex [dict get $assigned $other] 1]
+                }
+            }
+        }
+        average $points
+    }
+
     # assignment: cells with the most fixed pins first, then those fed by new nets alone, each at the
     # centroid of its own pins and of the spares already given to its neighbours on new nets
     set assigned [dict create]
@@ -348,6 +363,36 @@ if {$step eq "patch"} {
         set where [format "(%.2f, %.2f)" {*}$centroid]
         if {$nearest eq ""} {
             error "spare_eco.tcl: no free spare $type is left for $name at $where"
+        }
+
+        # no free spare within reach: a gate of the type placed earlier, whose spare lies within this gate's
+        # reach, moves to a free spare within its own. The gates of a compare read pins that lie together,
+        # and the first of them would else take the spares that the last one needs.
+        if {[lindex $nearest 0] > $reach} {
+            set swap ""
+            dict for {other entry} $assigned {
+                if {[dict get $cells $other cell] ne $type} continue
+                set gap [distance $centroid [lindex $entry 1]]
+                if {$gap > $reach} continue
+                set other_centroid [gate_centroid $other $anchors $cells $new_nets $assigned]
+                foreach candidate $candidates {
+                    set other_gap [distance $other_centroid [lindex $candidate 1]]
+                    if {$other_gap > $reach} continue
+                    if {$swap eq "" || $gap + $other_gap < [lindex $swap 0]} {
+                        set swap [list [expr {$gap + $other_gap}] $other $candidate $other_gap $gap]
+                    }
+                }
+            }
+            if {$swap ne ""} {
+                lassign $swap total other candidate other_gap gap
+                set taken [dict get $assigned $other]
+                dict set assigned $other [list {*}$candidate $other_gap]
+                set candidates [lsearch -all -inline -not -exact $candidates $candidate]
+                lappend candidates [lrange $taken 0 1]
+                puts [format "spare_eco.tcl: %s (%s) moves to %s, %.2f um from its pins' centroid, to free %s" $other \
+                    $type [[lindex $candidate 0] getName] $other_gap [[lindex $taken 0] getName]]
+                set nearest [list $gap {*}[lrange $taken 0 1]]
+            }
         }
         if {[lindex $nearest 0] > $reach} {
             error "spare_eco.tcl: no free spare $type within $reach um of $name at $where; the nearest free one, [[lindex $nearest 1] getName], is [format %.2f [lindex $nearest 0]] um away"
@@ -425,20 +470,6 @@ if {$step eq "patch"} {
             set total [expr {$total + $weight * [net_length $key $fixed_points $net_gates $assigned]}]
         }
         return $total
-    }
-    # the centroid of a gate's pins as the assignment measured it, for the reach
-    proc gate_centroid {name anchors cells new_nets assigned} {
-        set points [dict get $anchors $name]
-        dict for {pin end} [dict merge [dict get $cells $name inputs] [dict get $cells $name output]] {
-            lassign $end kind net_name
-            if {$kind ne "new"} continue
-            foreach other [dict get $new_nets $net_name] {
-                if {$other ne $name} {
-                    lappend points [lindex [dict get $assigned $other] 1]
-                }
-            }
-        }
-        average $points
     }
     # moves and swaps under the weights; returns the assignment, the free spares and the moves made
     proc refine {assigned free weights} {
