@@ -762,7 +762,7 @@ same layout.
      - +3.95
      - -9.58
      - -11.08
-     - +5.00
+     - +4.88
    * - short arcs, median wire capacitance error (%)
      - -18.28
      - -0.60
@@ -778,7 +778,7 @@ same layout.
      - -2.00
      - +2.57
      - +2.08
-     - -0.37
+     - -0.66
    * - short arcs, count
      - 171723
      - 171723
@@ -794,7 +794,7 @@ same layout.
      - 161625
      - 161625
      - 162068
-     - 162672
+     - 162047
    * - long arcs, median delay error (%)
      - +19.22
      - +60.65
@@ -810,7 +810,7 @@ same layout.
      - +7.11
      - -4.20
      - -5.02
-     - -5.31
+     - +7.47
    * - long arcs, median wire capacitance error (%)
      - -16.58
      - +1.46
@@ -826,7 +826,7 @@ same layout.
      - +29.14
      - +8.99
      - +8.40
-     - +8.03
+     - +22.55
    * - long arcs, count
      - 317
      - 317
@@ -842,7 +842,7 @@ same layout.
      - 177
      - 177
      - 174
-     - 260
+     - 162
 
 .. generated wires end
 
@@ -882,7 +882,7 @@ same layout.
      - 90.9
      - 86.5
      - 104.8
-     - 88.5
+     - 71.2
    * - after routing, extracted (ps)
      - 80.9
      - 80.9
@@ -898,7 +898,7 @@ same layout.
      - 99.5
      - 99.5
      - 113.9
-     - 70.1
+     - 75.1
    * - after routing, estimated (ps)
      - 97.1
      - 70.0
@@ -914,7 +914,7 @@ same layout.
      - 82.1
      - 78.1
      - 104.4
-     - 58.4
+     - 65.7
    * - median of routed less clock tree (ps)
      - -25.5
      - +7.6
@@ -930,7 +930,7 @@ same layout.
      - +6.1
      - +2.6
      - +9.3
-     - -16.0
+     - +6.0
 
 .. generated slack end
 
@@ -953,7 +953,7 @@ The tables above are written by ``checks/correlation/tables.py``, which ``make c
 - ranges trial 2 (7b3ec0c, rules estimate in the flow), derived estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-22-ranges-trial-2.derived.figures``. Layer ranges of the routed layout 432 nets. Layer ranges of the post-CTS layout 432 nets. Layout 6_final.def, sha256 987753f45235. Post-CTS layout cts.def, sha256 482766e10193. Wire estimate wire_estimate.tcl, sha256 08cc4943ccba.
 - ranges trial 2 (7b3ec0c, rules estimate in the flow), rules estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-22-ranges-trial-2.rules.figures``. Layer ranges of the routed layout 432 nets. Layer ranges of the post-CTS layout 432 nets. Layout 6_final.def, sha256 987753f45235. Post-CTS layout cts.def, sha256 482766e10193. Wire estimate estimate_rules.tcl, sha256 9a35a7362445.
 - run 2026-12-22-release-1.2, rules estimate, from checks/correlation/correlate.py in ``checks/correlation/2026-12-22-release-1.2.rules.figures``. Layer ranges of the routed layout 521 nets. Layer ranges of the post-CTS layout 507 nets. Layout 6_final.def, sha256 c7a03ee5f809. Post-CTS layout cts.def, sha256 c5c482ef66a8. Wire estimate estimate_rules.tcl, sha256 9a35a7362445.
-- final sign-off run, from checks/correlation/correlate.py in ``build/partitioner/correlation/correlation.figures``. Layer ranges of the routed layout 490 nets. Layer ranges of the post-CTS layout 467 nets. Layout 6_final.def, sha256 baf4a079bd0e. Post-CTS layout cts.def, sha256 42556c15c006. Wire estimate wire_estimate.tcl, sha256 08cc4943ccba.
+- final sign-off run, from checks/correlation/correlate.py in ``build/partitioner/correlation/correlation.figures``. Layer ranges of the routed layout 822 nets. Layer ranges of the post-CTS layout 807 nets. Layout 6_final.def, sha256 755c415408dd. Post-CTS layout cts.def, sha256 988aa8eca4d3. Wire estimate wire_estimate.tcl, sha256 08cc4943ccba.
 
 .. generated sources end
 
