@@ -290,3 +290,23 @@ of their own.
      - 0 / 0
      - 8,361
      - 61,073
+   * - `2026-12-24-release-1.5 <2026-12-24-release-1.5.rst>`_
+     - 93d1980
+     - release 1.5: the reset mends, signed off at 1.0 GHz and 1.1 GHz on one layout
+     - +101.3 (1.0 GHz), +13.1 (1.1 GHz)
+     - 0
+     - +9.9
+     - 0
+     - 0 / 0
+     - 8,413
+     - 62,230
+   * - `2026-12-24-eco-rehearsals <2026-12-24-eco-rehearsals.rst>`_
+     - d0415a9
+     - metal-only ECO rehearsals on release 1.5's layout: one_gate and flop pass, control misses setup
+     - -44.4 (control, 1.0 GHz)
+     - -0.111 ns (control)
+     - +9.9
+     - 0
+     - 0 / 0
+     -
+     -

@@ -13,117 +13,99 @@ with it.
 
 ![routed block](doc/images/layout.png)
 
-The routed block of release 1.4 (run 2026-12-23-release-1.4, commit `31de027`): hash and region
+The routed block of release 1.5 (run 2026-12-24-release-1.5, commit `93d1980`): hash and region
 tables against the west and east edges, the copy buffers and channel queues in the south band, the
 supply straps, the 36 M7 channels kept for the top (shaded), and the 87 groups of spare cells (boxed).
 
-**Status: release 1.4 at commit `31de027`, SIGNOFF PASS at both grades on one layout.** `make signoff`
-on a clean checkout of `31de027` built the layout once, against the fast grade's constraints, and gave
+**Status: release 1.5 at commit `93d1980`, SIGNOFF PASS at both grades on one layout.** `make signoff`
+on a clean checkout of `93d1980` built the layout once, against the fast grade's constraints, and gave
 `SIGNOFF PASS partitioner: 28 passed` (1.0 GHz) and `SIGNOFF PASS partitioner_fast: 28 passed` (1.1 GHz),
 each with `not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check of
-the routed block passed. `signoff run --release` on the same build gave `SIGNOFF PASS` for both, 29
-passed each. The control rehearsal of the metal-only ECO stage passes its sign-off configuration
-(1.0 GHz) on this release (run 2026-12-23-release-1.4).
-The sign-off DRC ran release 1.3's list of seeds again on this build: 53 of its 59 seeds, all clean, drawing 263 of the 273 windows with the default draws (run 2026-12-23-release-1.4). Open: the copy rate
-(9.59 cycles a line, in tb/pending), and ten DRC windows that no draw of this layout reached.
+the routed block passed. `signoff run --release` on the same build gave `SIGNOFF PASS ... 29 passed`
+for the fast grade; the same run of the 1.0 GHz configuration was stopped before its verdict and is
+open. Release 1.5 mends three reset defects of release 1.4 (design review DR-41 to DR-43). Open: the
+copy rate (9.59 cycles a line, in tb/pending), the control rehearsal of the metal-only ECO stage on
+this layout (setup -44.4 ps through its patch), and the 85 DRC windows that no draw of this layout
+reached (run 2026-12-24-release-1.5).
 
 ## Targets and results
 
-Every figure comes from run 2026-12-23-release-1.4 (runs/runs.rst): `make signoff` on a clean checkout
-of commit `31de027`, the sign-off command's whole run of both configurations (both modes, SS, TT and
+Every figure comes from run 2026-12-24-release-1.5 (runs/runs.rst): `make signoff` on a clean checkout
+of commit `93d1980`, the sign-off command's whole run of both configurations (both modes, SS, TT and
 FF, extracted parasitics) on the one routed layout, and the project's own checks of that layout. The
-commits after `31de027` add the hold-buffer trace, fix the metal-only ECO stage's patch construction
-and move its cases onto the new copier, let two lists of DRC seeds run side by side, and move the
-placed check's constraint case onto the fast grade's files (none of these is read by the release
-run), and change documents, run records, runs/signoff.csv, doc/correlation.rst's tables, the picture
-and tb/pending; no RTL, constraint or setting of the release's layout flow.
+commits after `93d1980` change the metal-only ECO stage's scripts (not read by the release run), the
+run records, runs/signoff.csv, doc/correlation.rst's tables, the picture and this file.
 
 | target | specification | 1.0 GHz (`partitioner`) | 1.1 GHz (`partitioner_fast`) | check |
 |---|---|---|---|---|
-| core clock, func | 1.0 GHz and 1.1 GHz at SS with 5% OCV, 3% setup uncertainty | setup +116.8 ps, TNS 0 | setup +28.5 ps, TNS 0 | sign-off `slack` |
-| hold | met at FF, 8 ps uncertainty | +6.9 ps at FF, +28.5 ps at SS | the same | sign-off `slack` |
-| scan shift mode | 10 ns, every port 3.0 ns | setup +652 ps, hold +6.9 ps | the same | sign-off `slack` |
+| core clock, func | 1.0 GHz and 1.1 GHz at SS with 5% OCV, 3% setup uncertainty | setup +101.3 ps, TNS 0 | setup +13.1 ps, TNS 0 | sign-off `slack` |
+| hold | met at FF, 8 ps uncertainty | +9.9 ps at FF, +32.2 ps at SS | the same | sign-off `slack` |
+| scan shift mode | 10 ns, every port 3.0 ns | setup +672 ps, hold +9.9 ps | the same | sign-off `slack` |
 | crossings | bounded at 909 ps in both modes | held | held | sign-off `sdc`, `constrained` |
-| throughput | at least 2.0 requests a cycle (`bench_requests_per_cycle`) | 2.0000 | the same RTL and bench | bench run `test=workload` |
+| throughput | at least 2.0 requests a cycle (`bench_requests_per_cycle`) | 2.0000 in a workload whose two ports never present one line in the same cycle (port 0 even lines, port 1 odd); 1.9999 with random lines on both ports (`make workload-random-lines`, in the simulator, where the default workload also gives 2.0000) | the same RTL and bench | bench run `test=workload` |
 | port to queue write, uncontended | at most 7 cycles | held on every uncontended request of every run | the same | bench check `latency` |
 | copier under reads of its issue line | at most one lost cycle a line | held | the same | bench check `hot_issue_line` |
-| size | about 50,000 cells, ceiling 100,000 | 51,349 synthesized (release 1.3: 50,727, +1.2%), 61,073 placed (1,740 of them spares) | the same | sign-off `size` |
-| SLVT share | at most 32% of cells | 1.33%, spares counted | the same | `make cells` |
-| cell lists | no cell outside the production, clock-tree and hold-buffer lists | none outside; 403 clock-tree cells, 1,822 hold buffers | the same | `make cells` |
+| size | about 50,000 cells, ceiling 100,000 | 52,132 synthesized (release 1.4: 51,349, +1.5%), 62,230 placed (1,740 of them spares) | the same | sign-off `size` |
+| SLVT share | at most 32% of cells | 1.25%, spares counted | the same | `make cells` |
+| cell lists | no cell outside the production, clock-tree and hold-buffer lists | none outside; 565 clock-tree cells, 2,910 hold buffers | the same | `make cells` |
 | outline | frozen at 202.716 x 128.520 um | held | held | sign-off `goals` |
-| utilization | 52% at the start | 52.0% at the floorplan, 59.0% routed | the same | `make floorplan`, sign-off `placement` |
-| M7 reservation | a third of the M7 tracks, in channels free of block metal | 36 channels, 1,080 usable tracks of 3,167 (at least 1,056), no block shape in a channel | the same | `make channels`, `make check` |
-| power (TT, workload) | 5 mW a memory at 1.0 GHz, 5.5 mW at 1.1 GHz | 83.76 mW (64.4 mW in the memories) | 91.78 mW (70.6 mW in the memories) | sign-off `power` |
-| static IR drop | 2.5% on each rail | 1.26% on VDD (8.8 mV), 1.36% on VSS (9.5 mV) | 1.39% on VDD (9.7 mV), 1.50% on VSS (10.5 mV) | sign-off `ir` |
-| DRC, LVS, routing | clean | clean, 0 router markers | the same layout | sign-off `drc`, `lvs`, `routing` |
-| spare cells | a plan's mix, about 1 to 2%, every cell within a stated distance of each type | 87 groups, 1,740 cells (2.85% of the cells), 163.6 um2 (1.96% of the area); every standard cell within 16.6 to 18.9 um of each type, against 25 um; inputs tied, outputs open, off the chains | the same | `make spares` |
-| metal-only ECO | a scripted stage, rehearsed with frozen base layers, equivalence, timing, DRC and LVS | control (8-bit compare) on this release: 27 spares, 56 nets, 565 um of wire, EQUIVALENT to its changed RTL, 14 of 14 sign-off checks of its configuration (setup +75.4 ps at SS through the patch) | not rehearsed; the stage's own timing read -33.6 ps at 909 ps through this patch | the targets of `make eco-rehearsals` for the control case |
+| utilization | 52% at the start | 52.0% at the floorplan, 59.2% routed | the same | `make floorplan`, sign-off `placement` |
+| M7 reservation | a third of the M7 tracks, in channels free of block metal | 36 channels, 1,080 usable tracks of 3,167 (at least 1,056), no block shape in a channel (0 of 42,254) | the same | `make channels`, `make check` |
+| power (TT, workload) | 5 mW a memory at 1.0 GHz, 5.5 mW at 1.1 GHz | 83.61 mW (64.4 mW in the memories) | 91.62 mW | sign-off `power` |
+| static IR drop | 2.5% on each rail | 1.28% on VDD (9.0 mV), 1.32% on VSS (9.2 mV) | 1.41% on VDD (9.9 mV), 1.45% on VSS (10.2 mV) | sign-off `ir` |
+| DRC, LVS, routing | clean | clean, 0 router markers; DRC on 188 of the 273 windows over nine draws | the same layout | sign-off `drc`, `lvs`, `routing` |
+| spare cells | a plan's mix, about 1 to 2%, every cell within a stated distance of each type | 87 groups, 1,740 cells; every standard cell within 16.7 to 19.5 um of each type, against 25 um; inputs tied, outputs open, off the chains | the same | `make spares` |
+| metal-only ECO | a scripted stage, rehearsed with frozen base layers, equivalence, timing, DRC and LVS | on this release (run 2026-12-24-eco-rehearsals): one_gate and flop pass 14 of 14 checks of their configuration and are EQUIVALENT to their changed RTL; **control is EQUIVALENT but fails `slack` (setup -44.4 ps at SS through its patch)**; control passed on release 1.4 (commit `31de027`) | not rehearsed | the targets of `make eco-rehearsals` |
 | equivalence | routed netlist equal to the RTL, scan held off | EQUIVALENT | the same | `make equivalence-final`, sign-off `equiv`, `rtl` |
 | gate simulation | every bench run on the synthesized and the routed netlist | 20 of 20 | 20 of 20 | sign-off `gatesim` |
 | scan chains | 16 chains, 15 on `clk`, one on `ring_clk` | 15 of 705 or 706 flops, one of 178; every bit shifts through | the same | `make scan-shift` |
 | control outputs after reset | none unknown | none unknown (8 outputs) | the same | `make reset-x` |
-| clock tree | (sign-off: slew 60 ps at TT, port registers within 5% of the period) | `clk` insertion 173.0 to 191.0 ps at SS over the registers, skew 18.0 ps; memories 178.4 to 195.5 ps; port registers within 6.2 ps of the mean | the same, within 45.45 ps allowed | `make figures`, sign-off `clocks` |
+| clock tree | (sign-off: slew 60 ps at TT, port registers within 5% of the period) | `clk` insertion 177.2 to 206.5 ps at SS over the registers, skew 29.4 ps; memories 194.8 to 219.8 ps; port registers within 10.9 ps of the mean | the same, within 45.45 ps allowed | `make figures`, sign-off `clocks` |
 | pre-route layer R and C, M2 to M7 | within 5% of the kit's extraction | within 0.88% (measured on the fast grade's layout) | | `make correlation` |
-| estimated against extracted wire delay | median within 10%, short and long nets apart | +5.0% short (162,672 arcs), -5.3% long (260 arcs) | | `make correlation` |
-| post-route against post-CTS slack | median over the 500 worst endpoints no more than 25 ps worse | 16.0 ps worse (at 909 ps) | | `make correlation` |
+| estimated against extracted wire delay | median within 10%, short and long nets apart | +4.9% short (162,047 arcs), +7.5% long (162 arcs) | | `make correlation` |
+| post-route against post-CTS slack | median over the 500 worst endpoints no more than 25 ps worse | 6.0 ps better (at 909 ps) | | `make correlation` |
 | copy rate | one line in six cycles at 64 entries (8.3 at 48 by the same relation) | **9.59 cycles a line** at 48 entries (7.26 at 64) | the same cycles | bench run `test=workload` |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | the same | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | the same | sign-off `mutants` |
-| views | GDS, LEF, Liberty at SS, TT and FF for each grade, netlists, SPEF, SDC of each mode and grade, pin order | all written and read back, 8 of 8 parts, both grades' periods and models; shift models at SS and FF within 0.52 ps of the flat block at every scan port | the same views, `partitioner_fast_*` | `make views-check`, `make views-cases` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | the same | sign-off `mutants` |
+| views | GDS, LEF, Liberty at SS, TT and FF for each grade, netlists, SPEF, SDC of each mode and grade, pin order | all written and read back, 8 of 8 parts, both grades' periods and models; shift models at SS and FF within 0.50 ps of the flat block at every scan port | the same views, `partitioner_fast_*` | `make views-check`, `make views-cases` |
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit `31de027`. The block is implemented once, against the fast grade's constraints,
-and that one layout is signed off at 1.0 GHz and at 1.1 GHz. It keeps the function, the ports, the
-outline, the pins, the memories, the technology setup and every cycle count. What changed:
+Release 1.5 is commit `93d1980`. It keeps the ports, outline, pins, memories, technology setup, flow
+settings and the cycle counts of normal operation of release 1.4 (commit `31de027`), and mends three
+reset defects, each named by a bench check that fails on release 1.4 (design review DR-41 to DR-43):
 
-- Constraints. `constraints/func_fast.sdc` sets `clk` at 909 ps with 27.27 ps of setup uncertainty;
-  both grades' files read the ports, derates and crossings from `constraints/func_interface.sdc`, and
-  the crossings are bounded at 909 ps in both modes. `signoff/partitioner_fast.toml` with its own
-  design description (`design_fast.json`, `clk` at 0.909 ns) judges the same build files.
-- Synthesis and every layout stage run at 909 ps (doc/flow.rst, Speed grades and margins).
-- RTL, where release 1.3's timing at 909 ps showed a port's load as the cause (run
-  2026-12-23-fast-grade-read): the free ingress entry is written on the registered ready, so
-  `request_valid` no longer gates the 128 entry enables (-37.8 ps before); the copier's beats leave
-  through a two-entry output buffer written without `copy_wr_ready`, which no longer drives about 550
-  enables (-9.9 ps). The ports behave cycle for cycle as before; reviewed against the requirements and
-  the specification (design review DR-35 to DR-40).
-- Grid: the M8 and M9 strap pairs every 10.8 um in place of 21.6, every earlier strap kept; the M5
-  pitch and phase and the M7 channels are the technology setup's, unchanged.
-- Views of both grades, and `make hold-buffers`, which traces each hold buffer to its kind of path
-  (runs 2026-12-23-fast-grade-read and 2026-12-23-fast-grade-closing).
+- a core reset between the hazard tracker's grant of a copier table access and the access wrote the
+  bridge's last ring access into a region entry or hash row (checks `table_kept`, `migration_lines`).
+  The copier's table request follows its phase alone.
+- a request port took a transfer at the second edge of a core reset (check `reset_ready`).
+  `request_ready` is gated by the core reset.
+- after a one-cycle ring reset that cut a read, the next read was answered with the cut read's data
+  (check `cut_read`). The node stays busy for two ring cycles after a ring reset that cut an access.
 
-The closing needed one layout attempt (run 2026-12-23-fast-grade-closing); a first form of the
-copier's buffer, with three entries, read ahead under back-pressure and failed the bench's
-`hot_issue_line` check by one cycle, and was replaced before any sign-off. The figures against release
-1.3 are in runs/2026-12-23-release-1.4.rst, with their causes: setup at SS +50.5 to +116.8 ps at 1.0
-GHz, hold at FF +10.6 to +6.9 ps (a port path, within the routed repair's target), power 83.63 to 83.76
-mW, drop on VDD 2.33% to 1.26%.
+The specification, interface and integration notes say at which edge each port is seen low in a core
+reset. The layout is new (6_final.def sha256 755c415408dd), so the top takes every view anew. Its
+figures against release 1.4 are in run 2026-12-24-release-1.5: setup at SS +101.3 and +13.1 ps (1.0
+and 1.1 GHz), hold at FF +9.9 ps, 783 more synthesized cells and 1,088 more hold buffers, whose causes
+were not traced.
 
 | item | state |
 |---|---|
 | sign-off run, both grades | `SIGNOFF PASS`: 28 checks pass in each |
-| `signoff run --release`, both grades | `SIGNOFF PASS`: 29 checks pass in each, the record of runs/signoff.csv among them (17 of 17) |
+| `signoff run --release` | fast grade `SIGNOFF PASS`, 29 checks (record 17 of 17); the 1.0 GHz run stopped before its verdict, open |
 | own checks | all pass |
-| read of release 1.3 at 909 ps, hold-buffer trace | closed: run 2026-12-23-fast-grade-read |
-| fast grade | closed: `SIGNOFF PASS` at 1.1 GHz |
-| locked bench and model | unchanged; 14 of 14 runs pass |
-| metal-only ECO, control case on this release | closed at 1.0 GHz |
-| DRC draws of release 1.3's seeds | 53 of 59 seeds run, all clean; 263 of 273 windows drawn, 10 not drawn |
+| reset defects DR-41 to DR-43 | closed: each check fails on release 1.4 and passes here, and its bench case fails (9 of 9 caught) |
+| metal-only ECO on this layout | one_gate and flop pass; control fails setup by 44.4 ps, open |
+| DRC draws on this layout | 9 runs, all clean; 188 of 273 windows drawn, 85 not drawn |
 | copy rate | open, 9.59 cycles a line at 48 entries |
-| signed off | `SIGNOFF PASS` at both grades from the sign-off command, with the flow figures holding on the same run; the copy rate stays open |
-
-The sign-off `rtl` check notes that 5 of its 34,648 compare points (`u_tracker.channel_room_q`) rest
-on 20,000 random cycles rather than a proof. The project's own proof of the routed netlist
-(`make equivalence-final`) ended EQUIVALENT, comparing every output and memory pin with the registers
-free, so it covers those five registers at every output and memory pin they reach, though not register
-by register, with `scan_en` held at 0.
+| signed off | `SIGNOFF PASS` at both grades from the sign-off command, with the flow figures holding on the same run; the items above stay open |
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit `11e154b`. It has changed twice since: at commit `089f6a1`, for the
-copy rate (review row DR-24), and at commit `219e0ba`, for the fast grade (review rows DR-30 and DR-35
-to DR-40); each commit names its reason. The outline is fixed with it:
+The RTL was frozen at commit `11e154b`. It has changed three times since: at commit `089f6a1`, for the
+copy rate (review row DR-24), at commit `219e0ba`, for the fast grade (review rows DR-30 and DR-35
+to DR-40), and at commit `cf5fae2`, for the reset defects that the bench checks of commit `5d5ee69`
+show (review rows DR-41 to DR-43); each commit names its reason. The outline is fixed with it:
 
 | item | figure |
 |---|---|
@@ -135,13 +117,18 @@ A later change of the RTL needs its reason from a report, a review row or a fail
 
 ## Open items
 
-The copy rate stands in tb/pending with its figure and cause, and the DRC draws of release 1.4 are not
-complete. The testbench and the reference model
-are locked while the fast grade is pushed, and tb/pending is the one list of open items.
+The copy rate stands in tb/pending with its figure and cause. tb/pending stays locked; the testbench
+and the reference model are not.
 
-- DRC on every window of release 1.4: 53 of release 1.3's 59 seeds were run again on this layout, all
-  clean, and drew 263 of the 273 windows; seeds 186, 190, 196, 198, 199 and 225 were not run, and ten
-  windows, listed in run 2026-12-23-release-1.4, were drawn by none of the runs.
+- `signoff run signoff/partitioner.toml --release` on the release build was stopped before its
+  verdict. The fast grade's passed, and `make signoff` passed both configurations.
+- Control rehearsal of the metal-only ECO stage on release 1.5's layout: EQUIVALENT to its changed
+  RTL, but setup at SS misses by 44.4 ps through its patch (run 2026-12-24-eco-rehearsals). This layout
+  brings the 8-bit compare's inputs late from weak drivers, and only one group's XOR2 and XNOR2 spares
+  lie within 5 um of them. The control case passed on release 1.4's layout.
+- DRC on every window of release 1.5: nine draws (the release run's and seeds 1, 35, 25, 33, 21, 53, 5
+  and 19), all clean, reached 188 of the 273 windows. The 85 others are listed by run
+  2026-12-24-release-1.5.
 - Copy rate, 9.59 cycles a line at 48 tracker entries. The requirement reads one copied line per
   six cycles at 64 entries, over a 200-cycle DRAM round trip with half the entries forming the copy
   window, which gives one in 8.3 at 48 by the same relation. A copy entry lives 227.9 cycles: 208.4 on
@@ -167,14 +154,17 @@ round on the routed database still sizes cells for slack and area together (607 
 ports, at one point of each table and on each port's worst edge, and there is no shift model at TT.
 The models' clock-to-output arcs carry no derate, so the top's own cell derates apply to them. The
 bench does not check the beat rate within a copy write, and a change that halves it leaves every run
-passing (DR-37), while the bench is locked. The bench drives zero data on a request port whose valid is
+passing (DR-37). The control mutant that shortens the ring slave's drain after a cut access from two
+ring cycles to one survives. The second cycle matters only where the core acknowledges a cut access
+more than about one ring cycle late, which the bench cannot bring about at the specified clocks
+without overlapping the resets, and without it the node serves that access correctly. The throughput
+workload's lines come from pools of up to 512 a region, so with `+random_lines` the ports seldom
+meet on one line, and the collide run, not this figure, measures same-line pairs. The bench drives zero data on a request port whose valid is
 low, while a free ingress entry now follows the port's data, so the power figures understate that
-toggling (DR-40). The worst hold path at FF (+6.9 ps, a completion port into its first register) lies
-above the routed repair's 5 ps target but below the 10 ps margin of the tree stage's repair. The
-post-route against post-CTS figure moved 48.5 ps toward its limit at 909 ps (16.0 ps worse, limit 25),
-and its cause is not traced. The control ECO is signed off at 1.0 GHz; the stage's own timing read
--33.6 ps through the same patch at 909 ps, so a metal-only change on the fast grade needs a patch
-timed and signed off at 1.1 GHz. The long class of the wire-delay figure holds 215 arcs, all on
+toggling (DR-40). The worst hold path at FF (+9.9 ps, a scan link in the bridge) lies above the routed repair's 5 ps
+target but below the 10 ps margin of the tree stage's repair. The ECO rehearsals are signed off at 1.0 GHz only, so a metal-only change on the fast grade needs a
+patch timed and signed off at 1.1 GHz. The bench check `table_kept` reads back only the table words
+that the bench wrote, and its sweep of reset offsets was set at the bench's clock phases. The long class of the wire-delay figure holds 215 arcs, all on
 nets with a range; the derived estimate meets it because the router estimates those nets on the
 range's layer values, and its net capacitance on them is 23% high. The figures of what the ranges did
 to wire length, global-route usage and the paths from the memories come from sessions outside the
@@ -206,8 +196,7 @@ sign-off of both grades on the one layout (`signoff run signoff/partitioner.toml
 `signoff run signoff/partitioner_fast.toml --record`, which write runs/signoff.csv) and then the
 project's own checks of the routed block: channels, spares, equivalence-final, scan-shift, reset-x,
 cells, figures, correlation and views-check. Every step runs, and the target fails if any of them
-failed. It took 39.7 minutes on 8 threads for release 1.4 (23.0 for release 1.3, with one
-configuration).
+failed. It took 38.1 minutes on 8 threads for release 1.5.
 
 | target | what it does |
 |---|---|
@@ -231,6 +220,7 @@ configuration).
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make signoff` | everything above that judges the routed block, at both grades, from a clean checkout |
 | `make sim` | every bench run in the four-state simulator |
+| `make workload-random-lines` | `test=workload` with random lines on both ports, in the simulator |
 | `make model` | the Murphi models (about 15 minutes, outside CI; needs the Debian packages rumur and gcc) |
 | `make picture` | doc/images/layout.png, with the spare groups boxed |
 
@@ -247,7 +237,7 @@ synthesis, layout, simulation and equivalence tools that tools/ names with their
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file (rtl/files.f) |
 | macros/ | behavioural models of the SRAM macros |
-| tb/, model/ | self-checking testbench and reference model (locked), the list of open items (tb/pending), and the Murphi models |
+| tb/, model/ | self-checking testbench and reference model, the list of open items (tb/pending, locked), and the Murphi models |
 | constraints/ | SDC for the `func` mode of each grade, their shared interface constraints, and the `shift` mode |
 | flow/lib/ | the stage library: setup, floorplan, scan flop swap, placement with the long nets' layer ranges, clock tree, routing, ECO, views, stream and picture |
 | flow/tech/ | the technology setup that every block inherits, its checks, and the wire estimate |
