@@ -41,7 +41,8 @@ Sign-off
 
 ``make signoff`` gave ``SIGNOFF PASS partitioner: 28 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults, record`` and ``SIGNOFF PASS partitioner_fast: 28 passed`` with the same list, and the
-two ``--release`` runs ``SIGNOFF PASS ... 29 passed`` each, record 17 of 17. From the 1.0 GHz run::
+two ``--release`` runs ``SIGNOFF PASS ... 29 passed`` each, record 17 of 17 (a first 1.0 GHz
+``--release`` run was stopped before its verdict and run again). From the 1.0 GHz run::
 
     PASS  slack        36 of 36 items passed
             setup/func/SS  0.10132 ns, req1_valid to u_ingress1.ready_q$_SDFF_PP0_/D

@@ -22,8 +22,7 @@ on a clean checkout of `93d1980` built the layout once, against the fast grade's
 `SIGNOFF PASS partitioner: 28 passed` (1.0 GHz) and `SIGNOFF PASS partitioner_fast: 28 passed` (1.1 GHz),
 each with `not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check of
 the routed block passed. `signoff run --release` on the same build gave `SIGNOFF PASS ... 29 passed`
-for the fast grade; the same run of the 1.0 GHz configuration was stopped before its verdict and is
-open. Release 1.5 mends three reset defects of release 1.4 (design review DR-41 to DR-43). Open: the
+for both. Release 1.5 mends three reset defects of release 1.4 (design review DR-41 to DR-43). Open: the
 copy rate (9.59 cycles a line, in tb/pending), the control rehearsal of the metal-only ECO stage on
 this layout (setup -44.4 ps through its patch), and the 85 DRC windows that no draw of this layout
 reached (run 2026-12-24-release-1.5).
@@ -92,7 +91,7 @@ were not traced.
 | item | state |
 |---|---|
 | sign-off run, both grades | `SIGNOFF PASS`: 28 checks pass in each |
-| `signoff run --release` | fast grade `SIGNOFF PASS`, 29 checks (record 17 of 17); the 1.0 GHz run stopped before its verdict, open |
+| `signoff run --release`, both grades | `SIGNOFF PASS`: 29 checks pass in each, the record of runs/signoff.csv among them (17 of 17) |
 | own checks | all pass |
 | reset defects DR-41 to DR-43 | closed: each check fails on release 1.4 and passes here, and its bench case fails (9 of 9 caught) |
 | metal-only ECO on this layout | one_gate and flop pass; control fails setup by 44.4 ps, open |
@@ -120,8 +119,7 @@ A later change of the RTL needs its reason from a report, a review row or a fail
 The copy rate stands in tb/pending with its figure and cause. tb/pending stays locked; the testbench
 and the reference model are not.
 
-- `signoff run signoff/partitioner.toml --release` on the release build was stopped before its
-  verdict. The fast grade's passed, and `make signoff` passed both configurations.
+
 - Control rehearsal of the metal-only ECO stage on release 1.5's layout: EQUIVALENT to its changed
   RTL, but setup at SS misses by 44.4 ps through its patch (run 2026-12-24-eco-rehearsals). This layout
   brings the 8-bit compare's inputs late from weak drivers, and only one group's XOR2 and XNOR2 spares
