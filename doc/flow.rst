@@ -264,14 +264,14 @@ the placement, the pins, their order, the outline and the clock tree; a used spa
 sink of the tree, is listed under ``except`` with its reason. Its ``files.synth`` is the changed RTL's
 synthesis and its design file lists the changed RTL. A later ECO copies one of these configurations.
 
-State after release 1.3: the three rehearsals are made, proved against their changed RTL and signed off
-(14 of 14 checks each) on the release's routed database (run 2026-12-23-eco-timed-rehearsals, commit
-``bc27a83``). The control patch (29 spares, an 8-bit compare behind table write data that arrives
-about 650 ps into the cycle) has +61.1 ps of setup at SS through it at sign-off and its largest slew at a
-spare input is 282 ps against 320. It first missed by 63.0 ps (run 2026-12-23-release-1.3-rehearsals);
-the mapping for speed with the base's timing, the shared roots and the timed rounds of the assignment
-closed it. The slew target of the rounds was set on that case, whose trials read its worst tap
-35 to 90 ps lower than the routed extraction did.
+State on release 1.5 (run 2026-12-24-eco-rehearsals, stage of commit ``d0415a9``): the three rehearsals are
+made and proved EQUIVALENT to their changed RTL on the release's routed database. One_gate and flop pass
+14 of 14 checks of their configuration. The control patch (38 gates, an 8-bit compare behind table write
+data) fails ``slack``: setup at SS misses by 44.4 ps through it, since this layout brings the compare's
+inputs in at 543 to 613 ps from weak drivers and only one group's XOR2 and XNOR2 spares lie within about
+5 um of them. The README lists it as open. The slew target of the stage's rounds was set on
+the control case of release 1.3, whose trials read its worst tap 35 to 90 ps lower than the routed
+extraction did.
 
 Technology setup
 ----------------

@@ -88,8 +88,8 @@ functional SDC view and timing models, and the port budgets in nanoseconds are t
 two clocks are asynchronous. Every path between them goes through the ring handshake's two-stage
 synchronizers (``u_ring.request_q`` into the core and ``u_bridge.acknowledge_q`` back), whose data is
 held stable while qualified, so the top needs no timing between the clocks and must not balance them.
-The block's own clock tree starts at the ``clk`` pin. Its insertion delay at SS is 173.0 to 191.0 ps
-to the registers and 178.4 to 195.5 ps to the memories (run 2026-12-23-release-1.4, ``make figures``),
+The block's own clock tree starts at the ``clk`` pin. Its insertion delay at SS is 177.2 to 206.5 ps
+to the registers and 194.8 to 219.8 ps to the memories (run 2026-12-24-release-1.5, ``make figures``),
 so the top balances its flops against the pin with the latency of the Liberty model.
 
 ``rst_n`` and ``ring_rst_n`` are active low and synchronous to their clocks, and each is registered at the
@@ -116,15 +116,14 @@ of the two instances may be joined or kept apart; ``scan_en`` of both must come 
 Supply
 ------
 
-VDD and VSS are the block's M9 straps, 1.6 um wide at a 10.8 um pitch each (21.6 um up to release
-1.3), full height. The top joins them from above along their length. The block's share of the static
+VDD and VSS are the block's M9 straps, 1.6 um wide at a 10.8 um pitch each, full height. The top joins them from above along their length. The block's share of the static
 drop is 2.5% of the supply on each rail, judged with the straps fed along their length and each memory
 at 5 mW at 1.0 GHz and 5.5 mW at 1.1 GHz (a register file at its own clock-pin power, which is
-higher). In run 2026-12-23-release-1.4 the block drew 83.8 mW at 1.0 GHz and 91.8 mW at 1.1 GHz at TT
-in the bench's workload (64.4 and 70.6 mW in the memories), and the sign-off ``ir`` check found 8.8 mV
-(1.26%) and 9.7 mV (1.39%) on VDD, and 9.5 mV (1.36%) and 10.5 mV (1.50%) on VSS, the worst nodes by
-the south band's queue memories. Up to release 1.3, with straps every 21.6 um, the east region
-table's supply pin dropped 16.3 mV (2.33%) at 1.0 GHz. The memories' share rests on their typical views and is an estimate.
+higher). In run 2026-12-24-release-1.5 the block drew 83.6 mW at 1.0 GHz and 91.6 mW at 1.1 GHz at TT
+in the bench's workload (64.4 and 70.6 mW in the memories), and the sign-off ``ir`` check found 8.98 mV
+(1.28%) and 9.87 mV (1.41%) on VDD, and 9.24 mV (1.32%) and 10.2 mV (1.45%) on VSS, the worst nodes at
+the clock buffer of a queue memory in the south band (``u_queues.u_queue3``). The memories' share rests
+on their typical views and is an estimate.
 
 M7 channels
 -----------
@@ -234,8 +233,30 @@ The models leave out the following, which the top must supply or accept:
 
 ``checks/views/check_views.py`` reads each view back against the design (``make views-check``). It
 times each shift model in a wrapper against the flat block with the model's own constraints. On the
-layout of run 2026-12-22-release-1.2, the times at every scan port agreed within 0.49 ps at SS and
-0.30 ps at FF, against a tolerance of 1.5 ps. The crossing arcs of ``scan_en`` are not compared.
+layout of run 2026-12-24-release-1.5, the times at every scan port agreed within 0.50 ps at SS and
+0.39 ps at FF, against a tolerance of 1.5 ps. The crossing arcs of ``scan_en`` are not compared.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 mends three reset defects of release 1.4 (design review DR-41 to DR-43). The outline, the
+pins (names, edges, layers and places), the supply pins, the M7 channels and the blockages of the
+abstract are those of release 1.4, and so are the functional and shift constraints. Two behaviours
+at the ports in a reset change, as Clocks and resets and the interface document's reset table give
+them: in a core reset ``req0_ready`` and ``req1_ready`` are low from edge 2, so no request is taken
+at that edge, and after a ring reset that cut an access the node stays busy for up to the first two
+ring cycles after the reset, until the core's acknowledge of the cut access can no longer reach it.
+Inside the block, a core reset no longer lets the copier write the bridge's last ring access
+into a table.
+
+The layout is new (6_final.def sha256 755c415408dd, run 2026-12-24-release-1.5), so the top takes
+every view anew. Clocks and resets gives its clock insertion delay and Supply its power and drop.
+The block's own hold at FF is 9.9 ps, on a scan link inside the bridge, and the mean clock-to-output
+of the functional models is 427.5 ps at SS, 294.4 ps at TT and 220.0 ps at FF at both grades
+(views-check of the same run). A metal-only change on the spares is rehearsed on this layout at
+1.0 GHz (run 2026-12-24-eco-rehearsals): a one-gate change and a change that uses a spare flop pass
+their sign-off configurations, and a change that adds an 8-bit frame compare to the copier's
+settling count misses setup at SS by 44.4 ps through its patch.
 
 Changes in release 1.4
 ----------------------
@@ -247,15 +268,9 @@ are new: the M9 straps of each net stand every 10.8 um, so the LEF has twice as 
 shapes, and the M8 straps under them are obstructed as before; the straps of release 1.3 keep their
 places. The RTL changed in two places without a change at the ports: the ingress entries are written on
 the registered ready, and the copy write outputs come from a two-entry output buffer through a select
-on its registered read pointer (port table above). The layout is new (6_final.def sha256
-baf4a079bd0e, run 2026-12-23-release-1.4), so the top takes every view anew. Its clock insertion
-delay is given in Clocks and resets. The block's own hold at FF is 6.9 ps, on a completion port's
-first register. The crossings between ``clk`` and ``ring_clk`` are bounded at 909 ps in both modes. The
-block draws 83.8 mW at 1.0 GHz and 91.8 mW at 1.1 GHz at TT in the bench's workload, and the sign-off
-``ir`` check finds 1.26% (1.0 GHz) and 1.39% (1.1 GHz) on VDD and 1.36% and 1.50% on VSS. The fast
-models' minimum period of ``clk`` at SS is 885.0 ps, under 909. A metal-only change on the spares is
-timed against the fast grade's constraints by the ECO stage; the control rehearsal of run
-2026-12-23-release-1.4 passes at 1.0 GHz and misses at 909 ps in the stage's own timing.
+on its registered read pointer (port table above). The crossings between ``clk`` and ``ring_clk`` are
+bounded at 909 ps in both modes. The layout was new (6_final.def sha256 baf4a079bd0e), so the top took
+every view anew; run 2026-12-23-release-1.4 gives that layout's figures.
 
 Changes in release 1.3
 ----------------------
@@ -265,13 +280,8 @@ blockages of the abstract are those of release 1.2, and the LEF abstract has the
 The block now holds 87 groups of spare cells (1,740 cells, Layout, Spare cells), which appear in the
 netlists as cells with tied inputs and open outputs; they have no port and no timing arc, and the spare
 flops are on no scan chain. The placement, clock trees, repairs and routing are new, so every view is
-written again from the new layout (6_final.def sha256 79108fc77fd0, run 2026-12-23-release-1.3) and the
-top takes all of them anew. The register arrivals of ``clk`` at SS are 177.5 to 195.7 ps (``make
-figures``; 174.8 to 197.2 ps in release 1.2), and the memories' clock pins arrive at 182.5 to 200.3 ps,
-within 5 ps of the latest register; the top balances its tree to the new models. The block's own hold
-at FF is 10.6 ps (7.9 ps in release 1.2), on a scan input inside the copier; the mean clock-to-output
-of the functional models is 406.9 ps at SS, 281.0 ps at TT and 210.4 ps at FF (views-check of run
-2026-12-23-release-1.3). A first candidate of release 1.3 (commit ``dc50769``) had 68 groups of spares
+written again from the new layout (6_final.def sha256 79108fc77fd0), and the top took all of them
+anew; run 2026-12-23-release-1.3 gives that layout's figures. A first candidate of release 1.3 (commit ``dc50769``) had 68 groups of spares
 and another layout; its views are superseded. A later metal-only change on the spares keeps the outline,
 pins and abstract; it changes the netlists, SPEF, GDS and timing models, which the top then takes again.
 
@@ -289,14 +299,13 @@ The timing models moved as follows against release 1.1, over the 1,668 arcs of t
 by the largest value of each table (a comparison outside the committed scripts): by 12.3 ps at the
 median at SS and 6.1 ps at FF. At SS the clock-to-output of ``scan_out[11]``, ``[13]`` and ``[14]``
 grew by 81 to 93 ps, outputs that only the shift models time at the top, and the setup of port 1's
-request inputs and of ``credit_return[11]`` fell by up to 85 ps. The block's own hold at FF is 7.9 ps
-(10.4 ps in release 1.1), on the inputs of the copy read return and of port 1's requests; the top's
-hold into these ports reads the new FF model.
+request inputs and of ``credit_return[11]`` fell by up to 85 ps. The block's own hold at FF was 7.9 ps
+(10.4 ps in release 1.1), on the inputs of the copy read return and of port 1's requests.
 
 Open targets
 ------------
 
-Release 1.3 (commit ``db7a901``) passes the sign-off command, and the flow figures of the requirements
-hold on the same run. One target of the requirements stays open: the copy rate stays below the
-requirement's figure, which touches the block's function and not these views. The README gives it
-with its figure and cause.
+Release 1.5 (commit ``93d1980``) passes the sign-off command at both grades, and the flow figures of
+the requirements hold on the same run (run 2026-12-24-release-1.5). One target of the requirements
+stays open: the copy rate stays below the requirement's figure, which touches the block's function
+and not these views. The README gives it with its figure and cause.

@@ -142,7 +142,7 @@ estimate with the layer ranges of the long nets (doc/correlation.rst).
 Weaknesses that no check fails on: the one surviving mutant inverts a compaction term that only a
 hash row with nine or more pivots reaches, which the specification leaves undefined. The sign-off DRC
 runs on 55 of the die's 273 windows a run, as the sign-off command draws them; the draws of release
-1.4 are in run 2026-12-23-release-1.4. The memories have typical
+1.5 are in run 2026-12-24-release-1.5. The memories have typical
 timing views only, so their paths, power, drop and the views' timing through them are estimates. The
 scan shift simulation runs without delays and with both clocks in phase, so it does not see hold on
 the chain links, which timing covers. The reset check sees only the eight control outputs. The ECO
@@ -162,14 +162,15 @@ low, while a free ingress entry now follows the port's data, so the power figure
 toggling (DR-40). The worst hold path at FF (+9.9 ps, a scan link in the bridge) lies above the routed repair's 5 ps
 target but below the 10 ps margin of the tree stage's repair. The ECO rehearsals are signed off at 1.0 GHz only, so a metal-only change on the fast grade needs a
 patch timed and signed off at 1.1 GHz. The bench check `table_kept` reads back only the table words
-that the bench wrote, and its sweep of reset offsets was set at the bench's clock phases. The long class of the wire-delay figure holds 215 arcs, all on
-nets with a range; the derived estimate meets it because the router estimates those nets on the
-range's layer values, and its net capacitance on them is 23% high. The figures of what the ranges did
+that the bench wrote, and its sweep of reset offsets was set at the bench's clock phases. The long class of the wire-delay figure holds 162 arcs, 145 of
+them from memories (run 2026-12-24-release-1.5); the derived estimate meets it because the router
+estimates the nets with a range on the range's layer values, and its net capacitance on the long
+arcs is 22.6% high. The figures of what the ranges did
 to wire length, global-route usage and the paths from the memories come from sessions outside the
 committed scripts. Setup slack moves by tens of picoseconds between layouts of the same netlist as the
 repairs take another course (+49.8 ps on release 1.1, +23.4 ps on release 1.2, +50.5 ps on release 1.3). The
-issue counter's increment is still a ripple carry from synthesis; with its flavours kept it has
-+125.9 ps. The metal-only ECO stage's proof against the changed RTL reads a copy of the ECO netlist in
+issue counter's increment is still a ripple carry from synthesis; with its flavours kept it had
++125.9 ps on release 1.3 (run 2026-12-23-release-1.3). The metal-only ECO stage's proof against the changed RTL reads a copy of the ECO netlist in
 which a used spare flop is renamed to its register (the proof found no relation for the spare's own
 name), and its proof of a difference from the unchanged design pairs registers by name and shows one
 simulated witness, not a trace from reset. Its estimate of the spares near one place (five groups on
