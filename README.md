@@ -33,7 +33,8 @@ Every figure comes from run 2026-12-24-release-1.5 (runs/runs.rst): `make signof
 of commit `93d1980`, the sign-off command's whole run of both configurations (both modes, SS, TT and
 FF, extracted parasitics) on the one routed layout, and the project's own checks of that layout. The
 commits after `93d1980` change the metal-only ECO stage's scripts (not read by the release run), the
-run records, runs/signoff.csv, doc/correlation.rst's tables, the picture and this file.
+run records, runs/signoff.csv, doc/correlation.rst's tables, the integration notes, the flow document,
+the picture and this file.
 
 | target | specification | 1.0 GHz (`partitioner`) | 1.1 GHz (`partitioner_fast`) | check |
 |---|---|---|---|---|
