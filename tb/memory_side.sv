@@ -56,6 +56,14 @@ module memory_side (
   logic [1:0] offer_beat;
   logic [255:0] offer_data;
 
+  // beat rate within a copy write, and the gap after one sent at one beat a cycle
+  bit follow_open = 0;
+  logic [5:0] follow_id;
+  logic [1:0] follow_beat;
+  int back_to_back = 0;
+  bit gap_open = 0;
+  logic [5:0] gap_id;
+
   // stray traffic injected by a test
   int stray_credits [16];
   logic [6:0] stray_completions [$];
@@ -78,6 +86,9 @@ module memory_side (
     for (int i = 0; i < 64; i++)
       write_beat_next[i] = 0;
     offer_open = 0;
+    follow_open = 0;
+    back_to_back = 0;
+    gap_open = 0;
   endfunction
 
   function automatic bit completion_held(completion_t completion);
@@ -181,6 +192,7 @@ module memory_side (
 
   task automatic take_beats();
     bit ready;
+    bit follows;
     ready = chance(copy_ready_percent);
     if (offer_open) begin
       if (copy_wr_valid !== 1'b1 || copy_wr_channel !== offer_channel || copy_wr_id !== offer_id ||
@@ -188,8 +200,14 @@ module memory_side (
         fail("copy_beats", "a copy write beat changed or was withdrawn before it was taken");
       offer_open = 0;
     end
+    follows = 0;
+    if (ready)
+      follows = check_beat_rate();
+    follow_open = 0;
+    gap_open = 0;
     if (copy_wr_valid === 1'b1) begin
       if (ready) begin
+        beat_taken(follows);
         if (copy_wr_beat == 0 && write_beat_next[copy_wr_id] != 0)
           fail("copy_id_reuse", $sformatf("beats for copy write identifier %0d while its last copy write has no completion",
                                           copy_wr_id));
@@ -217,6 +235,47 @@ module memory_side (
     end
     copy_wr_ready = ready;
   endtask
+
+  // the cycle after a taken beat, with copy_wr_ready high
+  function automatic bit check_beat_rate();
+    bit follows;
+    follows = 0;
+    if (follow_open) begin
+      beat_pairs_checked++;
+      if (copy_wr_valid === 1'b1 && copy_wr_id === follow_id && copy_wr_beat === follow_beat + 2'd1)
+        follows = 1;
+      else
+        fail("beat_rate", $sformatf("copy write identifier %0d sent beat %0d in the last cycle, and beat %0d is not offered with copy_wr_ready high",
+                                    follow_id, follow_beat, follow_beat + 2'd1));
+    end
+    if (gap_open) begin
+      beat_gaps_checked++;
+      if (copy_wr_valid === 1'b1 && copy_wr_beat === 2'd0)
+        fail("beat_rate", $sformatf("the first beat of copy write identifier %0d leaves in the cycle after the last beat of identifier %0d with copy_wr_ready high throughout, at least one cycle later expected",
+                                    copy_wr_id, gap_id));
+    end
+    return follows;
+  endfunction
+
+  function automatic void beat_taken(bit follows);
+    if (copy_wr_beat === 2'd0)
+      back_to_back = 1;
+    else if (follows && back_to_back > 0)
+      back_to_back++;
+    else
+      back_to_back = 0;
+    if (copy_wr_beat === 2'd3) begin
+      if (back_to_back == 4) begin
+        full_rate_writes++;
+        gap_open = 1;
+        gap_id = copy_wr_id;
+      end
+    end else begin
+      follow_open = 1;
+      follow_id = copy_wr_id;
+      follow_beat = copy_wr_beat;
+    end
+  endfunction
 
   task automatic perform_commands();
     memory_command_t head;

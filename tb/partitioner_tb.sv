@@ -2158,6 +2158,10 @@ module partitioner_tb;
                    checks_done, accepted_count[0] + accepted_count[1], copy_reads, copy_writes));
     note($sformatf("latency: %0d uncontended requests, longest %0d cycles to the bus, %0d requests contended",
                    latency_count, latency_max, contended_count));
+    if (copy_writes > 0 && beat_pairs_checked == 0)
+      fail("beat_rate", $sformatf("no beat pair checked in a run with %0d copy writes", copy_writes));
+    note($sformatf("beat rate: %0d beat pairs and %0d gaps checked, %0d copy writes at one beat a cycle",
+                   beat_pairs_checked, beat_gaps_checked, full_rate_writes));
     note($sformatf("%0d tracked writes (%0d faulted), %0d commands behind a tracked write, copy identifiers: peak %0d in use, %0d taken beside one held over 300 cycles",
                    tracked_writes, faulted_tracked, held_behind_write, copy_ids_peak, reuse_beside_old));
     if (failures == 0 && checks_done > 0)

@@ -196,6 +196,9 @@ package scoreboard;
   int copy_last_line [16];
   int copy_reads = 0;
   int copy_writes = 0;
+  int beat_pairs_checked = 0;
+  int beat_gaps_checked = 0;
+  int full_rate_writes = 0;
   int hold_completion_line = -1;
   bit hold_copy_lines [int];
 
