@@ -268,8 +268,11 @@ covers it.
        while the buffer is empty) leaves the copy rate unchanged, since the beats do not limit it, and
        passes every run.
      - medium
-     - None; the weakness is listed in the README.
-     - not covered
+     - The bench requires the next beat of a copy write in each cycle with ``copy_wr_ready`` high after
+       a taken beat, and a gap of at least one cycle after a copy write sent at one beat a cycle. The
+       specification says that the gap holds while ``copy_wr_ready`` stays high.
+     - check ``beat_rate`` in every bench run that sends copy writes; bench case
+       ``beat_read_when_empty`` (bench run ``test=workload``)
    * - DR-38
      - The specification said that the beats start in the cycle after the copy write's grant and leave
        every cycle at full rate. The first beat is offered four cycles after the grant at the earliest,

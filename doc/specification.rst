@@ -320,11 +320,13 @@ after its read from the copy buffer, whatever ``copy_wr_ready`` does, and the po
 at the buffer's read pointer. ``copy_wr_ready`` advances the read pointer and the count, marks the
 slot as sent with its last beat, and lets the next read start when the buffer and the beat being
 read fill both entries. A beat is read only while the buffer has room for it and for the beat
-already being read. The four beats of a copy write leave in beat order and in consecutive cycles
-while ``copy_wr_ready`` stays high, each two cycles after its read, and the first beat of the next
-copy write leaves at least one cycle after the last beat of the one before. The beats of different
-copy writes may leave in any order, whatever the order of their commands, but the beats of one
-copy write are never interleaved with another's.
+already being read. While ``copy_wr_ready`` stays high, the four beats of a copy write leave in beat
+order and in consecutive cycles, each two cycles after its read, and a gap of at least one cycle
+separates the last beat of a copy write from the first beat of the next. After a cycle with
+``copy_wr_ready`` low, the buffer can hold the last beat of one copy write and the first beat of the
+next, and these can then leave in consecutive cycles. The beats of different copy writes may leave
+in any order, whatever the order of their commands, but the beats of one copy write are never
+interleaved with another's.
 
 A copy write identifier is held from the copy write until its completion, so the data and the
 completion of two outstanding copy writes can never be confused. There are 64 identifiers.

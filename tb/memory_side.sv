@@ -251,7 +251,7 @@ module memory_side (
     if (gap_open) begin
       beat_gaps_checked++;
       if (copy_wr_valid === 1'b1 && copy_wr_beat === 2'd0)
-        fail("beat_rate", $sformatf("the first beat of copy write identifier %0d leaves in the cycle after the last beat of identifier %0d with copy_wr_ready high throughout, at least one cycle later expected",
+        fail("beat_rate", $sformatf("the first beat of copy write identifier %0d leaves in the cycle after the last beat of identifier %0d with copy_wr_ready high throughout, a gap of at least one cycle expected",
                                     copy_wr_id, gap_id));
     end
     return follows;
