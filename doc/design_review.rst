@@ -271,8 +271,8 @@ covers it.
      - The bench requires the next beat of a copy write in each cycle with ``copy_wr_ready`` high after
        a taken beat, and a gap of at least one cycle after a copy write sent at one beat a cycle. The
        specification says that the gap holds while ``copy_wr_ready`` stays high.
-     - check ``beat_rate`` in every bench run that sends copy writes; bench case
-       ``beat_read_when_empty`` (bench run ``test=workload``)
+     - check ``beat_rate`` in every bench run that sends copy writes; bench cases
+       ``beat_read_when_empty`` and ``copy_write_without_gap`` (bench run ``test=workload``)
    * - DR-38
      - The specification said that the beats start in the cycle after the copy write's grant and leave
        every cycle at full rate. The first beat is offered four cycles after the grant at the earliest,
