@@ -310,3 +310,13 @@ of their own.
      - 0 / 0
      -
      -
+   * - `2026-12-24-bench-beat-rate <2026-12-24-bench-beat-rate.rst>`_
+     - c3668fa
+     - sign-off bench, coverage, mutants and gatesim with check beat_rate, on release 1.5's build
+     -
+     -
+     -
+     -
+     -
+     -
+     -

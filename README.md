@@ -34,7 +34,10 @@ of commit `93d1980`, the sign-off command's whole run of both configurations (bo
 FF, extracted parasitics) on the one routed layout, and the project's own checks of that layout. The
 commits after `93d1980` change the metal-only ECO stage's scripts (not read by the release run), the
 run records, runs/signoff.csv, doc/correlation.rst's tables, the integration notes, the flow document,
-the picture and this file.
+the picture and this file, and add the bench check `beat_rate` with two bench cases and the
+specification's wording of the beat gap; the sign-off command's bench, coverage, mutants and gatesim
+checks were run again with that bench on the same build (run 2026-12-24-bench-beat-rate), with the
+same figures.
 
 | target | specification | 1.0 GHz (`partitioner`) | 1.1 GHz (`partitioner_fast`) | check |
 |---|---|---|---|---|
@@ -95,6 +98,7 @@ were not traced.
 | `signoff run --release`, both grades | `SIGNOFF PASS`: 29 checks pass in each, the record of runs/signoff.csv among them (17 of 17) |
 | own checks | all pass |
 | reset defects DR-41 to DR-43 | closed: each check fails on release 1.4 and passes here, and its bench case fails (9 of 9 caught) |
+| beat rate of a copy write (DR-37) | closed after the release by bench check `beat_rate` (commit `c3668fa`): bench, coverage, mutants and gatesim pass again on this layout's build with it (run 2026-12-24-bench-beat-rate), and `make bench-cases` catches 11 of 11 |
 | metal-only ECO on this layout | one_gate and flop pass; control fails setup by 44.4 ps, open |
 | DRC draws on this layout | 9 runs, all clean; 188 of 273 windows drawn, 85 not drawn |
 | copy rate | open, 9.59 cycles a line at 48 entries |
@@ -151,9 +155,7 @@ stage repairs on global-route estimates, which are coarser than extraction (with
 it ended 10 ps below where it started), and the result is held to extraction afterwards; its repair
 round on the routed database still sizes cells for slack and area together (607 cells on release 1.3), within its 15 ps margin. The shift models are compared with the flat block only at the scan
 ports, at one point of each table and on each port's worst edge, and there is no shift model at TT.
-The models' clock-to-output arcs carry no derate, so the top's own cell derates apply to them. The
-bench does not check the beat rate within a copy write, and a change that halves it leaves every run
-passing (DR-37). The control mutant that shortens the ring slave's drain after a cut access from two
+The models' clock-to-output arcs carry no derate, so the top's own cell derates apply to them. The control mutant that shortens the ring slave's drain after a cut access from two
 ring cycles to one survives. The second cycle matters only where the core acknowledges a cut access
 more than about one ring cycle late, which the bench cannot bring about at the specified clocks
 without overlapping the resets, and without it the node serves that access correctly. The throughput
