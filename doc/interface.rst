@@ -146,7 +146,10 @@ in the error log.
 For each copy write the partitioner sends four beats, in beat order, on the copy write data port,
 with the global channel and the copy write identifier of the copy write command. A beat passes in
 a cycle with ``copy_wr_valid`` and ``copy_wr_ready`` high, and a beat once shown is held unchanged
-until it passes. The beats and the command can arrive at the memory side in either order.
+until it passes. While ``copy_wr_ready`` stays high, the four beats of a copy write pass in
+consecutive cycles, and at least one cycle without a beat separates the last beat of a copy write
+from the first beat of the next. After a cycle with ``copy_wr_ready`` low, those two beats can pass
+in consecutive cycles. The beats and the command can arrive at the memory side in either order.
 
 Obligations of the memory side
 ------------------------------
