@@ -320,3 +320,13 @@ of their own.
      -
      -
      -
+   * - `2026-12-24-growth-trace <2026-12-24-growth-trace.rst>`_
+     - 31de027
+     - release 1.4 rebuilt to the routed layout (the same 6_final.def as run 2026-12-23-release-1.4) and compared with release 1.5; its clock tree built again without timing gave 2,697 hold buffers
+     -
+     -
+     -
+     -
+     -
+     -
+     -

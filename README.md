@@ -89,8 +89,10 @@ reset defects, each named by a bench check that fails on release 1.4 (design rev
 The specification, interface and integration notes say at which edge each port is seen low in a core
 reset. The layout is new (6_final.def sha256 755c415408dd), so the top takes every view anew. Its
 figures against release 1.4 are in run 2026-12-24-release-1.5: setup at SS +101.3 and +13.1 ps (1.0
-and 1.1 GHz), hold at FF +9.9 ps, 783 more synthesized cells and 1,088 more hold buffers, whose causes
-were not traced.
+and 1.1 GHz), hold at FF +9.9 ps, 783 more synthesized cells and 1,088 more hold buffers. Run
+2026-12-24-growth-trace traces both: the mends moved synthesis's timing-driven mapping (buffers on
+the map pipelines' stage 1 requests and on the copy write data), and the layout's clock tree has
+smaller leaves and 11.4 ps more skew, which the hold repairs pay for on scan links and ports.
 
 | item | state |
 |---|---|
