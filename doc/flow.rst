@@ -240,8 +240,16 @@ runs:
    timed at SS on the base's extraction with the touched nets estimated anew, and taken back; a patch net
    whose worst slack at the patch's pins lacks ``ECO_TIMING_MARGIN`` (50 ps), or whose slew exceeds
    ``ECO_SLEW_TARGET`` (150 ps), gains ``ECO_TIMING_WEIGHT`` (2) for each margin lacked, and the round with
-   the best worst slack, less any slew beyond the target, stands (``spare_patch.log`` lists each round and
-   the ten patch nets of the highest slew). Then the spares' inputs leave their tie nets for the patch nets, a used flop's clock joins the
+   the best worst slack, less any slew beyond the target (the standing), stands. Path moves follow, since
+   the rounds weigh wire and not the path: each patch gate on the worst path of a trial tries the six free
+   spares of its type nearest its pins' centroid and a swap with each other patch gate of its type, each
+   in a trial, and takes the move that raises the standing most. Then taps: for each existing net by
+   which the worst path enters the patch, a free spare buffer among the three nearest the net's driver
+   takes the patch's pins on that net, so that a weak base driver no longer drives the patch's wire; the
+   best tap that raises the standing stays, and the path moves run again. Moves and taps keep every gate
+   within the reach, and end when no gate or net of the worst path gains, or after ``ECO_PATH_TRIALS``
+   (300) trials in all (``spare_patch.log`` lists each round, move and tap, and the ten patch nets of the
+   highest slew). Then the spares' inputs leave their tie nets for the patch nets, a used flop's clock joins the
    nearest register's leaf net, and each moved load pin goes to its patch net. The touched nets lose their
    wires; in a scratch session every other net is held as special wiring, the touched nets alone are
    routed, and their wiring is spliced into the patched DEF. Where the router ends with markers (after

@@ -18,10 +18,12 @@ ECO_TIMING_ROUNDS ?= 4
 ECO_TIMING_MARGIN ?= 50
 ECO_SLEW_TARGET ?= 150
 ECO_TIMING_WEIGHT ?= 2
+# the trials of the path moves and taps that follow the rounds (under a second each on this block)
+ECO_PATH_TRIALS ?= 300
 
 ECO_LAYOUT = env FLOW_RESULTS=$(ECO_OUT) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_OUT)/patch.json ECO_START=$(ECO_START) \
 	ECO_TIMING_ROUNDS=$(ECO_TIMING_ROUNDS) ECO_TIMING_MARGIN=$(ECO_TIMING_MARGIN) \
-	ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_TIMING_WEIGHT=$(ECO_TIMING_WEIGHT) \
+	ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_TIMING_WEIGHT=$(ECO_TIMING_WEIGHT) ECO_PATH_TRIALS=$(ECO_PATH_TRIALS) \
 	$(RUN_LAYOUT) flow/lib/spare_eco.tcl
 
 # the spare mix's input (Layout, Spare cells): the cell families of the control registers' cones in the

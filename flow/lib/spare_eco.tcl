@@ -640,6 +640,7 @@ if {$step eq "patch"} {
             lappend pins [list [list {*}[dict get $sink net]] [dict get $sink instance]/[dict get $sink pin]]
         }
         set worst ""
+        set worst_pin ""
         set slew_worst 0.0
         set net_slack [dict create]
         set net_slew [dict create]
@@ -654,11 +655,35 @@ if {$step eq "patch"} {
             set slew_worst [expr {max($slew_worst, $slew)}]
             dict set net_slew $key [expr {[dict exists $net_slew $key] ? max([dict get $net_slew $key], $slew) : $slew}]
             if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-            set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set worst_pin $pin
+            }
             dict set net_slack $key [expr {[dict exists $net_slack $key] ? min([dict get $net_slack $key], $slack) : $slack}]
         }
+        # the patch cells on the worst path from its start, and the input pins by which it enters them
+        set critical {}
+        set entries {}
+        if {$worst_pin ne ""} {
+            set spare_cells [dict create]
+            dict for {name entry} $assigned {
+                dict set spare_cells [[lindex $entry 0] getName] $name
+            }
+            set ends [find_timing_paths -through $worst_pin -path_delay max -group_path_count 1]
+            if {[llength $ends]} {
+                foreach pin [lreverse [[[lindex $ends 0] path] pins]] {
+                    set inst [file dirname [get_full_name $pin]]
+                    if {![dict exists $spare_cells $inst]} continue
+                    set name [dict get $spare_cells $inst]
+                    if {$name ni $critical} {
+                        lappend critical $name
+                        lappend entries [list $name [file tail [get_full_name $pin]]]
+                    }
+                }
+            }
+        }
         eco_trial_undo
-        list $worst $slew_worst $net_slack $net_slew
+        list $worst $slew_worst $net_slack $net_slew $critical $entries
     }
     # a timed assignment's standing: its worst slack less what its worst slew exceeds the target by
     proc standing {timed} {
@@ -715,6 +740,188 @@ if {$step eq "patch"} {
     set after_refinement [gates_length [dict keys $cells] $gate_nets $fixed_points $net_gates $assigned]
     puts [format "spare_eco.tcl: refinement: round %d stands (%d moves), the patch's nets %.1f um to %.1f um (half perimeters), worst slack %s ps at SS in its trial, worst slew %.1f ps" \
         $round $moves $before_refinement $after_refinement [lindex $timed 0] [lindex $timed 1]]
+
+    # path moves: the rounds weigh wire, not the path, and can leave a late input's gate a group away
+    # from its driver. Each patch gate on the worst path in turn tries the free spares of its type nearest
+    # its pins' centroid and a swap with each other patch gate of its type, each timed in a trial; its
+    # best move is made where the standing gains. The moves end when no gate of the worst path gains, or
+    # when the trials (ECO_PATH_TRIALS, shared with the taps below) run out.
+    proc beyond_reach {assigned} {
+        upvar #0 cells cells anchors anchors new_nets new_nets reach reach
+        set beyond {}
+        dict for {name entry} $assigned {
+            if {[distance [gate_centroid $name $anchors $cells $new_nets $assigned] [lindex $entry 1]] > $reach} {
+                lappend beyond $name
+            }
+        }
+        return $beyond
+    }
+    proc path_moves {timed assigned free} {
+        upvar #0 cells cells anchors anchors new_nets new_nets trials trials path_trials path_trials path_moves path_moves
+        set nearest 6
+        set tried {}
+        while {$trials < $path_trials} {
+            set name ""
+            foreach gate [lindex $timed 4] {
+                if {$gate ni $tried} {
+                    set name $gate
+                    break
+                }
+            }
+            if {$name eq ""} break
+            lappend tried $name
+            set type [dict get $cells $name cell]
+            set here [dict get $assigned $name]
+            set centroid [gate_centroid $name $anchors $cells $new_nets $assigned]
+            set options {}
+            set near {}
+            foreach candidate [expr {[dict exists $free $type] ? [dict get $free $type] : {}}] {
+                lappend near [list [distance $centroid [lindex $candidate 1]] $candidate]
+            }
+            foreach entry [lrange [lsort -real -index 0 $near] 0 [expr {$nearest - 1}]] {
+                lappend options [list free [lindex $entry 1]]
+            }
+            foreach other [lsort [dict keys $cells]] {
+                if {$other ne $name && [dict get $cells $other cell] eq $type} {
+                    lappend options [list swap $other]
+                }
+            }
+            set choice ""
+            foreach option $options {
+                if {$trials >= $path_trials} break
+                lassign $option kind target
+                if {$kind eq "free"} {
+                    set trial [dict replace $assigned $name [list {*}$target 0.0]]
+                } else {
+                    set there [dict get $assigned $target]
+                    set trial [dict replace $assigned $name [list {*}[lrange $there 0 1] 0.0] $target [list {*}[lrange $here 0 1] 0.0]]
+                }
+                if {[llength [beyond_reach $trial]]} continue
+                incr trials
+                set trial_timed [time_assignment $trial]
+                if {[standing $trial_timed] > [standing $timed] + 1.0 &&
+                    ($choice eq "" || [standing $trial_timed] > [standing [lindex $choice 0]])} {
+                    set choice [list $trial_timed $trial $kind $target]
+                }
+            }
+            if {$choice eq ""} continue
+            lassign $choice timed assigned kind target
+            if {$kind eq "free"} {
+                dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $target]
+                dict lappend free $type [lrange $here 0 1]
+                set where [[lindex $target 0] getName]
+            } else {
+                set where "the spare of $target"
+            }
+            incr path_moves
+            set tried {}
+            puts [format "spare_eco.tcl: path move %d: %s (%s) to %s, worst slack %.1f ps at SS in its trial, worst slew %.1f ps" \
+                $path_moves $name $type $where [lindex $timed 0] [lindex $timed 1]]
+        }
+        list $timed $assigned $free
+    }
+
+    # taps: a weak base driver pays for every micron of the patch's wire on its net. For each existing net
+    # by which the worst path enters the patch, the patch gates on it take a free spare buffer instead, at
+    # the buffers nearest the net's driver, each timed in a trial; the best tap stays where the standing
+    # gains, and the path moves run again. A buffer leaves the function as it was.
+    set buffer_type ""
+    foreach entry [dict get $plan mix] {
+        set type [dict get $entry cell]
+        set lib_cell [lindex [get_lib_cells -quiet */$type] 0]
+        if {$lib_cell ne "" && [get_property $lib_cell is_buffer] && [dict exists $free $type]} {
+            set buffer_type $type
+            break
+        }
+    }
+    proc tapped {cells net_name tap} {
+        upvar #0 buffer_pins buffer_pins buffer_type buffer_type
+        lassign $buffer_pins input output
+        set tap_net eco_$tap
+        dict for {name cell} $cells {
+            dict for {pin end} [dict get $cell inputs] {
+                if {[lindex $end 0] eq "existing" && [lindex $end 1] eq $net_name} {
+                    dict set cells $name inputs $pin [list new $tap_net]
+                }
+            }
+        }
+        dict set cells $tap [dict create name $tap cell $buffer_type kind gates \
+            inputs [dict create $input [list existing $net_name]] output [dict create $output [list new $tap_net]]]
+        return $cells
+    }
+    proc set_cells {new} {
+        upvar #0 cells cells
+        set cells $new
+        cell_anchors
+        net_structures
+    }
+
+    set path_trials [setting ECO_PATH_TRIALS]
+    set trials 0
+    set path_moves 0
+    set taps 0
+    set started [clock milliseconds]
+    lassign [path_moves $timed $assigned $free] timed assigned free
+    if {$buffer_type ne ""} {
+        set spare [lindex [dict get $free $buffer_type] 0 0]
+        set buffer_pins [list [[lindex [signal_terms $spare INPUT] 0] getMTerm] [[lindex [signal_terms $spare OUTPUT] 0] getMTerm]]
+        set buffer_pins [lmap term $buffer_pins {$term getName}]
+    }
+    set untapped {}
+    while {$buffer_type ne "" && $trials < $path_trials} {
+        # the existing nets that the worst path's gates read, not tried yet
+        set nets {}
+        foreach entry [lindex $timed 5] {
+            lassign $entry name pin
+            if {[dict get $cells $name cell] eq $buffer_type || ![dict exists $cells $name inputs $pin]} continue
+            lassign [dict get $cells $name inputs $pin] kind net_name
+            if {$kind eq "existing" && $net_name ni $nets && $net_name ni $untapped} {
+                lappend nets $net_name
+            }
+        }
+        if {![llength $nets]} break
+        set choice ""
+        foreach net_name $nets {
+            lappend untapped $net_name
+            set driver [driver_of [net_named $block $net_name]]
+            if {$driver eq ""} continue
+            set at [pin_centre $driver]
+            set tap t$taps
+            set tap_cells [tapped $cells $net_name $tap]
+            set near {}
+            foreach candidate [dict get $free $buffer_type] {
+                lappend near [list [distance $at [lindex $candidate 1]] $candidate]
+            }
+            set saved $cells
+            set_cells $tap_cells
+            foreach entry [lrange [lsort -real -index 0 $near] 0 2] {
+                if {$trials >= $path_trials} break
+                set trial [dict replace $assigned $tap [list {*}[lindex $entry 1] 0.0]]
+                if {[llength [beyond_reach $trial]]} continue
+                incr trials
+                set trial_timed [time_assignment $trial]
+                if {[standing $trial_timed] > [standing $timed] + 1.0 &&
+                    ($choice eq "" || [standing $trial_timed] > [standing [lindex $choice 0]])} {
+                    set choice [list $trial_timed $trial $tap_cells [lindex $entry 1] $net_name]
+                }
+            }
+            set_cells $saved
+        }
+        if {$choice eq ""} break
+        lassign $choice timed assigned tap_cells spare net_name
+        set_cells $tap_cells
+        dict set free $buffer_type [lsearch -all -inline -not -exact [dict get $free $buffer_type] $spare]
+        puts [format "spare_eco.tcl: tap %d: %s on %s takes the patch's pins of %s, worst slack %.1f ps at SS in its trial, worst slew %.1f ps" \
+            $taps [[lindex $spare 0] getName] $net_name $net_name [lindex $timed 0] [lindex $timed 1]]
+        incr taps
+        set untapped {}
+        lassign [path_moves $timed $assigned $free] timed assigned free
+    }
+    dict for {name entry} $assigned {
+        dict set assigned $name [list {*}[lrange $entry 0 1] [distance [gate_centroid $name $anchors $cells $new_nets $assigned] [lindex $entry 1]]]
+    }
+    puts [format "spare_eco.tcl: path moves: %d moves and %d taps in %d trials (%.1f s), worst slack %s ps at SS in its trial, worst slew %.1f ps; worst path through %s" \
+        $path_moves $taps $trials [expr {([clock milliseconds] - $started) / 1000.0}] [lindex $timed 0] [lindex $timed 1] [join [lindex $timed 4] {, }]]
     dict for {name entry} $assigned {
         puts [format "spare_eco.tcl: %s (%s) at %s, %.2f um from its pins' centroid" $name [dict get $cells $name cell] \
             [[lindex $entry 0] getName] [lindex $entry 2]]
