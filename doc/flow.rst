@@ -218,7 +218,9 @@ runs:
    so that the patch closes no loop, and mapped by
    synthesis onto the plan's spare types alone (``tools/map_patch.sh``), for speed, with the base's
    arrival at each routed net that the cone reads as an input delay and the base's earliest required time
-   at the pins that each root takes as an output delay, on a virtual clock of the block's period. Roots of
+   at the pins that each root takes as an output delay, on a virtual clock of the block's period. Where
+   the base has a node in both phases (a rebuffering inverter's input and output), the cone reads the
+   phase that arrives first, and the mapping takes the inversion into its gates. Roots of
    one function share one output of the cone, which would else cost a buffer. The spares near one place
    are the fewest groups that the grid puts within the reach's Manhattan distance of any point (four on
    this block's grid). XOR2 and XNOR2 gates beyond what those groups hold of both types together are

@@ -1931,6 +1931,12 @@ def keys_at_keys(keys_at):
 PATCH_PERIOD_PS = 1000.0
 
 
+def arrival_or_late(timing, end):
+    """the base's arrival at a patch input (ps); a net of the patch, or one without a time, counts as late"""
+    time_there = timing.arrival(end["existing"]) if timing and "existing" in end else None
+    return float("inf") if time_there is None else time_there
+
+
 def patch_constraints(inputs, targets, port_of, timing, required):
     """constraints of the patch cone's mapping: the base's arrival at each routed net that it reads as an input
     delay, and the period less the earliest required time of each output's roots as an output delay, on a
@@ -1983,12 +1989,14 @@ def map_externally(command, patch, graph, reduced, cone_nodes, terminals, target
                 continue
             positive = reduced.literal(2 * node)
             port = f"i{len(inputs)}"
-            if positive in available:
-                inputs[port] = available[positive]
-                wires[node] = port
-            else:
-                inputs[port] = available[positive ^ 1]
-                wires[node] = f"(~{port})"
+            # where the base has the node in both phases, the cone reads the phase that arrives first: a
+            # rebuffering inverter's output arrives 40 to 60 ps after its input, and the mapping absorbs
+            # the phase in its gates
+            phases = [phase for phase in (0, 1) if positive ^ phase in available]
+            if timing and len(phases) == 2:
+                phases.sort(key=lambda phase: arrival_or_late(timing, available[positive ^ phase]))
+            inputs[port] = available[positive ^ phases[0]]
+            wires[node] = f"(~{port})" if phases[0] else port
             continue
         wire = f"w{node}"
         body.append(f"  assign {wire} = {name_of(graph.fanin0[node])} & {name_of(graph.fanin1[node])};")
@@ -2123,11 +2131,7 @@ def split_exclusive(patch, cells, mix, capacity, timing=None):
         return 0
 
     def latest(gate):
-        times = []
-        for end in gate["inputs"].values():
-            time_there = timing.arrival(end["existing"]) if timing and "existing" in end else None
-            times.append(float("inf") if time_there is None else time_there)
-        return max(times)
+        return max(arrival_or_late(timing, end) for end in gate["inputs"].values())
     for gate in sorted(gates, key=latest)[:excess]:
         outer, inner = forms[gate["cell"]]
         a, b = (gate["inputs"][pin] for pin in cells[gate["cell"]].inputs)
@@ -2175,12 +2179,8 @@ def rebalance(patch, cells, mix, capacity, timing=None):
     for one, other in ((xor, xnor), (xnor, xor)):
         for gate in [gate for gate in patch.gates if gate["cell"] == one][want[one]:]:
             a, b = (gate["inputs"][pin] for pin in cells[one].inputs)
-            if timing:
-                def arrival(end):
-                    time_there = timing.arrival(end["existing"]) if "existing" in end else None
-                    return float("inf") if time_there is None else time_there
-                if arrival(a) < arrival(b):
-                    a, b = b, a
+            if timing and arrival_or_late(timing, a) < arrival_or_late(timing, b):
+                a, b = b, a
             inverted = patch.new_net()
             patch.gates.append({"name": f"p{len(patch.gates)}", "cell": inverter,
                                 "inputs": {cells[inverter].inputs[0]: b},
