@@ -249,9 +249,10 @@ runs:
    which the worst path enters the patch, a free spare buffer among the three nearest the net's driver
    takes the patch's pins on that net, so that a weak base driver no longer drives the patch's wire; the
    best tap that raises the standing stays, and the path moves run again. Moves and taps keep every gate
-   within the reach, and end when no gate or net of the worst path gains, or after ``ECO_PATH_TRIALS``
-   (300) trials in all (``spare_patch.log`` lists each round, move and tap, and the ten patch nets of the
-   highest slew). Then the spares' inputs leave their tie nets for the patch nets, a used flop's clock joins the
+   within the reach, and end when the worst slack has the margin with the worst slew within the target,
+   when no gate or net of the worst path gains, or after ``ECO_PATH_TRIALS`` (300) trials in all
+   (``spare_patch.log`` lists each round, move and tap, and the ten patch nets of the highest slew).
+   Then the spares' inputs leave their tie nets for the patch nets, a used flop's clock joins the
    nearest register's leaf net, and each moved load pin goes to its patch net. The touched nets lose their
    wires; in a scratch session every other net is held as special wiring, the touched nets alone are
    routed, and their wiring is spliced into the patched DEF. Where the router ends with markers (after

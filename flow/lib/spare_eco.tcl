@@ -691,6 +691,12 @@ if {$step eq "patch"} {
         lassign $timed worst slew
         expr {($worst eq "" ? 0.0 : $worst) - max(0.0, $slew - $slew_target)}
     }
+    # a timed assignment that has the margin and keeps the slew target needs no path moves or taps
+    proc meets_targets {timed} {
+        upvar #0 slew_target slew_target timing_margin timing_margin
+        lassign $timed worst slew
+        expr {$worst ne "" && $worst >= $timing_margin && $slew <= $slew_target}
+    }
 
     # rounds of refinement and timing from an assignment; returns the best timed one, as timed, assignment,
     # free spares, round and moves
@@ -744,8 +750,9 @@ if {$step eq "patch"} {
     # path moves: the rounds weigh wire, not the path, and can leave a late input's gate a group away
     # from its driver. Each patch gate on the worst path in turn tries the free spares of its type nearest
     # its pins' centroid and a swap with each other patch gate of its type, each timed in a trial; its
-    # best move is made where the standing gains. The moves end when no gate of the worst path gains, or
-    # when the trials (ECO_PATH_TRIALS, shared with the taps below) run out.
+    # best move is made where the standing gains. The moves end when the assignment has the margin within
+    # the slew target, when no gate of the worst path gains, or when the trials (ECO_PATH_TRIALS, shared
+    # with the taps below) run out.
     proc beyond_reach {assigned} {
         upvar #0 cells cells anchors anchors new_nets new_nets reach reach
         set beyond {}
@@ -760,7 +767,7 @@ if {$step eq "patch"} {
         upvar #0 cells cells anchors anchors new_nets new_nets trials trials path_trials path_trials path_moves path_moves
         set nearest 6
         set tried {}
-        while {$trials < $path_trials} {
+        while {$trials < $path_trials && ![meets_targets $timed]} {
             set name ""
             foreach gate [lindex $timed 4] {
                 if {$gate ni $tried} {
@@ -868,7 +875,7 @@ if {$step eq "patch"} {
         set buffer_pins [lmap term $buffer_pins {$term getName}]
     }
     set untapped {}
-    while {$buffer_type ne "" && $trials < $path_trials} {
+    while {$buffer_type ne "" && $trials < $path_trials && ![meets_targets $timed]} {
         # the existing nets that the worst path's gates read, not tried yet
         set nets {}
         foreach entry [lindex $timed 5] {
