@@ -876,7 +876,7 @@ if {$step eq "patch"} {
     }
     set untapped {}
     while {$buffer_type ne "" && $trials < $path_trials && ![meets_targets $timed]} {
-        # the existing nets that the worst path's gates read, not tried yet
+        # the existing nets by which the worst path enters the patch, not tried yet
         set nets {}
         foreach entry [lindex $timed 5] {
             lassign $entry name pin
