@@ -275,12 +275,11 @@ the placement, the pins, their order, the outline and the clock tree; a used spa
 sink of the tree, is listed under ``except`` with its reason. Its ``files.synth`` is the changed RTL's
 synthesis and its design file lists the changed RTL. A later ECO copies one of these configurations.
 
-State on release 1.5 (run 2026-12-24-eco-rehearsals, stage of commit ``d0415a9``): the three rehearsals are
-made and proved EQUIVALENT to their changed RTL on the release's routed database. One_gate and flop pass
-14 of 14 checks of their configuration. The control patch (38 gates, an 8-bit compare behind table write
-data) fails ``slack``: setup at SS misses by 44.4 ps through it, since this layout brings the compare's
-inputs in at 543 to 613 ps from weak drivers and only one group's XOR2 and XNOR2 spares lie within about
-5 um of them. The README lists it as open. The slew target of the stage's rounds was set on
+State on release 1.5 (run 2026-12-24-eco-path-moves, stage of commit ``df79f5e``): the three rehearsals
+are made, proved EQUIVALENT to their changed RTL and pass 14 of 14 checks of their configuration at
+1.0 GHz on the release's routed database. The control patch (37 gates and a tap, an 8-bit compare
+behind table write data from weak drivers) has +62.1 ps of setup at SS at sign-off and reads -53.3 ps
+in the stage's own timing at 909 ps. The slew target of the stage's rounds was set on
 the control case of release 1.3, whose trials read its worst tap 35 to 90 ps lower than the routed
 extraction did.
 

@@ -254,9 +254,10 @@ every view anew. Clocks and resets gives its clock insertion delay and Supply it
 The block's own hold at FF is 9.9 ps, on a scan link inside the bridge, and the mean clock-to-output
 of the functional models is 427.5 ps at SS, 294.4 ps at TT and 220.0 ps at FF at both grades
 (views-check of the same run). A metal-only change on the spares is rehearsed on this layout at
-1.0 GHz (run 2026-12-24-eco-rehearsals): a one-gate change and a change that uses a spare flop pass
-their sign-off configurations, and a change that adds an 8-bit frame compare to the copier's
-settling count misses setup at SS by 44.4 ps through its patch.
+1.0 GHz (run 2026-12-24-eco-path-moves): a one-gate change, a change that uses a spare flop, and a
+change that adds an 8-bit frame compare to the copier's settling count pass their sign-off
+configurations. The compare's patch misses at 909 ps in the stage's own timing, so a change of that
+size on the fast grade may need more than the spares.
 
 Changes in release 1.4
 ----------------------

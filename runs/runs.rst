@@ -330,3 +330,13 @@ of their own.
      -
      -
      -
+   * - `2026-12-24-eco-path-moves <2026-12-24-eco-path-moves.rst>`_
+     - df79f5e
+     - metal-only ECO rehearsals on release 1.5's layout with path moves and taps: one_gate, flop and control pass
+     - +62.1 (control, 1.0 GHz)
+     - 0
+     - +9.9
+     - 0
+     - 0 / 0
+     -
+     -

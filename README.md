@@ -23,8 +23,7 @@ on a clean checkout of `93d1980` built the layout once, against the fast grade's
 each with `not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check of
 the routed block passed. `signoff run --release` on the same build gave `SIGNOFF PASS ... 29 passed`
 for both. Release 1.5 mends three reset defects of release 1.4 (design review DR-41 to DR-43). Open: the
-copy rate (9.59 cycles a line, in tb/pending), the control rehearsal of the metal-only ECO stage on
-this layout (setup -44.4 ps through its patch), and the 85 DRC windows that no draw of this layout
+copy rate (9.59 cycles a line, in tb/pending) and the 85 DRC windows that no draw of this layout
 reached (run 2026-12-24-release-1.5).
 
 ## Targets and results
@@ -58,7 +57,7 @@ same figures.
 | static IR drop | 2.5% on each rail | 1.28% on VDD (9.0 mV), 1.32% on VSS (9.2 mV) | 1.41% on VDD (9.9 mV), 1.45% on VSS (10.2 mV) | sign-off `ir` |
 | DRC, LVS, routing | clean | clean, 0 router markers; DRC on 188 of the 273 windows over nine draws | the same layout | sign-off `drc`, `lvs`, `routing` |
 | spare cells | a plan's mix, about 1 to 2%, every cell within a stated distance of each type | 87 groups, 1,740 cells; every standard cell within 16.7 to 19.5 um of each type, against 25 um; inputs tied, outputs open, off the chains | the same | `make spares` |
-| metal-only ECO | a scripted stage, rehearsed with frozen base layers, equivalence, timing, DRC and LVS | on this release (run 2026-12-24-eco-rehearsals): one_gate and flop pass 14 of 14 checks of their configuration and are EQUIVALENT to their changed RTL; **control is EQUIVALENT but fails `slack` (setup -44.4 ps at SS through its patch)**; control passed on release 1.4 (commit `31de027`) | not rehearsed | the targets of `make eco-rehearsals` |
+| metal-only ECO | a scripted stage, rehearsed with frozen base layers, equivalence, timing, DRC and LVS | on this release with the stage of commit `df79f5e` (run 2026-12-24-eco-path-moves): one_gate, flop and control pass 14 of 14 checks of their configuration and are EQUIVALENT to their changed RTL; control has setup +62.1 ps at SS; `make eco-cases` 4 of 4 | not rehearsed | the targets of `make eco-rehearsals` |
 | equivalence | routed netlist equal to the RTL, scan held off | EQUIVALENT | the same | `make equivalence-final`, sign-off `equiv`, `rtl` |
 | gate simulation | every bench run on the synthesized and the routed netlist | 20 of 20 | 20 of 20 | sign-off `gatesim` |
 | scan chains | 16 chains, 15 on `clk`, one on `ring_clk` | 15 of 705 or 706 flops, one of 178; every bit shifts through | the same | `make scan-shift` |
@@ -101,7 +100,7 @@ smaller leaves and 11.4 ps more skew, which the hold repairs pay for on scan lin
 | own checks | all pass |
 | reset defects DR-41 to DR-43 | closed: each check fails on release 1.4 and passes here, and its bench case fails (9 of 9 caught) |
 | beat rate of a copy write (DR-37) | closed after the release by bench check `beat_rate` (commit `c3668fa`): bench, coverage, mutants and gatesim pass again on this layout's build with it (run 2026-12-24-bench-beat-rate), and `make bench-cases` catches 11 of 11 |
-| metal-only ECO on this layout | one_gate and flop pass; control fails setup by 44.4 ps, open |
+| metal-only ECO on this layout | closed after the release: with the stage's path moves and taps (commit `df79f5e`) all three rehearsals pass their configurations at 1.0 GHz (run 2026-12-24-eco-path-moves) |
 | DRC draws on this layout | 9 runs, all clean; 188 of 273 windows drawn, 85 not drawn |
 | copy rate | open, 9.59 cycles a line at 48 entries |
 | signed off | `SIGNOFF PASS` at both grades from the sign-off command, with the flow figures holding on the same run; the items above stay open |
@@ -127,10 +126,6 @@ The copy rate stands in tb/pending with its figure and cause. tb/pending stays l
 and the reference model are not.
 
 
-- Control rehearsal of the metal-only ECO stage on release 1.5's layout: EQUIVALENT to its changed
-  RTL, but setup at SS misses by 44.4 ps through its patch (run 2026-12-24-eco-rehearsals). This layout
-  brings the 8-bit compare's inputs late from weak drivers, and only one group's XOR2 and XNOR2 spares
-  lie within 5 um of them. The control case passed on release 1.4's layout.
 - DRC on every window of release 1.5: nine draws (the release run's and seeds 1, 35, 25, 33, 21, 53, 5
   and 19), all clean, reached 188 of the 273 windows. The 85 others are listed by run
   2026-12-24-release-1.5.
