@@ -161,7 +161,10 @@ meet on one line, and the collide run, not this figure, measures same-line pairs
 low, while a free ingress entry now follows the port's data, so the power figures understate that
 toggling (DR-40). The worst hold path at FF (+9.9 ps, a scan link in the bridge) lies above the routed repair's 5 ps
 target but below the 10 ps margin of the tree stage's repair. The ECO rehearsals are signed off at 1.0 GHz only, so a metal-only change on the fast grade needs a
-patch timed and signed off at 1.1 GHz. The bench check `table_kept` reads back only the table words
+patch timed and signed off at 1.1 GHz; the control patch reads -53.3 ps at 909 ps in the stage's own
+timing (run 2026-12-24-eco-path-moves). The stage's path moves and taps follow the worst-slack path
+only, not the net of the worst slew, and their trials read 1 to 46 ps better than the routed
+extraction. The bench check `table_kept` reads back only the table words
 that the bench wrote, and its sweep of reset offsets was set at the bench's clock phases. The long class of the wire-delay figure holds 162 arcs, 145 of
 them from memories (run 2026-12-24-release-1.5); the derived estimate meets it because the router
 estimates the nets with a range on the range's layer values, and its net capacitance on the long
@@ -178,7 +181,7 @@ this grid) is coarser than the layout's assignment, which is what decides, and a
 may reroute neighbouring nets beside the touched ones to clear the router's markers, which stays
 metal-only but moves those nets' wires. The stage times its spare assignment in trials on
 estimated wires, which read the control patch's worst tap 35 to 90 ps of slew lower than its routed
-extraction did; its slew target (150 ps) was set on that case, so a later patch with many taps on
+extraction did; its slew target was set on that case, so a later patch with many taps on
 weak drivers may route over the limit, which the sign-off's electrical check then fails. The spare mix
 follows the control cones mapped onto the spare types as a whole; a patch of a few gates uses NAND2, NOR2, AOI21 and inverters more, and OAI22 less.
 
