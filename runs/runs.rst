@@ -340,3 +340,13 @@ of their own.
      - 0 / 0
      -
      -
+   * - `2026-12-24-drc-draws <2026-12-24-drc-draws.rst>`_
+     - 93d1980
+     - sign-off DRC of 34 more seeds on release 1.5's layout: 253 of 273 windows drawn over 43 runs, all clean
+     -
+     -
+     -
+     -
+     - 0 / 0
+     -
+     -

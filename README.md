@@ -23,8 +23,8 @@ on a clean checkout of `93d1980` built the layout once, against the fast grade's
 each with `not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check of
 the routed block passed. `signoff run --release` on the same build gave `SIGNOFF PASS ... 29 passed`
 for both. Release 1.5 mends three reset defects of release 1.4 (design review DR-41 to DR-43). Open: the
-copy rate (9.59 cycles a line, in tb/pending) and the 85 DRC windows that no draw of this layout
-reached (run 2026-12-24-release-1.5).
+copy rate (9.59 cycles a line, in tb/pending) and the 20 DRC windows that no draw of this layout
+reached (run 2026-12-24-drc-draws).
 
 ## Targets and results
 
@@ -101,7 +101,7 @@ smaller leaves and 11.4 ps more skew, which the hold repairs pay for on scan lin
 | reset defects DR-41 to DR-43 | closed: each check fails on release 1.4 and passes here, and its bench case fails (9 of 9 caught) |
 | beat rate of a copy write (DR-37) | closed after the release by bench check `beat_rate` (commit `c3668fa`): bench, coverage, mutants and gatesim pass again on this layout's build with it (run 2026-12-24-bench-beat-rate), and `make bench-cases` catches 11 of 11 |
 | metal-only ECO on this layout | closed after the release: with the stage's path moves and taps (commit `df79f5e`) all three rehearsals pass their configurations at 1.0 GHz (run 2026-12-24-eco-path-moves) |
-| DRC draws on this layout | 9 runs, all clean; 188 of 273 windows drawn, 85 not drawn |
+| DRC draws on this layout | 43 runs, all clean; 253 of 273 windows drawn, 20 at the die's edges not drawn (run 2026-12-24-drc-draws) |
 | copy rate | open, 9.59 cycles a line at 48 entries |
 | signed off | `SIGNOFF PASS` at both grades from the sign-off command, with the flow figures holding on the same run; the items above stay open |
 
@@ -126,9 +126,8 @@ The copy rate stands in tb/pending with its figure and cause. tb/pending stays l
 and the reference model are not.
 
 
-- DRC on every window of release 1.5: nine draws (the release run's and seeds 1, 35, 25, 33, 21, 53, 5
-  and 19), all clean, reached 188 of the 273 windows. The 85 others are listed by run
-  2026-12-24-release-1.5.
+- DRC on every window of release 1.5: 43 draws (the release run's and 42 seeds), all clean, reached
+  253 of the 273 windows. The 20 others, at the die's edges, are listed by run 2026-12-24-drc-draws.
 - Copy rate, 9.59 cycles a line at 48 tracker entries. The requirement reads one copied line per
   six cycles at 64 entries, over a 200-cycle DRAM round trip with half the entries forming the copy
   window, which gives one in 8.3 at 48 by the same relation. A copy entry lives 227.9 cycles: 208.4 on
@@ -144,7 +143,7 @@ estimate with the layer ranges of the long nets (doc/correlation.rst).
 Weaknesses that no check fails on: the one surviving mutant inverts a compaction term that only a
 hash row with nine or more pivots reaches, which the specification leaves undefined. The sign-off DRC
 runs on 55 of the die's 273 windows a run, as the sign-off command draws them; the draws of release
-1.5 are in run 2026-12-24-release-1.5. The memories have typical
+1.5 are in run 2026-12-24-drc-draws. The memories have typical
 timing views only, so their paths, power, drop and the views' timing through them are estimates. The
 scan shift simulation runs without delays and with both clocks in phase, so it does not see hold on
 the chain links, which timing covers. The reset check sees only the eight control outputs. The ECO
